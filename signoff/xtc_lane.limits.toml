@@ -1,0 +1,25 @@
+# Crewel-XTC lane partition: limits from the specification
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 32000                       # ceiling: twice the planned 16,000 cells of one lane
+
+[limits]
+ir_drop_pct = 1.5                   # the lane's share of the 3% static drop per rail
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+# core clock, functional: 87.5 MHz at the slow corner
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 11.428
+uncertainty_ns = [0.05, 0.34]
+
+# scan shift at 25 MHz
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.34]
