@@ -1,0 +1,184 @@
+.. -----------------------------------------------------------------------------
+.. design_review.rst : review findings on the Crewel-XTC plan
+.. -----------------------------------------------------------------------------
+
+=============================
+Crewel-XTC design review
+=============================
+
+1 Findings
+==========
+
+The plan was reviewed before design work against the requirements alone, by
+working concrete cases through it. The first review found R1 to R12, and a
+second review of the revised plan found S1 to S5. Every finding below was
+shown with a failing case, and the plan was changed before the RTL was
+written, except where the table gives the reason for no change. Test names are
+runs of the top-level testbench. R9, R10 and R12 are covered by synthesis and
+layout runs instead. The last column gives the state of that test or run.
+
+The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 31 12 10
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - state
+   * - R1
+     - A single scheduler rule forwards the queued write of x(t, n+1) to the
+       read of x(t, n) in the same slot, so every update pairs e(t, n) with the
+       new vector and the coefficients drift at random.
+     - high
+     - Ordering is stated per store. The history store reads before it writes
+       and never forwards.
+     - history
+     - not yet run
+   * - R2
+     - Counted from the reference port's first tone, symbol_cycles is
+       4,094 + 2 x skew + L and misses the goal at a skew of 3 tones.
+     - high
+     - symbol_cycles counts from the capture of the last port's sample of the
+       first tone, giving 4,094 + L at any skew.
+     - skew
+     - not yet run
+   * - R3
+     - A sign returned 4,090 cycles after its output reaches the store after
+       the next pass has read it, so that pass uses the sign of the symbol
+       before.
+     - medium
+     - The deadline is the launch edge of the next pass's output. The update is
+       formed after it with forwarding from the write buffer, the lanes hold
+       the read row and the top delays the previous vector.
+     - deadline
+     - not yet run
+   * - R4
+     - At full rate both cycles of every slot are used, so a ring read never
+       completes, ring writes are lost to updates in flight, and a clear riding
+       on tone passes never reaches tones that a short symbol lacks.
+     - high
+     - A ring write replaces its tone's update, a ring read takes its tone's
+       read data, and an access that times out takes a slot's write cycle and
+       skips that update (counted in SKIPPED). The clear stops updates and
+       writes from its own counter in every cycle without a read.
+     - ring_traffic
+     - not yet run
+   * - R5
+     - No reset reaches an SRAM, so the first symbol after power-on is
+       corrected with unknown coefficients and out_data is X in four-state
+       simulation.
+     - high
+     - The clear runs when the core reset ends, and the lanes use the identity
+       row while it runs.
+     - first_cycles, resets
+     - not yet run
+   * - R6
+     - The error word has no spare bit, so a missing sign reuses an old one
+       and an unknown sign corrupts a coefficient.
+     - high
+     - A sign-received flag for each tone is set by a sign write and cleared by
+       the pass that uses it and by the clear. A tone without a fresh sign is
+       not updated, and the outcomes of repeated and missing returns are
+       specified.
+     - signs
+     - not yet run
+   * - R7
+     - Clearing a lane's adaptation enable closes the update path's clock gate
+       with 2 to 7 updates held, which later overwrite loaded coefficients or
+       restart out of step.
+     - high
+     - The gate is enabled by the adaptation enable or any update stage still
+       valid.
+     - adapt_gate
+     - not yet run
+   * - R8
+     - The sizing rule can choose M = 1, which cannot take a tone every second
+       cycle.
+     - medium
+     - No change. M = 1 is allowed, and the specification then states an input
+       rate of one vector every fourth cycle. The throughput goal is
+       normalised by M.
+     - workload
+     - not yet run
+   * - R9
+     - Metal1, Metal5 and TopMetal2 all run east-west, so the top grid joins
+       none of the strip's rails, and feeds on the north and south edges reach
+       one strap.
+     - high
+     - Vertical TopMetal1 straps at both levels, TopMetal2 east-west over the
+       whole top, fed at its west and east ends.
+     - power-grid check of the top floorplan, grid and IR sign-off of the
+       routed top
+     - not yet run
+   * - R10
+     - The locked cell figures are twice the estimates, so the size check
+       would pass three times the planned size.
+     - high
+     - No change. The counts are estimates and synthesis settings alone move
+       them by half, so the locked figures are ceilings. The planned size is
+       held by reporting counts against the estimates, the choice of M and the
+       outline fixed at 52%.
+     - first synthesis, counts against 16,000 and 12,000
+     - not yet run
+   * - R11
+     - Only the workload run measured latency, so tones three cycles apart
+       waiting for a read phase could reach 15 cycles unseen.
+     - medium
+     - Every traffic run reports its worst latency and the goal bounds the
+       worst over all runs. Reads are issued when the tone needs them.
+     - spacing
+     - not yet run
+   * - R12
+     - SRAM data and mask pins need 1.05 ns of hold at the slow corner, not
+       0.85 ns, and the nearest lane's inputs need about one delay cell a bit.
+     - medium
+     - Figures corrected. About 48,000 um2 of hold cells are planned, inside
+       the limit of 10% of cell area.
+     - flat hold at both corners, hold-buffer area of the routed design
+     - not yet run
+   * - S1
+     - A coefficient write made while a clear runs is acknowledged, and the
+       clear then overwrites it with the identity row.
+     - high
+     - Coefficient accesses are held until the clear ends, then performed and
+       acknowledged.
+     - ring_traffic
+     - not yet run
+   * - S2
+     - A ring reset alone changes the request data under a pending core write,
+       which then writes a corrupted value, and the next response is paired
+       with the wrong request.
+     - high
+     - The request data are held in registers without reset, busy crosses as
+       a synchronised level, and the slave waits for busy low before a new
+       request.
+     - resets
+     - not yet run
+   * - S3
+     - A ring write that times out while an update of the same tone is already
+       in flight is overwritten by that update's write-back.
+     - high
+     - An access whose tone is held in the row FIFO at the timeout waits for
+       that write-back and is applied there.
+     - ring_traffic
+     - not yet run
+   * - S4
+     - Error returns in consecutive cycles overflow the two-entry write buffer
+       and signs are lost without notice.
+     - medium
+     - The return rate is stated as at most one every second cycle, and drops
+       are counted in ERR_DROPPED.
+     - map_change
+     - not yet run
+   * - S5
+     - A port-map change in traffic applies the new map to vectors already in
+       flight, so their corrected samples leave on the wrong ports.
+     - high
+     - The map is applied at fft_first and carried with each vector, and the
+       first symbol under a new map makes no update.
+     - map_change
+     - not yet run

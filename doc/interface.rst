@@ -1,0 +1,502 @@
+.. -----------------------------------------------------------------------------
+.. interface.rst : Crewel-XTC ports, registers and ring protocol
+.. -----------------------------------------------------------------------------
+
+========================
+Crewel-XTC interface
+========================
+
+1 Overview
+==========
+
+``xtc_top`` takes one tone vector of four port samples on its FFT input, and
+returns the corrected vector on its output 11 core clock cycles after the last
+port's sample is captured. The port demappers return an error sign for every
+tone and port on the error input, and these signs adapt the coefficients on the
+tone's next pass. Registers and the coefficients are reached over an 8-bit
+register ring on its own clock. The hardened partition ``xtc_lane`` is
+instantiated four times inside ``xtc_top`` and has no ports on the chip.
+
+All rules below count core clock rising edges, unless a ring clock is named. An
+edge "captures" an input when the input pin register takes it, and "launches"
+an output when the output pin register changes.
+
+2 Ports of xtc_top
+==================
+
+The ports of ``xtc_top`` are listed in the following table, in the order of the
+RTL. Port p's 32-bit field is at bits [32p+31:32p], with I in the upper half.
+
+==============  ===  =====  ======================================================
+port            dir  width  description
+==============  ===  =====  ======================================================
+core_clk        in   1      core clock, 87.5 MHz
+core_rst_n      in   1      core reset, active low, asserted asynchronously
+fft_valid       in   1      a vector is presented
+fft_first       in   1      first vector of a symbol (reference timing)
+fft_tone        in   11     tone index (reference timing)
+fft_data        in   128    samples, port p at [32p+31:32p]
+out_valid       out  1      a corrected vector is presented
+out_tone        out  11     tone index of the corrected vector
+out_data        out  128    corrected samples, port order
+err_valid       in   1      an error return is presented
+err_tone        in   11     tone index of the error return
+err_sign        in   8      error signs, port p at [2p+1:2p] (I sign, Q sign)
+ring_clk        in   1      register ring clock, 25 MHz
+ring_rst_n      in   1      ring reset, active low, asserted asynchronously
+ring_in         in   8      ring bytes from the previous node
+ring_out        out  8      ring bytes to the next node
+scan_en         in   1      scan shift enable, 0 in functional mode
+test_mode       in   1      test mode, 0 in functional mode
+scan_in         in   13     scan chain inputs
+scan_out        out  13     scan chain outputs
+==============  ===  =====  ======================================================
+
+The timing budgets at the pins are given in the following table. They are
+relative to the clock named, and apply at the slow corner.
+
+=======================  ===========  =============  ===================================
+ports                    clock        budget         note
+=======================  ===========  =============  ===================================
+fft\_\*                  core_clk     input 4.6 ns   south edge
+err\_\*                  core_clk     input 5.7 ns   south edge, demappers farther away
+out\_\*                  core_clk     output 5.1 ns  south edge
+ring_in, ring_out        ring_clk     20 ns          west edge
+every port, shift mode   both, 40 ns  10 ns          scan shift at 25 MHz
+=======================  ===========  =============  ===================================
+
+3 Ports of xtc_lane
+===================
+
+The lane ports are listed in the following table. Every input and output is
+registered at the lane edge. The top decodes the lane of a coefficient access
+and raises ``bc_coef_req`` only at that lane. ``bc_upd_sign``, ``bc_adapt`` and
+``bc_coef_req`` are driven for each lane, and every other ``bc_`` input is
+shared by the four lanes.
+
+==============  ===  =====  ======================================================
+port            dir  width  description
+==============  ===  =====  ======================================================
+core_clk        in   1      core clock
+core_rst_n      in   1      core reset, synchronised inside the lane
+lane_id         in   2      tied to v at instance u_lane\ *v*
+scan_en         in   1      scan shift enable
+test_mode       in   1      test mode
+scan_in         in   2      scan chain inputs
+scan_out        out  2      scan chain outputs
+bc_valid        in   1      a tone passes
+bc_tone         in   11     tone index of the pass
+bc_data         in   128    current vector, line j at [32j+31:32j]
+bc_clear        in   1      clear running: rows read are replaced by the identity
+                            row and updates are dropped
+bc_clear_we     in   1      write the identity row at bc_clear_addr, only with
+                            bc_valid = 0
+bc_clear_addr   in   11     tone written by the clear
+bc_upd_valid    in   1      update bundle of the oldest held pass
+bc_upd_fresh    in   1      1: apply the update
+bc_upd_sign     in   2      this lane's error sign (I, Q)
+bc_upd_shift    in   4      step shift k of the tone
+bc_upd_data     in   128    previous vector x(t, n), line order
+bc_adapt        in   1      this lane's adaptation enable
+bc_coef_req     in   1      coefficient access for this lane, one cycle
+bc_coef_write   in   1      1: write, 0: read
+bc_coef_col     in   2      column j
+bc_coef_tone    in   11     tone t
+bc_coef_wdata   in   32     coefficient to write, {I, Q}
+rt_valid        out  1      corrected sample of this lane's line
+rt_data         out  32     corrected sample with rt_valid, coefficient read data
+                            with rt_coef_ack
+rt_coef_ack     out  1      coefficient access done, one cycle, never with
+                            rt_valid
+rt_skip         out  1      one cycle: an update was skipped for a timed-out
+                            access
+==============  ===  =====  ======================================================
+
+Every pass (``bc_valid``) is followed by exactly one update bundle
+(``bc_upd_valid``), in pass order, with ``bc_upd_fresh`` = 0 where no update
+applies. ``bc_upd_fresh`` is 1 only when the tone's sign-received flag was set,
+the lane's adaptation enable is set, no clear runs and the pass is not in the
+first symbol under a new port map. ``rt_valid`` is launched 6 cycles after the
+edge that captures ``bc_valid`` (E3 to E9 in Crewel-XTC specification,
+section 4).
+
+4 FFT input
+===========
+
+The FFT input takes one vector in a cycle with ``fft_valid`` = 1. The rules of
+the traffic are given in the following table.
+
+=======================  =======================================================
+rule                     value
+=======================  =======================================================
+input rate               at most one vector every second cycle: fft_valid is
+                         never 1 in two consecutive cycles (M = 2)
+symbol                   starts with a vector that has fft_first = 1
+tone order               each tone index at most once a symbol, in any order
+symbol length            at least 32 vectors, at most 2,048
+gaps                     symbols follow back to back or with gaps
+skew                     port p's field carries the sample of the tone presented
+                         SKEW[p] valid beats earlier, 0 to 16
+=======================  =======================================================
+
+Only cycles with ``fft_valid`` = 1 count as beats. ``fft_tone`` and
+``fft_first`` belong to the reference timing, so port p's sample of the tone
+presented at beat b arrives at beat b + SKEW[p]. A tone's vector is complete
+when the sample of the port with the largest skew is captured, and its latency
+counts from that edge.
+
+Vectors presented while the core is in reset, and at the first two core_clk
+rising edges after ``core_rst_n`` rises, are ignored. From the third edge on
+they are taken.
+
+5 Corrected output
+==================
+
+Every complete vector leaves on the output exactly once, in the order in which
+the vectors completed. The output of a vector whose last sample is captured at
+edge c is launched at edge c + 11, with ``out_valid`` = 1, its tone on
+``out_tone`` and the corrected samples in port order on ``out_data``. The bound
+is 14 cycles. ``out_valid`` is 0 in every other cycle and while the core is in
+reset. The corrected sample of port p is computed by the lane of the line that
+port p takes under the port map carried by the vector (section 11).
+
+While a clear runs, and on a tone's first pass after a clear, every coefficient
+row is the identity row, so each port's output equals its own input sample.
+
+6 Error-sign return
+===================
+
+6.1 Rate and buffering
+----------------------
+
+The error input takes one return in a cycle with ``err_valid`` = 1. A return
+holds the signs of one tone for all four ports, in port order. The return rate
+is the same as the input rate: ``err_valid`` is never 1 in two consecutive
+cycles.
+
+Accepted returns enter a two-entry write buffer in front of the error-sign
+store, which writes one entry in each cycle without a read. A return that finds
+the buffer full is dropped, the tone's flag and signs are left as they were,
+and ERR_DROPPED counts it. At the stated rate the buffer is never full, so a
+count in ERR_DROPPED shows returns faster than the stated rate.
+
+Error returns are ignored while a clear runs, while the core is in reset and
+at the first two core_clk rising edges after ``core_rst_n`` rises. An ignored
+return is not counted.
+
+6.2 Deadline
+------------
+
+A sign for tone t counts for tone t's next pass if it is captured at the error
+pin register no later than the edge that launches that next pass's corrected
+vector. If the next pass's last sample is captured at edge c, the deadline is
+edge c + 11, inclusive. A sign captured at the deadline edge itself is taken
+from the write buffer by forwarding, so it counts.
+
+The outcomes of returns that do not arrive once a symbol in time are given in
+the following table. Pass n+1 of tone t is the one that should use e(t, n).
+
+===========================  ===================================================
+case                         outcome
+===========================  ===================================================
+one return before deadline   pass n+1 updates the row from e(t, n) and x(t, n)
+repeated return              each return overwrites the earlier sign, and the
+                             update uses the last one captured before the
+                             deadline
+late return (after the       pass n+1 makes no update. The sign counts for pass
+deadline of pass n+1)        n+2, which pairs it with x(t, n+1), the vector of
+                             the wrong symbol
+missing return               the pass after it makes no update for the tone
+return for a tone that       the sign waits for the tone's next pass, and is
+does not pass                used with the last vector stored for it
+return during a clear        ignored
+===========================  ===================================================
+
+Each pass clears the tone's flag when it forms its update, whether or not a
+lane adapts. A history vector of zero, as left by a clear, gives an update of
+zero, so the row is unchanged.
+
+7 Registers
+===========
+
+7.1 Map
+-------
+
+The registers are in the core domain, with a 16-bit address and 32-bit data,
+and are reached over the register ring (section 8). They are listed in the
+following table.
+
+==============  ===========  ======  ============  ==============================
+address         name         access  reset         content
+==============  ===========  ======  ============  ==============================
+0x0000          ID           RO      0x5854_4301   design and version
+0x0004          CONTROL      RW      0x0000_0000   adaptation enables, clear
+0x0008          STATUS       RO      0x0000_0001   clear and change status
+0x000C          PORT_MAP     RW      0x0000_00E4   line to port map
+0x0010          SKEW         RW      0x0000_0000   per-port skew
+0x0020 + 4b     BAND_b       RW      0x0008_07FF   band b = 0 to 7, edge and shift
+0x0040          SKIPPED      RO      0x0000_0000   skipped updates
+0x0044          ERR_DROPPED  RO      0x0000_0000   dropped error returns
+0x8000-0xFFFF   COEF         RW      none          coefficient c_vj(t)
+==============  ===========  ======  ============  ==============================
+
+An access to any other address, and a write to a read-only register, ends with
+ERROR and changes nothing. Bits not listed below read as 0 and ignore writes.
+STATUS reads 0x0000_0001 after a core reset because the clear runs then.
+
+7.2 Fields
+----------
+
+The fields of the registers are given in the following table.
+
+==============  =========  ======  =======================================================
+register        bits       reset   field
+==============  =========  ======  =======================================================
+CONTROL         [3:0]      0       adapt: adaptation enable of lines 0 to 3
+CONTROL         [8]        0       clear: writing 1 starts a clear, reads 0, ignored
+                                   while a clear runs
+STATUS          [0]        1       clear_busy: a clear is running
+STATUS          [1]        0       map_pending: a written PORT_MAP waits for fft_first
+STATUS          [2]        0       skew_pending: a written SKEW waits for fft_first
+PORT_MAP        [2v+1:2v]  v       port that line v takes, v = 0 to 3
+SKEW            [5p+4:5p]  0       skew of port p in tones, 0 to 16
+BAND_b          [10:0]     2047    E_b, upper tone edge of band b, inclusive
+BAND_b          [19:16]    8       K_b, step shift of band b
+SKIPPED         [15:0]     0       updates skipped for timed-out coefficient accesses,
+                                   all lanes, saturating at 0xFFFF
+ERR_DROPPED     [15:0]     0       error returns dropped with the write buffer full,
+                                   saturating at 0xFFFF
+COEF            [31:16]    none    I part of c_vj(t), Q2.14
+COEF            [15:0]     none    Q part of c_vj(t), Q2.14
+==============  =========  ======  =======================================================
+
+A PORT_MAP value that is not a permutation of the four ports ends with ERROR
+and leaves the register unchanged. A SKEW value with any field over 16 ends
+with ERROR and leaves the register unchanged. PORT_MAP and SKEW read back the
+value last written, which may still be pending.
+
+A COEF address holds the lane v in bits [14:13], the column j in bits [12:11]
+and the tone t in bits [10:0]. For example, 0xA805 is c_12 of tone 5: lane 1,
+column 1. The outcome of a COEF access against traffic is given in section 9.
+The two counters are reset only by the core reset.
+
+8 Register ring protocol
+========================
+
+8.1 Bytes and frames
+--------------------
+
+The ring runs on ``ring_clk``. Every node passes ``ring_in`` to ``ring_out``
+one ring clock cycle later, except the bytes that it substitutes. The idle byte
+is 0x00. A frame is 8 consecutive bytes, B0 to B7. A byte with bit 7 set that
+arrives outside a frame starts one, and the next seven bytes belong to it
+whatever their value. This node's number is 1, and frames for any other node
+pass unchanged.
+
+The bytes of a frame are given in the following table.
+
+=======  ==========================================  =============================
+byte     host sends                                  this node returns
+=======  ==========================================  =============================
+B0       {1, op[1:0], 0, node[3:0]}                  unchanged
+B1       address [15:8]                              unchanged
+B2       address [7:0]                               unchanged
+B3       write data [31:24], otherwise 0x00          read data [31:24] on a poll
+                                                     that ends a read with DONE,
+                                                     otherwise unchanged
+B4       write data [23:16], otherwise 0x00          read data [23:16], as B3
+B5       write data [15:8], otherwise 0x00           read data [15:8], as B3
+B6       write data [7:0], otherwise 0x00            read data [7:0], as B3
+B7       0x00                                        status
+=======  ==========================================  =============================
+
+The operation codes are 0 for a read, 1 for a write and 2 for a poll. The
+address and data bytes of a poll are ignored.
+
+8.2 Status codes
+----------------
+
+The status codes returned in B7 are given in the following table.
+
+=====  ========  ============================================================
+code   name      meaning
+=====  ========  ============================================================
+0x01   ACCEPTED  request: the read or write has started
+0x02   DONE      poll: the access has finished, with read data in B3 to B6
+                 for a read
+0x03   BUSY      request: an earlier request is still outstanding, so this one
+                 is ignored. Poll: the access is still running
+0x04   ERROR     request: the core is in reset, nothing is started. Poll: the
+                 access was refused (section 7), or the core was reset while
+                 it ran
+0x05   IDLE      poll: no request is outstanding
+=====  ========  ============================================================
+
+8.3 Polling sequence
+--------------------
+
+At most one request is outstanding. It starts with a request frame answered
+ACCEPTED, and ends with the poll answered DONE or ERROR. A host performs an
+access as follows:
+
+1. Send a read or write frame, and read B7 of the returned frame.
+2. On BUSY, poll until the earlier request ends, then repeat step 1. On ERROR,
+   the core is in reset, so wait and repeat step 1.
+3. On ACCEPTED, send poll frames until B7 is DONE or ERROR.
+4. For a read that ends with DONE, take the data from B3 to B6 of that frame.
+
+For example, a write of 0x0000_0003 to CONTROL (enabling lines 0 and 1) and
+its polls return these frames:
+
+=========  ==================================  ======================
+frame      sent B0 to B7                       returned B7
+=========  ==================================  ======================
+write      A1 00 04 00 00 00 03 00             01 (ACCEPTED)
+poll       C1 00 00 00 00 00 00 00             03 (BUSY), or 02
+poll       C1 00 00 00 00 00 00 00             02 (DONE)
+poll       C1 00 00 00 00 00 00 00             05 (IDLE)
+=========  ==================================  ======================
+
+A register access ends within a few ring clock cycles of its request, so the
+first or second poll returns DONE. A COEF access waits for its tone to pass,
+which can take up to the timeout of section 9 (about 47 us).
+
+8.4 Crossing into the core
+--------------------------
+
+The ring slave holds the operation, address and data of a request in
+registers without reset, and raises a request level towards the core. The
+core answers with an acknowledge level and a busy level (an operation is
+running or the acknowledge is high), and both cross into the ring domain
+through two-stage synchronisers. The ring-side synchroniser of busy resets to
+1. The slave changes the held request data or raises the request only while the
+request is low and the synchronised busy is low, also after its own reset. The
+core's record of the request resets to 1, so a request still high through a
+core reset is not taken as new.
+
+9 Coefficient access against traffic
+====================================
+
+Each coefficient bank takes one read and one write per tone pass. A ring
+access to coefficient (v, j, t) is sent to lane v and is served by tone t's
+next pass, with the outcomes given in the following table.
+
+=========================  =====================================================
+case                       outcome
+=========================  =====================================================
+write                      replaces coefficient j in tone t's next write-back.
+                           The update of that one coefficient is cancelled, and
+                           the other three follow the normal rule. With no fresh
+                           update, the write-back writes only coefficient j.
+                           DONE follows the write
+read                       returns coefficient j as read by tone t's next pass,
+                           the value before that pass's update
+tone t does not pass       after 4,096 core cycles from the request, the access
+                           takes the write cycle of the next tone slot. The
+                           update that slot would have written is dropped and
+                           SKIPPED counts it
+timeout with tone t held   if tone t is held for its update at that moment, the
+for its update             access waits for that write-back and is served there
+                           as a normal write or read, so nothing is skipped
+access during a clear      held until the clear ends, then performed and
+                           acknowledged
+=========================  =====================================================
+
+Because only one ring request is outstanding, two coefficient accesses never
+meet. A clear is started by a ring write to CONTROL, so a clear command never
+meets a pending coefficient access either. A dropped update leaves that tone's
+row as it was for one pass.
+
+10 Clear
+========
+
+A clear starts when the core reset ends and on a write of 1 to CONTROL.clear.
+STATUS.clear_busy is 1 from the start to the end of the clear. A clear command
+while a clear runs is ignored, and the write still sets CONTROL.adapt.
+
+While the clear runs:
+
+- every tone that passes is corrected with the identity row, so its output is
+  its own input,
+- no coefficient is updated,
+- error returns are ignored,
+- coefficient accesses are held,
+- other register accesses proceed.
+
+The clear writes one tone address in every broadcast cycle without a tone. It
+ends after 2,048 such cycles, which is 2,048 cycles without traffic and 4,096
+cycles at the full input rate. After it every coefficient row is the identity
+row, every history vector and error sign is zero, and every sign-received flag
+is clear. The first pass of each tone after a clear makes no update, because
+its flag is clear.
+
+11 Port map and skew changes
+============================
+
+A write to PORT_MAP or SKEW is stored at once and sets its pending bit in
+STATUS. The new value takes effect with the next vector presented with
+``fft_first`` = 1, and the pending bit is then cleared. Vectors already in the
+design keep the map that they entered with, because the map is carried with
+each vector to the inverse crossbar. Every output is therefore mapped with the
+same map as its input.
+
+The passes of the first symbol under a new port map make no update, because
+the previous vectors and the returned signs of the symbol before were mapped
+with the old map. The sign-received flags are still cleared by those passes.
+Updates resume from the second symbol under the new map.
+
+A new skew applies from the beat that carries ``fft_first``. Samples of the
+previous symbol that are still outstanding at that beat are lost together with
+their tones, which then give no output.
+
+12 Resets
+=========
+
+The design has two resets, one for each clock domain. Both are asserted
+asynchronously and released through a two-stage synchroniser in their own
+domain. Each must be held low for at least 4 ring_clk periods (160 ns), with
+both clocks running. That length covers the two synchroniser stages of either
+domain and the handshake between them, and at 14 core cycles it flushes every
+station of the core pipeline.
+
+What each reset does alone is given in the following table.
+
+==================  ==========================================================
+reset               outcome
+==================  ==========================================================
+core_rst_n alone    every core-domain register, both levels, returns to its
+                    reset value. Vectors and updates in flight are lost, and
+                    out_valid is 0. FFT and error inputs are ignored. The ring
+                    slave keeps forwarding bytes, a new request gets ERROR and
+                    an outstanding one ends with ERROR. The clear starts when
+                    the reset ends
+ring_rst_n alone    the ring slave's frame state returns to idle and a frame in
+                    progress is lost. ring_out carries idle bytes while the
+                    reset is low. An access already running in the core
+                    completes, its response is discarded, and the slave takes
+                    no new request until the core's busy level is low. Core
+                    traffic and adaptation continue unchanged
+both                as the core reset, and the ring slave starts idle
+==================  ==========================================================
+
+No port accepts a transfer while the logic behind it is in reset. The first
+accepted core cycle after the core reset is the third core_clk rising edge
+after ``core_rst_n`` rises, and a ring request made before the core's released
+reset has crossed into the ring domain gets ERROR. In test mode
+(``test_mode`` = 1) the synchronisers are bypassed and the reset pins act at
+once.
+
+13 Test ports
+=============
+
+``scan_en`` and ``test_mode`` must both be 0 in functional mode and both be 1
+in scan shift. Scan shift runs at 25 MHz on both clocks. The chains are
+numbered in the following table.
+
+==============  ======================================
+scan_in bit     chain
+==============  ======================================
+[3:0]           top, core clock
+[4]             top, ring clock
+[5+2v+1:5+2v]   lane v (instance u_lane\ *v*)
+==============  ======================================

@@ -1,0 +1,595 @@
+.. -----------------------------------------------------------------------------
+.. specification.rst : Crewel-XTC design specification
+.. -----------------------------------------------------------------------------
+
+=============================
+Crewel-XTC specification
+=============================
+
+1 Design
+========
+
+Crewel-XTC is the upstream vectoring crosstalk canceller of a 4-port VDSL2 line
+card, built in IHP SG13G2 and clocked at 87.5 MHz. The chip vectors one group of
+four lines, so this block is the whole canceller. The four port FFTs deliver one
+tone vector at most every second cycle. For every tone, the sample of each
+victim line is corrected with one row of a 4x4 complex coefficient matrix, and
+the matrix is adapted by sign-error LMS from the error signs that the port
+demappers return one symbol later.
+
+The design has two levels. The top level ``xtc_top`` holds the input and output
+stations, the alignment FIFOs, the port-mapping crossbar, the history and
+error-sign stores, the broadcast and return stations, the clear engine, the
+registers and the register-ring slave. Four instances of one hardened
+partition, ``xtc_lane``, each hold one victim line's coefficient row in two
+SRAMs, together with the complex MACs, rounding and the coefficient update.
+Instances ``u_lane0`` to ``u_lane3`` serve logical lines 0 to 3.
+
+The main figures of the design are listed below.
+
+======================================  =========================================
+item                                    value
+======================================  =========================================
+process                                 IHP SG13G2, slow corner 1.08 V, 125 C
+core clock                              87.5 MHz (11.428 ns)
+register ring clock                     25 MHz, asynchronous to the core clock
+tones                                   up to 2,048, 11-bit tone index
+input rate                              one vector every second cycle
+latency                                 11 cycles (bound 14)
+complex multipliers a lane (M)          2
+SRAM macros                             11 (ten 2048x64, one 1024x16)
+planned cells                           76,000 (four lanes of 16,000, top 12,000)
+die                                     about 5,400 x 2,700 um
+======================================  =========================================
+
+Everything that is seen at the ports and registers, with the outcome of every
+collision between requests, is specified in Crewel-XTC interface. This document
+specifies the function, the structure and the physical plan.
+
+2 Function and formats
+======================
+
+2.1 Formats
+-----------
+
+Samples and coefficients are fixed-point complex numbers packed into 32-bit
+words with I in the upper half. The formats are given in the following table.
+
+=======================  =========================================================
+item                     format
+=======================  =========================================================
+sample x, output y       16-bit signed I and Q, Q1.15, word {I[31:16], Q[15:0]}
+coefficient c            16-bit signed I and Q, Q2.14, word {I[31:16], Q[15:0]}
+identity row of lane v   c_vv = {16'h4000, 16'h0000} (1.0), every other c_vj = 0
+error sign of port p     2 bits, bit 1 set when the error's I part is negative,
+                         bit 0 set when its Q part is negative
+step shift k             4 bits, 0 to 15, chosen by tone band
+=======================  =========================================================
+
+A sign bit b stands for s = -1 when b = 1 and s = +1 when b = 0.
+
+2.2 Correction
+--------------
+
+Lane v computes the product sum of its coefficient row and the disturber vector
+x of the tone, exactly and at full width:
+
+.. code-block:: text
+
+   S_I = sum over j of (cI_vj * xI_j - cQ_vj * xQ_j)
+   S_Q = sum over j of (cI_vj * xQ_j + cQ_vj * xI_j)
+
+The output is rounded half up and saturated separately for I and Q:
+
+.. code-block:: text
+
+   y = sat16((S + 2^13) >>> 14)
+
+where sat16 limits to the range -32768 to 32767. With the identity row the
+output equals the lane's own sample.
+
+2.3 Adaptation
+--------------
+
+On a tone's pass in symbol n+1, the lane reads c(t), corrects the tone with it,
+and then writes back the update formed from the error sign e_v(t, n) and the
+previous vector x(t, n). The written value is first used on the tone's next
+pass. Every coefficient of the row is updated, the diagonal included:
+
+.. code-block:: text
+
+   t_I = s_I * xI_j + s_Q * xQ_j          (18-bit signed)
+   t_Q = s_Q * xI_j - s_I * xQ_j
+   d   = (t + 2^k) >>> (k + 1)            (round half up)
+   c   = sat16(c - d)                     (I and Q separately)
+
+This is c_vj minus 2^-k csgn(e_v) conj(x_j) in the coefficient's scale, and it
+needs adders only.
+
+The step shift comes from eight bands. Band b has an inclusive upper tone edge
+E_b and a shift K_b, and tone t takes K_b of the lowest b with t <= E_b. A tone
+above every edge takes K_7.
+
+The top keeps a sign-received flag for each of the 2,048 tones. An accepted
+sign write sets it. A pass of the tone clears it when the pass forms its
+update, whether or not any lane adapts, and the clear resets every flag. An
+update is applied in lane v only when all of the following hold:
+
+- CONTROL.adapt[v] is set,
+- the tone's flag was set when the pass formed its update,
+- no clear is running,
+- the pass is not in the first symbol under a new port map.
+
+A pass that does not meet these conditions leaves the row unchanged. Without
+the flag, a missing or late sign would be paired with the wrong symbol's vector.
+
+2.4 Clear
+---------
+
+A clear writes the identity row into every coefficient bank, zero into the
+history store and the error-sign store, and resets every sign-received flag. It
+runs when the core reset ends and when CONTROL.clear is written with 1. While it
+runs, the lanes substitute the identity row for every row they read and drop
+every update, so each output is its port's own sample.
+
+The clear has one 11-bit address counter. The counter advances in every
+broadcast cycle that carries no tone, and every store applies the same write in
+its own free cycle at a fixed offset from that cycle. After address 2047 the
+clear ends. At the full input rate every other cycle is free, so a clear ends
+within 2,048 tone slots (4,096 cycles).
+
+3 Units
+=======
+
+Each unit is one module in its own file. The units of both levels are listed in
+the following table.
+
+=================  =====  ======================================================
+unit               level  content
+=================  =====  ======================================================
+input stations     top    pin registers for the FFT input and the error return
+alignment          top    four per-port FIFOs of 16 x 32 bits and a tone FIFO,
+                          absorbing a skew of 0 to 16 tones a port
+crossbar           top    port-to-line map of samples and error signs, inverse
+                          map of the outputs
+history store      top    two 2048x64 SRAMs holding the previous vector x(t, n)
+error-sign store   top    one 1024x16 SRAM (two tones a word), a two-entry
+                          write buffer and 2,048 sign-received flags
+band lookup        top    tone to step shift
+broadcast          top    stations driving the current vector, the update
+                          bundle, the clear and coefficient accesses to the lanes
+return and output  top    return station, inverse crossbar, output pin register
+clear engine       top    address counter and clear sequence
+registers          top    control, status and band registers, coefficient-access
+                          sequencing
+ring slave         top    ring protocol on the ring clock and the handshake into
+                          the core domain
+coefficient banks  lane   two 2048x64 SRAMs holding the lane's row
+complex MACs       lane   M = 2 complex multipliers of two stages, product sum,
+                          rounding
+update             lane   row FIFO of 8 entries, sign terms, shift, saturation
+                          and write-back
+=================  =====  ======================================================
+
+The top's register side is split into the ring slave (``xtc_ring_slave``, ring
+clock), the core side of the handshake (``xtc_ring_bridge``) and the registers
+with coefficient-access sequencing (``xtc_regs``).
+
+4 Pipeline and latency
+======================
+
+4.1 Stations
+------------
+
+The latency is counted from the core clock edge E0 that captures the last
+port's sample of a tone at the input pin register, to the edge that launches
+the tone's corrected vector at the output pins. Every crossing between the
+levels is registered on both sides, and the SRAM read data are registered at
+the macro's pins. The stations are given in the following table.
+
+=====  ==============================================  =====  =================================
+edge   station                                         level  place
+=====  ==============================================  =====  =================================
+E0     input pin register (fft\_ and err\_ inputs)     top    strip centre, at the south pins
+E1     aligned and mapped vector                       top    strip centre
+E2     broadcast station, drives bc\_                  top    north edge of the strip
+E3     lane input register                             lane   lane south pins
+E4     coefficient SRAMs take the address              lane   bank pins
+E5     read register                                   lane   bank pins
+E6     first complex product pair (lines 0 and 1)      lane   band between the banks
+E7     second pair (lines 2 and 3), first pair summed  lane   band between the banks
+E8     product sum                                     lane   band between the banks
+E9     rounded sum, lane output register (rt\_)        lane   lane south pins
+E10    return station                                  top    north edge of the strip
+E11    inverse crossbar, output pin register           top    strip centre, at the south pins
+=====  ==============================================  =====  =================================
+
+The corrected vector therefore leaves L = 11 cycles after E0. Against the
+bound of 14 cycles this leaves three spare stations, which layout may spend on
+the broadcast or return path. A tone's SRAM read is issued in the cycle after
+E3, without waiting for a slot phase, so the latency does not depend on the
+spacing of the input vectors.
+
+With two multipliers a lane, each multiplier takes two products of a tone, one
+in each cycle of the tone's two-cycle slot. The two pairs are therefore a cycle
+apart, and the sum of the second pair closes at E8.
+
+4.2 Update path
+---------------
+
+The error sign for a pass must be captured no later than the edge that launches
+that pass's corrected vector (E11 of the pass), so the update can only be
+formed after E11. The top reads the error-sign store after that edge, merges a
+buffered write to the same word, reads the flag, and sends one update bundle to
+the lanes for every pass, in pass order. A bundle carries the fresh bit, the
+lane's sign, the step shift and the previous vector x(t, n), line order.
+
+The lane holds the row it read for the output in a FIFO of 8 entries (row 128
+bits, tone 11 bits, identity flag) and pops one entry for each bundle. The
+entry is pushed at E5 and popped when the bundle passes the lane input
+register. At the full input rate a tone enters every second cycle, so the FIFO
+holds about 7 entries in steady state and one entry is spare.
+
+The history store's read of x(t, n) is timed so that the previous vector
+arrives with its bundle. The update stages then compute the sign terms, shift,
+subtract and saturate, and write the new row in the next write cycle of the
+banks.
+
+4.3 Throughput
+--------------
+
+A lane takes one tone every 4/M cycles, which is one every second cycle at
+M = 2. The input has no backpressure, so the input rate is stated at that
+figure. A symbol of 2,048 tones then takes 2 x 2,048 = 4,096 cycles of input.
+
+The bench's figure ``symbol_cycles`` counts from the edge that captures the
+last port's sample of a symbol's first tone to the edge that launches its last
+corrected vector. The last tone is captured 2 x 2,047 = 4,094 cycles after the
+first, and leaves L cycles later:
+
+.. code-block:: text
+
+   symbol_cycles = 2 x 2,047 + 11 = 4,105
+
+The goal bounds M x symbol_cycles at 8,220, which is (4,096 + 14) x 2. At
+M = 2 the design gives 8,210. At M = 1 a tone would enter every fourth cycle,
+giving 4 x 2,047 + 11 = 8,199, which also meets the goal. Port skew does not
+enter the figure, because it counts from the last port's sample.
+
+5 Memories
+==========
+
+5.1 Macros
+----------
+
+All memories are single-port IHP macros, each behind its own wrapper, with
+A_DLY tied high and the BIST port tied off. The macros are listed in the
+following table.
+
+================  ==================================  =====  ===============  ==================
+store             macro                               count  size (um)        word
+================  ==================================  =====  ===============  ==================
+coefficient bank  RM_IHPSG13_1P_2048x64_c2_bm_bist    8      784.48 x 626.70  bank 0 {c_v0, c_v1},
+                                                                              bank 1 {c_v2, c_v3}
+history           RM_IHPSG13_1P_2048x64_c2_bm_bist    2      784.48 x 626.70  bank 0 {x_0, x_1},
+                                                                              bank 1 {x_2, x_3}
+error signs       RM_IHPSG13_1P_1024x16_c2_bm_bist    1      236.80 x 336.46  tone t at address
+                                                                              t[10:1], byte t[0]
+================  ==================================  =====  ===============  ==================
+
+The 2048x64 banks are addressed by tone. The macros are placed only in R0, MX,
+MY or R180, so that their vertical Metal4 supply pins stay vertical and Metal5
+straps can cross them. The macros block Metal1 to Metal4 and leave Metal5 free
+above them.
+
+5.2 Store ordering
+------------------
+
+Every SRAM port does at most one read and one write in each two-cycle tone
+slot. The scheduler of each store issues a read in the cycle that the tone
+needs it and places writes in cycles without a read, and MEN, REN and WEN are
+low in idle cycles. The stores differ in how a read meets a write to the same
+address:
+
+- The history store reads x(t, n) before it writes x(t, n+1) to the same
+  address, and never forwards the write to the read.
+- The error-sign store forwards a buffered write, merged under its bit mask,
+  to a read of the same word.
+- The coefficient banks write the update of a pass back in a later free cycle.
+  A ring write replaces the update of its coefficient, and a ring read takes
+  the read data of its tone's pass. The outcomes, with the timeout of an
+  access whose tone does not pass, are given in Crewel-XTC interface,
+  section 9.
+
+5.3 SRAM timing
+---------------
+
+At the slow corner the 2048x64 gives its read data 9.0 to 9.3 ns after its
+clock pin, against a period of 11.428 ns. The read register therefore sits at
+the macro's output pins, and the SRAM clock pins are clocked 0.25 to 0.50 ns
+before the flip-flops' mean (section 7). The worst read path has the latest
+SRAM clock (0.25 ns early) against the earliest capturing flop (0.15 ns before
+the mean):
+
+.. code-block:: text
+
+   slack = 11.428 - 9.3 - 0.34 (uncertainty) + (0.25 - 0.15)
+         = 1.888 ns, before the register's setup time and the wire
+
+The SRAM inputs need 0.85 ns (address and enables) to 1.05 ns (data and bit
+mask) of hold at the slow corner, and about 0.34 ns at the fast one. The early
+SRAM clock gives at least 0.25 - 0.15 = 0.10 ns towards it, so a data pin
+still needs 1.05 + 0.05 - 0.10 = 1.00 ns of path from its launching flop at the
+slow corner. About one delay cell (sg13g2_dlygate4sd3_1, 16.33 um2) is planned
+on each SRAM input.
+
+6 Clocks, modes and resets
+==========================
+
+The design has two clocks, which are listed in the following table.
+
+=====  ============  =====================================  ==========
+clock  port          functional mode                        shift mode
+=====  ============  =====================================  ==========
+core   ``core_clk``  11.428 ns (87.5 MHz), slow corner      40 ns
+ring   ``ring_clk``  40 ns, asynchronous to the core clock  40 ns
+=====  ============  =====================================  ==========
+
+Setup uncertainty is 0.34 ns and hold uncertainty 0.05 ns in both modes. Timing
+is met at the slow corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C).
+
+The modes are ``func`` and ``shift``. The shift mode holds ``scan_en`` and
+``test_mode`` at 1 by case analysis, and the functional mode holds them at 0.
+
+The only crossings between the clocks are those of the register ring. Requests
+cross into the core domain by a four-phase request and acknowledge handshake
+with held data, and every crossing is either a two-stage synchroniser or data
+that one qualifies. The core domain's reset state crosses into the ring domain
+as a synchronised level.
+
+``core_rst_n`` and ``ring_rst_n`` are active low, asserted asynchronously and
+released through a two-stage synchroniser in their own domain. Each lane has
+its own synchroniser on ``core_rst_n``. With ``test_mode`` = 1 the synchronisers
+are bypassed and the reset pin drives the flops directly, so that scan controls
+every reset. What each reset does alone, and its minimum length, are given in
+Crewel-XTC interface, section 12.
+
+7 Clock budgets
+===============
+
+The core clock enters at the middle of the south edge and is built as a
+designed tree. A trunk from the pin feeds a balanced tree to the four lane
+clock pins and to the top's own sinks, and each lane builds its own tree from
+its clock pin. The budgets at the slow corner, counted from ``core_clk``, are
+given in the following table.
+
+==========================  ===============================================
+point                       arrival
+==========================  ===============================================
+each lane clock pin         2.0 ns, the four within 0.05 ns
+lane and top flip-flops     3.5 ns +/- 0.15 ns (3.35 to 3.65 ns)
+SRAM clock pins, both       0.25 to 0.50 ns before the flip-flops' mean
+levels                      (3.00 to 3.25 ns)
+==========================  ===============================================
+
+The limits follow from the table:
+
+.. code-block:: text
+
+   insertion = latest flop             = 3.65 ns   (limit 5.1 ns, 1.45 ns spare)
+   skew      = 3.65 - 3.00             = 0.65 ns   (limit 0.7 ns, 0.05 ns spare)
+
+Both figures are taken flat over every flip-flop and SRAM clock pin of the core
+domain, across both levels. Inside a lane the budget is therefore 1.5 ns from
+the lane clock pin to its flip-flops and 1.0 to 1.25 ns to its SRAM clock pins,
+the same for all four instances.
+
+Top stations and lane input registers are balanced to the same mean, so the
+hold margin across the partition edge is set by the spread of +/- 0.15 ns and
+the hold uncertainty. A path from a top station to the nearest lane can see
+0.30 + 0.05 = 0.35 ns against it, which a short path does not cover. About one
+delay cell a bit is planned there. Counting the lane inputs (4 x 337 bits), the
+returns (4 x 35 bits) and the inputs of the SRAMs (10 x 143 and 45 bits), about
+2,960 delay cells of 16.33 um2 give about 48,000 um2 of hold buffers. The limit
+is 10% of the cell area, about 156,000 um2 at the planned 76,000 cells of about
+20.5 um2.
+
+8 Floorplan
+===========
+
+8.1 Top
+-------
+
+The top is a 2:1 rectangle with its long edge south, where every wide interface
+lies. The four lanes stand in a row along the north edge, and the top's own
+logic and SRAMs fill a strip along the south. The main sizes follow from the
+lane outline (section 8.2):
+
+.. code-block:: text
+
+   width  = 4 x 1,320 (lanes) + 3 x 30 (channels) + 2 x 15 (ends) = 5,400 um
+   height = 5,400 / 2                                             = 2,700 um
+   strip  = 2,700 - 1,910 (lanes) - 30 (channel) - 30 (north edge) = 730 um
+
+The die is then 14.58 mm2, and the strip 5,400 x 730 um = 3.94 mm2. Its
+contents are placed as given in the following table.
+
+===================================  ==========================================
+region                               content
+===================================  ==========================================
+strip centre, over the south pins    input stations, alignment, crossbar,
+                                     broadcast and return stations, output
+                                     registers
+strip, either side of the centre     history SRAMs 0 and 1, pins facing the
+                                     centre logic
+strip, beside the error inputs       error-sign SRAM and its scheduler
+strip, west end                      ring slave and registers, near the ring
+                                     pins
+strip, north edge                    routing band carrying the broadcast west
+                                     and east to the lanes' pin spans
+===================================  ==========================================
+
+The strip's macros take 2 x 491,634 + 79,674 = 1,062,941 um2. With the top's
+own logic at about 15,500 cells of 20.5 um2, the strip is filled to about 35%,
+which leaves room for the routing band and the hold buffers.
+
+The history SRAMs stand 626.70 um tall in a 730 um strip, which leaves about
+100 um at its north edge. The band carries 333 shared broadcast bits, 8 bits
+for each lane on its side, and 2 x 35 return bits each way, about 411 wires.
+On two horizontal layers at a pitch of 0.42 um that needs about 86 um, so it
+fits above the SRAMs and can spread onto Metal5 over them. The broadcast
+reaches the lanes at unequal distances, from about 300 to 2,400 um from the
+strip centre.
+
+8.2 Lane
+--------
+
+The lane outline is fixed at RTL freeze by a starting utilisation of 52%,
+(cell area + macro area) / core area, from the netlist entering the floorplan,
+and it is the same for all four instances. The planned outline is
+1,320 x 1,910 um:
+
+.. code-block:: text
+
+   core area       = 1,320 x 1,910               = 2,521,200 um2
+   macro area      = 2 x 784.48 x 626.70         =   983,267 um2 (39%)
+   cell area @ 52% = 0.52 x 2,521,200 - 983,267  =   327,757 um2
+   per cell        = 327,757 / 16,000            =      20.5 um2
+
+The lane is laid out in two columns. The west column, 784.48 um wide, holds
+coefficient bank 0 at the north edge in R0 and bank 1 below it in MX, so that
+both face their pins (on the macros' lower edge) into a logic band between
+them. The two banks take 2 x 626.70 = 1,253.4 um of the height, which leaves
+656.6 um for the band. The band holds the read registers, the complex MACs and
+the update. The east column, 1,320 - 784.48 = 535.5 um wide, holds the boundary
+registers and the path from the south pins to the band.
+
+8.3 Pins
+--------
+
+Every wide interface of the top is on the south edge, in the port DSP's order
+and interleaved by port. From west to east, port p's group holds its input
+sample, its corrected output and its error sign. The shared fields (valids,
+tones and ``fft_first``) stand between the groups of ports 1 and 2, with
+``core_clk`` at the middle of the edge. The ring and test ports are on the
+west edge.
+
+Each lane's signal pins lie on its south edge within the east column's span,
+facing the strip. Lanes 2 and 3 may be mirrored to bring their pins nearer the
+centre, if their layout is otherwise unchanged.
+
+9 Power grid
+============
+
+In this kit Metal1, Metal5 and TopMetal2 run east-west and TopMetal1
+north-south. Both levels have Metal1 rails joined to vertical TopMetal1 straps,
+and Metal5 straps crossing every SRAM's vertical Metal4 supply pins, joined to
+TopMetal1. The lane's supply pins are its TopMetal1 straps. The top adds
+east-west TopMetal2 straps over the whole die, which join its own TopMetal1
+straps and the lanes' TopMetal1 pins. The top is fed at the west and east ends
+of its TopMetal2 straps, which are its power sources. Signals use Metal1 to
+Metal5 at both levels.
+
+The static drop of 3% a rail is shared as 1.5% for the top and 1.5% for the
+lane, because the drops of the two levels add. The top's share is checked with
+TopMetal2 straps 10 um wide, one of each net every 100 um, at an estimated
+200 mW:
+
+.. code-block:: text
+
+   straps a net   = 2,700 / 100                   = 27
+   current each   = 200 mW / 1.2 V / 27           = 6.2 mA
+   strap R        = 0.0145 ohm/sq x 5,400 / 10    = 7.83 ohm
+   drop at centre = 6.2 mA x 7.83 ohm / 8         = 6.1 mV  (0.5% of 1.2 V)
+
+The factor 8 applies to a strap loaded evenly and fed at both ends. The
+remaining 1% of the top's share covers the vias and TopMetal1. The power figure
+is an estimate until the workload run gives the activity.
+
+10 Test
+=======
+
+The design has full scan with the kit's scan flip-flops, swapped in after the
+floorplan and stitched by placement. No chain crosses a clock domain or a level.
+The 13 chains are listed in the following table.
+
+===================  ============  =====================================
+scan_in / scan_out   level         domain
+===================  ============  =====================================
+[3:0]                top           core clock
+[4]                  top           ring clock
+[5+2v+1:5+2v]        lane v        core clock, two chains in each lane
+===================  ============  =====================================
+
+Each level ties its own ``scan_out`` bits low in the RTL, and the top wires the
+lane chains through. Shift runs at 25 MHz.
+
+Clock gates are ``sg13g2_slgcp_1`` behind the wrapper ``xtc_clock_gate``, with
+``scan_en`` on the test enable. Gated groups are kept large (tens of flops or
+more):
+
+- the lane pipeline, enabled by a valid tone,
+- the lane update path, enabled by the lane's adaptation enable or any update
+  stage still valid, so that clearing the enable lets updates in flight finish,
+- each store's scheduler,
+- the ring slave's frame logic.
+
+11 Sizing
+=========
+
+The planned sizes are 16,000 cells a lane and 12,000 for the top's own logic,
+76,000 in all. The sign-received flags (2,048 flip-flops and their access)
+add about 3,500 cells to the top, and the row FIFO adds about 900 flip-flops to
+each lane, so both estimates are expected to rise. The locked cell figures are
+ceilings at twice the estimates (32,000 a lane, 24,000 for the top), because
+synthesis settings alone move the count by half. The counts are reported
+against the estimates.
+
+M = 2 is planned. If the first synthesis is far from the lane estimate, M is set
+within 1 to 2 to come nearest it, and the planned size is corrected rather than
+padded or cut. At M = 1 the input rate becomes one vector every fourth cycle.
+
+The measured figures are listed in the following table.
+
+==============================  ====================  =================
+figure                          plan                  measured
+==============================  ====================  =================
+lane cells                      16,000                to be measured
+top cells, own logic            12,000                to be measured
+lane outline                    1,320 x 1,910 um      to be measured
+lane utilisation at floorplan   52%                   to be measured
+latency (latency_cycles)        11                    to be measured
+symbol_cycles at M = 2          4,105                 to be measured
+==============================  ====================  =================
+
+12 Verification
+===============
+
+The reference model is bit-exact to sections 2 and 4, and it writes the
+expected outputs and coefficients of every bench run. The self-checking
+testbench drives ``xtc_top`` from those files and checks every corrected
+vector, every ring response and the final coefficients. Every traffic run
+prints ``FIGURE latency_cycles``, the worst latency of the run, and the
+workload run also prints ``FIGURE symbol_cycles`` and
+``FIGURE lane_multipliers``. The goals bound the worst latency over all runs at
+14 and ``symbol_cycles`` x M at 8,220.
+
+The bench runs are listed in the following table.
+
+=============  ================================================================
+run            content
+=============  ================================================================
+workload       three back-to-back symbols at the full rate, adaptation on
+skew           workload at port skews of 0, 5, 11 and 16 tones
+history        random data over three symbols, previous vector and
+               coefficients checked after each
+deadline       signs returned just before, at and just after the deadline
+signs          repeated, missing and late signs, short symbols
+ring_traffic   ring reads and writes at the full rate, timeouts, clear
+adapt_gate     adaptation enable cleared and set in mid-symbol
+spacing        tones three cycles apart, one port at 16 tones of skew
+first_cycles   traffic from the first accepted cycle after the core reset
+resets         each reset alone and both, in mid-traffic and in the handshake
+map_change     port-map and skew changes in traffic, fast error returns
+random         random traffic, gaps and register accesses
+=============  ================================================================
