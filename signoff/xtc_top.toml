@@ -1,0 +1,106 @@
+# -----------------------------------------------------------------------------
+# xtc_top.toml : top level sign-off configuration
+# -----------------------------------------------------------------------------
+include = "signoff/xtc_top.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/xtc_top/synth.v"
+def   = "build/xtc_top/final.def"
+gds   = "build/xtc_top/final.gds"
+
+# =============================================================================
+# Modes
+# =============================================================================
+[[mode]]
+name = "func"
+sdc  = ["constraints/xtc_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/xtc_top.shift.sdc"]
+
+# =============================================================================
+# Ports
+# =============================================================================
+# Clock, reset and test ports in functional mode: the same driver and load as
+# the budgeted interfaces
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+# Scan ports in functional mode carry no data and keep a nominal budget
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_ns  = [0.0, 1.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 1.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+# =============================================================================
+# Macros
+# =============================================================================
+[[macro]]
+name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x16_c2_bm_bist"
+
+[[macro]]
+name = "xtc_lane"
+lef  = "build/xtc_lane/xtc_lane.lef"
+gds  = "build/xtc_lane/final.gds"
+lib  = { slow = "build/xtc_lane/xtc_lane_slow.lib", typical = "build/xtc_lane/xtc_lane_typ.lib", fast = "build/xtc_lane/xtc_lane_fast.lib" }
+
+# =============================================================================
+# Crossings
+# =============================================================================
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "asserted asynchronously, released through a two-stage synchroniser in each domain and each lane"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "ring_rst_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses the synchronisers, and the resets are held inactive while the chains shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_slave.req"]
+reason = "four-phase request into the core domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_slave.req_write", "u_ring_slave.req_address", "u_ring_slave.req_data"]
+reason = "held while req is high and the channel is busy, sampled once after the synchronised req rises"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_bridge.ack", "u_ring_bridge.busy", "u_core_reset_sync.released"]
+reason = "acknowledge, busy level and core_ready into the ring domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_bridge.resp_error", "u_ring_bridge.resp_data"]
+reason = "held by the bridge while ack is high, taken when the synchronised ack rises"
+
+# =============================================================================
+# Inserted logic
+# =============================================================================
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after placement, lane chains rewired through"
