@@ -155,10 +155,15 @@ module xtc_regs (
   // Configuration registers
   // ===========================================================================
   logic config_clk;
+  logic config_enable;
+
+  // The gate also opens during reset, so that the reset values are loaded on
+  // a clock edge even where a simulator starts with the reset already low.
+  assign config_enable = write_control || write_port_map || write_skew || write_band || !core_rst_n;
 
   xtc_clock_gate u_config_gate (
     .clk         (core_clk),
-    .enable      (write_control || write_port_map || write_skew || write_band),
+    .enable      (config_enable),
     .test_enable (scan_en),
     .gated_clk   (config_clk)
   );
