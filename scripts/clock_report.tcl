@@ -1,0 +1,143 @@
+# -----------------------------------------------------------------------------
+# clock_report.tcl : flat core clock insertion and skew
+# -----------------------------------------------------------------------------
+# Run from the project root in the router's timer. Without XTC_CLOCK_CORNER
+# the script starts one session of its own for each corner.
+
+set corners      {slow_1p08V_125C fast_1p32V_m40C}
+set max_latency  5.1
+set max_skew     0.7
+
+proc setting {name default} {
+    if {[info exists ::env($name)]} { return $::env($name) }
+    return $default
+}
+
+proc fail {message} {
+    puts "CLOCK FAIL $message"
+    exit 1
+}
+
+# =============================================================================
+# Every corner
+# =============================================================================
+if {![info exists ::env(XTC_CLOCK_CORNER)]} {
+    set misses 0
+    set rows {}
+    foreach corner $corners {
+        set ::env(XTC_CLOCK_CORNER) $corner
+        catch {exec [info nameofexecutable] -threads 2 -no_init -exit [info script] 2>@1} output
+        unset ::env(XTC_CLOCK_CORNER)
+        if {![regexp -line {^CLOCK RESULT (\S+) (\d+) (\d+) (\S+) (\S+) (\S+) (\S+)$} $output -> c flops srams low mean high skew]} {
+            puts $output
+            puts "CLOCK FAIL $corner: no result"
+            incr misses
+            continue
+        }
+        foreach line [regexp -all -inline -line {^(?:latest|earliest) .*$} $output] { puts $line }
+        lappend rows [format "%-16s %7d %6d %8.3f %8.3f %8.3f %8.3f" $corner $flops $srams $low $mean $high $skew]
+        if {$high > $max_latency || $skew > $max_skew} { incr misses }
+    }
+    puts [format "%-16s %7s %6s %8s %8s %8s %8s" corner flops srams min mean max skew]
+    foreach row $rows { puts $row }
+    puts "limits: insertion $max_latency ns, skew $max_skew ns"
+    if {$misses} {
+        puts "CLOCK FAIL $misses of [llength $corners] corners missed or did not finish"
+        exit 1
+    }
+    puts "CLOCK PASS"
+    exit 0
+}
+
+# =============================================================================
+# One corner
+# =============================================================================
+set corner $::env(XTC_CLOCK_CORNER)
+
+set kit          $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set top_netlist  [setting XTC_TOP_NETLIST  build/xtc_top/final.v]
+set lane_netlist [setting XTC_LANE_NETLIST build/xtc_lane/final.v]
+set top_spef     [setting XTC_TOP_PARASITICS  build/signoff/xtc_top/parasitics]/$corner.spef
+set lane_spef    [setting XTC_LANE_PARASITICS build/signoff/xtc_lane/parasitics]/$corner.spef
+set sram_corner  [string map {m40C m55C} $corner]
+
+set libraries [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib]
+foreach sram {RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_1024x16_c2_bm_bist} {
+    lappend libraries $kit/sg13g2_sram/lib/${sram}_$sram_corner.lib
+}
+foreach file [concat $libraries $top_netlist $lane_netlist $top_spef $lane_spef] {
+    if {![file readable $file]} { fail "$corner: missing $file" }
+}
+
+# Libraries, netlists and parasitics
+if {[info commands read_lef] ne ""} {
+    read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+    read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+    read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_2048x64_c2_bm_bist.lef
+    read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_1024x16_c2_bm_bist.lef
+}
+foreach library $libraries {
+    if {[catch {read_liberty $library} message]} { fail "$corner: $library: $message" }
+}
+if {[catch {
+    read_verilog $lane_netlist
+    read_verilog $top_netlist
+    link_design xtc_top
+} message]} { fail "$corner: netlists: $message" }
+
+set lanes [get_cells -hierarchical -filter "ref_name == xtc_lane"]
+if {[llength $lanes] != 4} { fail "$corner: [llength $lanes] lane instances in $top_netlist, not 4" }
+if {[catch {read_spef $top_spef} message]} { fail "$corner: $top_spef: $message" }
+foreach lane $lanes {
+    set path [get_full_name $lane]
+    if {[catch {read_spef -path $path $lane_spef} message]} { fail "$corner: $lane_spef on $path: $message" }
+}
+
+# Functional constraints after the clock tree. Derates are removed because
+# insertion and skew are the tree's own figures at each corner.
+set ::clock_tree_built 1
+source constraints/xtc_top.func.sdc
+set_propagated_clock [all_clocks]
+unset_timing_derate
+
+# =============================================================================
+# Sinks
+# =============================================================================
+# Flip-flop clock pins at both levels. A clock gate is no sink, because its
+# output is a clock.
+set flops {}
+foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+    set outputs [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "direction == output"]
+    set gate 0
+    foreach output $outputs {
+        if {[llength [get_property $output clocks]]} { set gate 1 }
+    }
+    if {!$gate} { lappend flops $pin }
+}
+
+# SRAM clock pins at both levels
+set srams {}
+foreach pin [get_pins -quiet -hierarchical */A_CLK] {
+    if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} { lappend srams $pin }
+}
+if {![llength $flops] || ![llength $srams]} { fail "$corner: [llength $flops] flip-flops and [llength $srams] SRAMs on core_clk" }
+
+# =============================================================================
+# Insertion and skew
+# =============================================================================
+set arrivals {}
+foreach pin [concat $flops $srams] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} { fail "$corner: no clock arrival at [get_full_name $pin]" }
+    lappend arrivals [list $arrival [get_full_name $pin]]
+}
+set arrivals [lsort -real -index 0 $arrivals]
+set low  [lindex $arrivals 0 0]
+set high [lindex $arrivals end 0]
+set sum 0.0
+foreach entry $arrivals { set sum [expr {$sum + [lindex $entry 0]}] }
+
+foreach entry [lrange $arrivals end-2 end] { puts [format "latest   %s %8.3f %s" $corner {*}$entry] }
+foreach entry [lrange $arrivals 0 2]       { puts [format "earliest %s %8.3f %s" $corner {*}$entry] }
+puts [format "CLOCK RESULT %s %d %d %.4f %.4f %.4f %.4f" $corner [llength $flops] [llength $srams] \
+    $low [expr {$sum / [llength $arrivals]}] $high [expr {$high - $low}]]

@@ -1,0 +1,126 @@
+# -----------------------------------------------------------------------------
+# flat_timing.tcl : flat setup and hold across both levels
+# -----------------------------------------------------------------------------
+# Run from the project root in the router's timer. Without XTC_FLAT_RUN the
+# script starts one session of its own for each mode and corner, because an
+# input delay with a reference pin can't be replaced within a session.
+
+set modes   {func shift}
+set corners {slow_1p08V_125C fast_1p32V_m40C}
+
+proc setting {name default} {
+    if {[info exists ::env($name)]} { return $::env($name) }
+    return $default
+}
+
+proc fail {message} {
+    puts "FLAT FAIL $message"
+    exit 1
+}
+
+# =============================================================================
+# Every mode and corner
+# =============================================================================
+if {![info exists ::env(XTC_FLAT_RUN)]} {
+    set misses 0
+    set rows {}
+    foreach mode $modes {
+        foreach corner $corners {
+            set ::env(XTC_FLAT_RUN) "$mode $corner"
+            catch {exec [info nameofexecutable] -threads 2 -no_init -exit [info script] 2>@1} output
+            unset ::env(XTC_FLAT_RUN)
+            if {![regexp -line {^FLAT RESULT (\S+) (\S+) (\S+) (\S+) (\S+) (\S+)$} $output -> m c wns tns hold_wns hold_tns]} {
+                puts $output
+                puts "FLAT FAIL $mode $corner: no result"
+                incr misses
+                continue
+            }
+            lappend rows [format "%-6s %-16s %9.3f %10.3f %9.3f %10.3f" $mode $corner $wns $tns $hold_wns $hold_tns]
+            if {$wns < 0 || $hold_wns < 0} { incr misses }
+        }
+    }
+    puts [format "%-6s %-16s %9s %10s %9s %10s" mode corner setup_wns setup_tns hold_wns hold_tns]
+    foreach row $rows { puts $row }
+    if {$misses} {
+        puts "FLAT FAIL $misses of [expr {[llength $modes] * [llength $corners]}] runs missed or did not finish"
+        exit 1
+    }
+    puts "FLAT PASS"
+    exit 0
+}
+
+# =============================================================================
+# One mode at one corner
+# =============================================================================
+lassign $::env(XTC_FLAT_RUN) mode corner
+
+set kit          $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set top_netlist  [setting XTC_TOP_NETLIST  build/xtc_top/final.v]
+set lane_netlist [setting XTC_LANE_NETLIST build/xtc_lane/final.v]
+set top_spef     [setting XTC_TOP_PARASITICS  build/signoff/xtc_top/parasitics]/$corner.spef
+set lane_spef    [setting XTC_LANE_PARASITICS build/signoff/xtc_lane/parasitics]/$corner.spef
+set sram_corner  [string map {m40C m55C} $corner]
+
+set libraries [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib]
+foreach sram {RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_1024x16_c2_bm_bist} {
+    lappend libraries $kit/sg13g2_sram/lib/${sram}_$sram_corner.lib
+}
+foreach file [concat $libraries $top_netlist $lane_netlist $top_spef $lane_spef] {
+    if {![file readable $file]} { fail "$mode $corner: missing $file" }
+}
+
+# Libraries and netlists
+if {[info commands read_lef] ne ""} {
+    read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+    read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+    read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_2048x64_c2_bm_bist.lef
+    read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_1024x16_c2_bm_bist.lef
+}
+foreach library $libraries {
+    if {[catch {read_liberty $library} message]} { fail "$mode $corner: $library: $message" }
+}
+if {[catch {
+    read_verilog $lane_netlist
+    read_verilog $top_netlist
+    link_design xtc_top
+} message]} { fail "$mode $corner: netlists: $message" }
+
+# Parasitics, the top's and each lane instance's
+set lanes [get_cells -hierarchical -filter "ref_name == xtc_lane"]
+if {[llength $lanes] != 4} { fail "$mode $corner: [llength $lanes] lane instances in $top_netlist, not 4" }
+if {[catch {read_spef $top_spef} message]} { fail "$mode $corner: $top_spef: $message" }
+foreach lane $lanes {
+    set path [get_full_name $lane]
+    if {[catch {read_spef -path $path $lane_spef} message]} { fail "$mode $corner: $lane_spef on $path: $message" }
+}
+
+# Constraints after the clock tree
+set ::clock_tree_built 1
+source constraints/xtc_top.$mode.sdc
+set_propagated_clock [all_clocks]
+
+# Every loaded net must carry parasitics.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set bare 0
+foreach line [split $annotation "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+        set net [get_nets -quiet -of_objects $pin]
+    } elseif {[get_ports -quiet $name] ne ""} {
+        set net [get_nets -quiet $name]
+    } else {
+        fail "$mode $corner: unknown driver $name in the annotation report"
+    }
+    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} { incr bare }
+}
+if {$bare} { fail "$mode $corner: $bare loaded nets without parasitics" }
+
+# Results
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+report_checks -path_delay max -digits 3
+report_checks -path_delay min -digits 3
+puts [format "FLAT RESULT %s %s %.4f %.4f %.4f %.4f" $mode $corner \
+    [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
