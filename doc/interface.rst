@@ -62,6 +62,9 @@ fft\_\*                  core_clk     input 4.6 ns   south edge
 err\_\*                  core_clk     input 5.7 ns   south edge, demappers farther away
 out\_\*                  core_clk     output 5.1 ns  south edge
 ring_in, ring_out        ring_clk     20 ns          west edge
+core_rst_n, ring_rst_n   none         10.0 ns        maximum delay from the pin
+scan_in, scan_out        own chain's  1.0 ns         functional mode, carries no data
+                         clock
 every port, shift mode   both, 40 ns  10 ns          scan shift at 25 MHz
 =======================  ===========  =============  ===================================
 
@@ -240,8 +243,9 @@ address         name         access  reset         content
 0x8000-0xFFFF   COEF         RW      none          coefficient c_vj(t)
 ==============  ===========  ======  ============  ==============================
 
-An access to any other address, and a write to a read-only register, ends with
-ERROR and changes nothing. Bits not listed below read as 0 and ignore writes.
+An access to any other address (0x0001, 0x0014 or 0x0048, for example), and a
+write to a read-only register, ends with ERROR and changes nothing. Bits not
+listed below read as 0, and a write ignores them and is accepted.
 STATUS reads 0x0000_0001 after a core reset because the clear runs then.
 
 7.2 Fields
@@ -263,7 +267,7 @@ SKEW            [5p+4:5p]  0       skew of port p in tones, 0 to 16
 BAND_b          [10:0]     2047    E_b, upper tone edge of band b, inclusive
 BAND_b          [19:16]    8       K_b, step shift of band b
 SKIPPED         [15:0]     0       updates skipped for timed-out coefficient accesses,
-                                   all lanes, saturating at 0xFFFF
+                                   every lane's skip counted, saturating at 0xFFFF
 ERR_DROPPED     [15:0]     0       error returns dropped with the write buffer full,
                                    saturating at 0xFFFF
 COEF            [31:16]    none    I part of c_vj(t), Q2.14
@@ -290,8 +294,8 @@ The ring runs on ``ring_clk``. Every node passes ``ring_in`` to ``ring_out``
 one ring clock cycle later, except the bytes that it substitutes. The idle byte
 is 0x00. A frame is 8 consecutive bytes, B0 to B7. A byte with bit 7 set that
 arrives outside a frame starts one, and the next seven bytes belong to it
-whatever their value. This node's number is 1, and frames for any other node
-pass unchanged.
+whatever their value. A frame belongs to this node when B0[4:0] = 5'b0_0001,
+and every other frame passes unchanged. Bytes B0 to B2 are never changed.
 
 The bytes of a frame are given in the following table.
 
@@ -311,7 +315,8 @@ B7       0x00                                        status
 =======  ==========================================  =============================
 
 The operation codes are 0 for a read, 1 for a write and 2 for a poll. The
-address and data bytes of a poll are ignored.
+address and data bytes of a poll are ignored. A frame with op 3 for this node
+has no effect and returns ERROR.
 
 8.2 Status codes
 ----------------
@@ -323,56 +328,73 @@ code   name      meaning
 =====  ========  ============================================================
 0x01   ACCEPTED  request: the read or write has started
 0x02   DONE      poll: the access has finished, with read data in B3 to B6
-                 for a read
-0x03   BUSY      request: an earlier request is still outstanding, so this one
-                 is ignored. Poll: the access is still running
-0x04   ERROR     request: the core is in reset, nothing is started. Poll: the
-                 access was refused (section 7), or the core was reset while
-                 it ran
+                 for a read. A write leaves B3 to B6 unchanged
+0x03   BUSY      request: ignored, because a request is outstanding or the
+                 core has not yet finished the previous one. Poll: the access
+                 is still running
+0x04   ERROR     request: the core is in reset, or op 3, and nothing is
+                 started. Poll: the access was refused (section 7), or the
+                 core was reset before its result reached the ring side
 0x05   IDLE      poll: no request is outstanding
 =====  ========  ============================================================
+
+A request frame is checked in this order: an outstanding request gives BUSY,
+a core in reset gives ERROR, a core still busy with an earlier access gives
+BUSY, and otherwise the request is ACCEPTED. The last BUSY case is seen for a
+few ring cycles after a DONE poll and after a ring reset that left an access
+running in the core.
+
+The answer to a poll is decided when its B0 is sampled. A result that reaches
+the ring side later is reported by the next poll, so the status and the data
+bytes of one frame always agree.
 
 8.3 Polling sequence
 --------------------
 
 At most one request is outstanding. It starts with a request frame answered
-ACCEPTED, and ends with the poll answered DONE or ERROR. A host performs an
-access as follows:
+ACCEPTED and ends with the poll answered DONE or ERROR, and the poll after that
+returns IDLE. A host performs an access as follows:
 
-1. Send a read or write frame, and read B7 of the returned frame.
-2. On BUSY, poll until the earlier request ends, then repeat step 1. On ERROR,
-   the core is in reset, so wait and repeat step 1.
-3. On ACCEPTED, send poll frames until B7 is DONE or ERROR.
-4. For a read that ends with DONE, take the data from B3 to B6 of that frame.
+1. Send a read or write frame and read B7 of the returned frame.
+2. On BUSY, poll any outstanding request until it ends, then repeat step 1.
+   On ERROR, wait for the core reset to end and repeat step 1.
+3. On ACCEPTED, send poll frames until B7 is no longer BUSY.
+4. For a read that ends with DONE, take the data from B3 (bits [31:24]) to B6
+   of that frame.
 
-For example, a write of 0x0000_0003 to CONTROL (enabling lines 0 and 1) and
-its polls return these frames:
+The result of a register access reaches the ring side 11 or 12 ring clock
+cycles after the edge that samples B0 of the request. With frames sent back to
+back and one idle byte between them, the first poll returns BUSY and the second
+returns DONE. For example, a write of 0x0000_0003 to CONTROL (enabling lines 0
+and 1) returns these frames:
 
 =========  ==================================  ======================
 frame      sent B0 to B7                       returned B7
 =========  ==================================  ======================
 write      A1 00 04 00 00 00 03 00             01 (ACCEPTED)
-poll       C1 00 00 00 00 00 00 00             03 (BUSY), or 02
+poll       C1 00 00 00 00 00 00 00             03 (BUSY)
 poll       C1 00 00 00 00 00 00 00             02 (DONE)
 poll       C1 00 00 00 00 00 00 00             05 (IDLE)
 =========  ==================================  ======================
 
-A register access ends within a few ring clock cycles of its request, so the
-first or second poll returns DONE. A COEF access waits for its tone to pass,
-which can take up to the timeout of section 9 (about 47 us).
+A read of ID is the frame 81 00 00 00 00 00 00 00, and its DONE poll returns
+58 54 43 01 in B3 to B6. A COEF access waits for its tone to pass, which can
+take up to the timeout of section 9 (about 47 us), and is held while a clear
+runs.
 
 8.4 Crossing into the core
 --------------------------
 
 The ring slave holds the operation, address and data of a request in
-registers without reset, and raises a request level towards the core. The
-core answers with an acknowledge level and a busy level (an operation is
-running or the acknowledge is high), and both cross into the ring domain
-through two-stage synchronisers. The ring-side synchroniser of busy resets to
-1. The slave changes the held request data or raises the request only while the
-request is low and the synchronised busy is low, also after its own reset. The
-core's record of the request resets to 1, so a request still high through a
-core reset is not taken as new.
+registers without reset, and raises a request level towards the core. The core
+answers with an acknowledge level and a busy level (an operation is running or
+the acknowledge is high), and both cross into the ring domain through two-stage
+synchronisers. The ring-side synchroniser of busy resets to 1. The slave
+changes the held request data or raises the request only while the request is
+low and the synchronised busy is low, also after its own reset, so an access
+is executed at most once. The core's synchroniser and edge record of the
+request reset to 1, so a request still high through a core reset is not taken
+as new.
 
 9 Coefficient access against traffic
 ====================================
@@ -454,37 +476,52 @@ their tones, which then give no output.
 
 The design has two resets, one for each clock domain. Both are asserted
 asynchronously and released through a two-stage synchroniser in their own
-domain. Each must be held low for at least 4 ring_clk periods (160 ns), with
-both clocks running. That length covers the two synchroniser stages of either
-domain and the handshake between them, and at 14 core cycles it flushes every
-station of the core pipeline.
+domain. Each must be held low for at least 4 ring_clk periods (160 ns, 14 core
+clock periods), with both clocks running. The length is set by the slower
+clock, so that both stages of every synchroniser in either domain, and both
+sides of the ring handshake, see the reset before it ends.
 
 What each reset does alone is given in the following table.
 
 ==================  ==========================================================
 reset               outcome
 ==================  ==========================================================
-core_rst_n alone    every core-domain register, both levels, returns to its
+core_rst_n alone    every core-domain register of both levels returns to its
                     reset value. Vectors and updates in flight are lost, and
                     out_valid is 0. FFT and error inputs are ignored. The ring
-                    slave keeps forwarding bytes, a new request gets ERROR and
-                    an outstanding one ends with ERROR. The clear starts when
+                    slave keeps forwarding bytes, and a new request gets ERROR.
+                    An outstanding request ends with ERROR, unless its result
+                    had already reached the ring side, in which case its poll
+                    still returns DONE with the data. The clear starts when
                     the reset ends
-ring_rst_n alone    the ring slave's frame state returns to idle and a frame in
-                    progress is lost. ring_out carries idle bytes while the
-                    reset is low. An access already running in the core
-                    completes, its response is discarded, and the slave takes
-                    no new request until the core's busy level is low. Core
-                    traffic and adaptation continue unchanged
+ring_rst_n alone    ring_out is 0x00 while the reset is low, and bytes that
+                    arrive then are lost. A frame in progress and an
+                    outstanding request are dropped, and the next poll returns
+                    IDLE. An access that the core had already taken runs to
+                    its end in the core, once, and its result is discarded.
+                    Requests get BUSY until it ends. Core traffic and
+                    adaptation continue unchanged
 both                as the core reset, and the ring slave starts idle
 ==================  ==========================================================
 
 No port accepts a transfer while the logic behind it is in reset. The first
-accepted core cycle after the core reset is the third core_clk rising edge
-after ``core_rst_n`` rises, and a ring request made before the core's released
-reset has crossed into the ring domain gets ERROR. In test mode
-(``test_mode`` = 1) the synchronisers are bypassed and the reset pins act at
-once.
+transfers taken after each reset are given in the following table.
+
+==============  ==============================================================
+reset           first accepted transfer
+==============  ==============================================================
+core_rst_n      FFT and error inputs captured at the third core_clk rising
+                edge after core_rst_n rises. A ring request whose B7 is
+                sampled once the core's released reset has crossed into the
+                ring domain, about 3 ring_clk cycles after core_rst_n rises.
+                A COEF request is accepted then, and its polls return BUSY
+                until the clear has ended and the access is done
+ring_rst_n      a frame whose B0 is sampled at the third ring_clk rising edge
+                after ring_rst_n rises. Bytes at the first two edges are lost
+==============  ==============================================================
+
+In test mode (``test_mode`` = 1) the synchronisers are bypassed and the reset
+pins act at once.
 
 13 Test ports
 =============

@@ -307,7 +307,7 @@ address:
 At the slow corner the 2048x64 gives its read data 9.0 to 9.3 ns after its
 clock pin, against a period of 11.428 ns. The read register therefore sits at
 the macro's output pins, and the SRAM clock pins are clocked 0.25 to 0.50 ns
-before the flip-flops' mean (section 7). The worst read path has the latest
+before the flip-flops' mean (section 7.1). The worst read path has the latest
 SRAM clock (0.25 ns early) against the earliest capturing flop (0.15 ns before
 the mean):
 
@@ -335,8 +335,10 @@ core   ``core_clk``  11.428 ns (87.5 MHz), slow corner      40 ns
 ring   ``ring_clk``  40 ns, asynchronous to the core clock  40 ns
 =====  ============  =====================================  ==========
 
-Setup uncertainty is 0.34 ns and hold uncertainty 0.05 ns in both modes. Timing
-is met at the slow corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C).
+Setup uncertainty is 0.34 ns and hold uncertainty 0.05 ns in both modes, and
+cell and net delays are derated by 5% early and late. Timing is met at the slow
+corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C), where the SRAMs
+take the kit's fast view at -55 C.
 
 The modes are ``func`` and ``shift``. The shift mode holds ``scan_en`` and
 ``test_mode`` at 1 by case analysis, and the functional mode holds them at 0.
@@ -347,6 +349,18 @@ with held data, and every crossing is either a two-stage synchroniser or data
 that one qualifies. The core domain's reset state crosses into the ring domain
 as a synchronised level.
 
+The timing exceptions are listed in the following table, each with its reason.
+
+==========================  ==================================  ====================================
+paths                       exception                           reason
+==========================  ==================================  ====================================
+ring_clk to core_clk, and   max delay 11.428 ns without clock   held data arrive before the
+core_clk to ring_clk        latency, no hold check              synchroniser that qualifies them
+core_rst_n, ring_rst_n      max delay 10.0 ns from the pin      every synchroniser sees the release
+                            (6.0 ns inside the lane), no hold   within one core period of the others
+                            check
+==========================  ==================================  ====================================
+
 ``core_rst_n`` and ``ring_rst_n`` are active low, asserted asynchronously and
 released through a two-stage synchroniser in their own domain. Each lane has
 its own synchroniser on ``core_rst_n``. With ``test_mode`` = 1 the synchronisers
@@ -354,8 +368,11 @@ are bypassed and the reset pin drives the flops directly, so that scan controls
 every reset. What each reset does alone, and its minimum length, are given in
 Crewel-XTC interface, section 12.
 
-7 Clock budgets
-===============
+7 Clock and port budgets
+========================
+
+7.1 Clock tree
+--------------
 
 The core clock enters at the middle of the south edge and is built as a
 designed tree. A trunk from the pin feeds a balanced tree to the four lane
@@ -379,20 +396,65 @@ The limits follow from the table:
    insertion = latest flop             = 3.65 ns   (limit 5.1 ns, 1.45 ns spare)
    skew      = 3.65 - 3.00             = 0.65 ns   (limit 0.7 ns, 0.05 ns spare)
 
-Both figures are taken flat over every flip-flop and SRAM clock pin of the core
-domain, across both levels. Inside a lane the budget is therefore 1.5 ns from
-the lane clock pin to its flip-flops and 1.0 to 1.25 ns to its SRAM clock pins,
-the same for all four instances.
+Both figures are measured flat, without derates, at each corner. The sinks are
+every rising-edge register clock pin of ``core_clk`` at both levels, clock gates
+excepted, and every SRAM clock pin. Insertion is the latest arrival and skew
+the latest minus the earliest.
+
+7.2 Lane budgets
+----------------
+
+The partition has one set of budgets, valid for all four instances. Its clock
+budget follows from section 7.1, less the 2.0 ns to the lane clock pin. Its
+port budgets count from the mean clock arrival at the lane's registers, which
+the top's stations share. They are given in the following table.
+
+=====================  ===================  ====================================
+item                   budget               derivation
+=====================  ===================  ====================================
+lane flip-flops        1.5 ns from the      3.5 - 2.0 ns
+                       lane clock pin
+lane SRAM clock pins   1.0 to 1.25 ns from  3.00 to 3.25 - 2.0 ns
+                       the lane clock pin
+bc\_ and lane_id       6.0 ns outside,      top needs about 2.5 ns, lane about
+inputs                 0.0 ns minimum       1.0 ns
+rt\_ outputs           6.0 ns outside,      top needs about 2.2 ns, lane about
+                       0.0 ns minimum       0.9 ns
+every port, shift      20 ns                the top's 10 ns plus up to 10 ns of
+                                            the top's wiring
+core_rst_n             6.0 ns               the top's 10.0 ns less 4.0 ns of
+                                            wire to the farthest lane
+=====================  ===================  ====================================
+
+The top's part of an input is the broadcast station's clock-to-output
+(0.5 ns), about 3,000 um of routed wire through the strip's north band at
+0.45 ns/mm buffered (1.35 ns), the fan-out to four lanes (0.3 ns) and an
+allowance for the two levels' means (0.3 ns), about 2.5 ns. The lane's part is
+the input buffer and wire to its input register (0.5 ns), setup (0.2 ns) and
+uncertainty (0.34 ns), about 1.0 ns. Of the 11.428 ns period, 6.0 ns outside
+leaves the top 3.5 ns of margin and the lane 5.43 ns. The outputs are alike,
+with the lane's clock-to-output and output buffer at about 0.9 ns. The top
+buffers each ``rt_`` net within about 100 um of the lane pin, so a load of
+20 fF is assumed there. The minimum of 0.0 ns makes each lane repair its own
+input hold against a zero outside delay, so hold across the edge holds for
+every instance whatever the top's wire length.
+
+7.3 Hold buffers
+----------------
 
 Top stations and lane input registers are balanced to the same mean, so the
 hold margin across the partition edge is set by the spread of +/- 0.15 ns and
 the hold uncertainty. A path from a top station to the nearest lane can see
 0.30 + 0.05 = 0.35 ns against it, which a short path does not cover. About one
 delay cell a bit is planned there. Counting the lane inputs (4 x 337 bits), the
-returns (4 x 35 bits) and the inputs of the SRAMs (10 x 143 and 45 bits), about
-2,960 delay cells of 16.33 um2 give about 48,000 um2 of hold buffers. The limit
-is 10% of the cell area, about 156,000 um2 at the planned 76,000 cells of about
-20.5 um2.
+returns (4 x 35 bits) and the inputs of the SRAMs (10 x 142 and 45 bits), about
+2,950 delay cells of 16.33 um2 give about 48,000 um2 of hold buffers.
+
+The limit is 10% of the cell area, about 156,000 um2 at the planned 76,000
+cells of about 20.5 um2. A hold buffer is any delay cell or any cell that the
+router inserted for hold. The cell area counts every standard cell of the top
+and the four lanes, without fill, decap, tap and antenna cells and without
+the macros.
 
 8 Floorplan
 ===========
