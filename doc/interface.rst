@@ -146,7 +146,9 @@ Only cycles with ``fft_valid`` = 1 count as beats. ``fft_tone`` and
 ``fft_first`` belong to the reference timing, so port p's sample of the tone
 presented at beat b arrives at beat b + SKEW[p]. A tone's vector is complete
 when the sample of the port with the largest skew is captured, and its latency
-counts from that edge.
+counts from that edge. The last tones of a symbol therefore complete with the
+first beats of the next symbol, and the last tones before a gap wait for the
+beats after it.
 
 Vectors presented while the core is in reset, and at the first two core_clk
 rising edges after ``core_rst_n`` rises, are ignored. From the third edge on
@@ -178,10 +180,12 @@ is the same as the input rate: ``err_valid`` is never 1 in two consecutive
 cycles.
 
 Accepted returns enter a two-entry write buffer in front of the error-sign
-store, which writes one entry in each cycle without a read. A return that finds
-the buffer full is dropped, the tone's flag and signs are left as they were,
-and ERR_DROPPED counts it. At the stated rate the buffer is never full, so a
-count in ERR_DROPPED shows returns faster than the stated rate.
+store, which writes the oldest entry in every cycle without a read. A return
+that finds the buffer full after that cycle's write is dropped, the tone's flag
+and signs are left as they were, and ERR_DROPPED counts it. Reads come at most
+every second cycle, so at the stated rate the buffer is never full, and a
+count in ERR_DROPPED shows returns faster than the stated rate. Returns still
+in the buffer when a clear starts are discarded.
 
 Error returns are ignored while a clear runs, while the core is in reset and
 at the first two core_clk rising edges after ``core_rst_n`` rises. An ignored
@@ -455,21 +459,23 @@ its flag is clear.
 11 Port map and skew changes
 ============================
 
-A write to PORT_MAP or SKEW is stored at once and sets its pending bit in
-STATUS. The new value takes effect with the next vector presented with
-``fft_first`` = 1, and the pending bit is then cleared. Vectors already in the
-design keep the map that they entered with, because the map is carried with
-each vector to the inverse crossbar. Every output is therefore mapped with the
-same map as its input.
+A write to PORT_MAP or SKEW is stored at once, and its pending bit in STATUS
+is set while the written value differs from the one in force. The new value
+takes effect with the next vector presented with ``fft_first`` = 1, and the
+pending bit then clears. A write of the value already in force changes
+nothing.
 
-The passes of the first symbol under a new port map make no update, because
-the previous vectors and the returned signs of the symbol before were mapped
-with the old map. The sign-received flags are still cleared by those passes.
-Updates resume from the second symbol under the new map.
+The map is carried with each vector to the inverse crossbar, so every output is
+mapped with the same map as its input, and vectors already in the design keep
+the map that they entered with. The passes of the first symbol under a changed
+map make no update, because the previous vectors and the returned signs of the
+symbol before were mapped with the old map. Those passes still clear their
+tones' flags, and updates resume with the second symbol under the new map.
 
-A new skew applies from the beat that carries ``fft_first``. Samples of the
-previous symbol that are still outstanding at that beat are lost together with
-their tones, which then give no output.
+A new skew applies from the beat that carries ``fft_first``. The tones of the
+previous symbol that were still incomplete at that beat, at most its last
+(old largest skew) tones, are dropped and give no output. The first tone of the
+new symbol completes after the new largest skew in beats, as in section 4.
 
 12 Resets
 =========

@@ -150,8 +150,8 @@ unit               level  content
 input stations     top    pin registers for the FFT input and the error return
 alignment          top    four per-port FIFOs of 16 x 32 bits and a tone FIFO,
                           absorbing a skew of 0 to 16 tones a port
-crossbar           top    port-to-line map of samples and error signs, inverse
-                          map of the outputs
+crossbar           top    port-to-line map of samples and of the error signs
+                          at the update, inverse map of the outputs
 history store      top    two 2048x64 SRAMs holding the previous vector x(t, n)
 error-sign store   top    one 1024x16 SRAM (two tones a word), a two-entry
                           write buffer and 2,048 sign-received flags
@@ -196,9 +196,9 @@ E2     broadcast station, drives bc\_                  top    north edge of the 
 E3     lane input register                             lane   lane south pins
 E4     coefficient SRAMs take the address              lane   bank pins
 E5     read register                                   lane   bank pins
-E6     first complex product pair (lines 0 and 1)      lane   band between the banks
-E7     second pair (lines 2 and 3), first pair summed  lane   band between the banks
-E8     product sum                                     lane   band between the banks
+E6     real products of pair (0,1)                     lane   band between the banks
+E7     pair (0,1) summed, real products of pair (2,3)  lane   band between the banks
+E8     pair (2,3) summed, pair (0,1) held              lane   band between the banks
 E9     rounded sum, lane output register (rt\_)        lane   lane south pins
 E10    return station                                  top    north edge of the strip
 E11    inverse crossbar, output pin register           top    strip centre, at the south pins
@@ -210,30 +210,48 @@ the broadcast or return path. A tone's SRAM read is issued in the cycle after
 E3, without waiting for a slot phase, so the latency does not depend on the
 spacing of the input vectors.
 
-With two multipliers a lane, each multiplier takes two products of a tone, one
-in each cycle of the tone's two-cycle slot. The two pairs are therefore a cycle
-apart, and the sum of the second pair closes at E8.
+With two multipliers a lane, the two complex products of columns 0 and 1 are
+formed in one cycle and those of columns 2 and 3 in the next, so each
+multiplier does two products in a tone's two-cycle slot. Each multiplier has
+two stages, real products and their complex sum, and the pairs are added and
+rounded into the output register at E9.
 
 4.2 Update path
 ---------------
 
 The error sign for a pass must be captured no later than the edge that launches
 that pass's corrected vector (E11 of the pass), so the update can only be
-formed after E11. The top reads the error-sign store after that edge, merges a
-buffered write to the same word, reads the flag, and sends one update bundle to
-the lanes for every pass, in pass order. A bundle carries the fresh bit, the
-lane's sign, the step shift and the previous vector x(t, n), line order.
+formed after E11. The top keeps every pass's tone and port map in a tag
+pipeline from E3 to E12 and forms the update from them. Its edges are given in
+the following table.
 
-The lane holds the row it read for the output in a FIFO of 8 entries (row 128
-bits, tone 11 bits, identity flag) and pops one entry for each bundle. The
-entry is pushed at E5 and popped when the bundle passes the lane input
-register. At the full input rate a tone enters every second cycle, so the FIFO
-holds about 7 entries in steady state and one entry is spare.
+=====  ========================================================================
+edge   step
+=====  ========================================================================
+E2     history store reads x(t, n) as the pass enters the broadcast station
+E3     history read register, and x(t, n+1) written to the same address
+E4     x(t, n) enters the history hold FIFO
+E5     lane pushes the row it read into its row FIFO
+E11    error-sign store read of the tone's word
+E12    error-sign read register, merged with the buffered write to the same
+       word and with a return captured at E11, flag read
+E13    broadcast station drives the update bundle (bc_upd\_)
+E14    lane input register takes the bundle and pops its row FIFO
+=====  ========================================================================
 
-The history store's read of x(t, n) is timed so that the previous vector
-arrives with its bundle. The update stages then compute the sign terms, shift,
-subtract and saturate, and write the new row in the next write cycle of the
-banks.
+The stored signs are in port order, and the pass's own map puts them in line
+order at E12. Every pass gets exactly one bundle, in pass order. A bundle
+carries the fresh bit, the lane's sign, the step shift and the previous vector
+in line order. The fresh bit is 0 when the flag was clear, the lane's
+adaptation is off, the pass is under a new map, or a clear is running when the
+bundle is formed.
+
+A row waits in the lane from E5 to E14, and a previous vector waits in the top
+from E4 to E13, nine cycles each. At one tone every second cycle at most five
+passes lie in that window, so the row FIFO of 8 entries (row 128 bits, tone 11
+bits, identity flag, ring-write flag) and the history hold FIFO have three
+entries spare. The update stages then compute the sign terms, shift, subtract
+and saturate, and write the new row in the next free cycle of the banks.
 
 4.3 Throughput
 --------------
@@ -273,8 +291,8 @@ coefficient bank  RM_IHPSG13_1P_2048x64_c2_bm_bist    8      784.48 x 626.70  ba
                                                                               bank 1 {c_v2, c_v3}
 history           RM_IHPSG13_1P_2048x64_c2_bm_bist    2      784.48 x 626.70  bank 0 {x_0, x_1},
                                                                               bank 1 {x_2, x_3}
-error signs       RM_IHPSG13_1P_1024x16_c2_bm_bist    1      236.80 x 336.46  tone t at address
-                                                                              t[10:1], byte t[0]
+error signs       RM_IHPSG13_1P_1024x16_c2_bm_bist    1      236.80 x 336.46  tone 2w in [7:0],
+                                                                              2w+1 in [15:8]
 ================  ==================================  =====  ===============  ==================
 
 The 2048x64 banks are addressed by tone. The macros are placed only in R0, MX,
