@@ -195,7 +195,7 @@ class Case:
             with open(os.path.join(folder, name), "w") as handle:
                 handle.write("".join(line + "\n" for line in lines))
         with open(os.path.join(folder, "README"), "w") as handle:
-            handle.write("Written by the case generator; regenerate rather than edit.\n")
+            handle.write("Written by the case generator. Regenerate rather than edit.\n")
             handle.write(command + "\n")
 
         last = max([self.beats[-1][0]] + [cycle for cycle, _, _ in self.returns]
