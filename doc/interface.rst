@@ -157,7 +157,7 @@ they are taken.
 5 Corrected output
 ==================
 
-Every complete vector leaves on the output exactly once, in the order in which
+Every complete vector leaves on the output once, in the order in which
 the vectors completed. The output of a vector whose last sample is captured at
 edge c is launched at edge c + 11, with ``out_valid`` = 1, its tone on
 ``out_tone`` and the corrected samples in port order on ``out_data``. The bound
@@ -165,8 +165,9 @@ is 14 cycles. ``out_valid`` is 0 in every other cycle and while the core is in
 reset. The corrected sample of port p is computed by the lane of the line that
 port p takes under the port map carried by the vector (section 11).
 
-While a clear runs, and on a tone's first pass after a clear, every coefficient
-row is the identity row, so each port's output equals its own input sample.
+While a clear runs, every row read is replaced by the identity row, so each
+port's output equals its own input sample. After the clear the rows hold the
+identity row until updates or ring writes change them.
 
 6 Error-sign return
 ===================
@@ -176,7 +177,7 @@ row is the identity row, so each port's output equals its own input sample.
 
 The error input takes one return in a cycle with ``err_valid`` = 1. A return
 holds the signs of one tone for all four ports, in port order. The return rate
-is the same as the input rate: ``err_valid`` is never 1 in two consecutive
+is the same as the input rate, so ``err_valid`` is not 1 in two consecutive
 cycles.
 
 Accepted returns enter a two-entry write buffer in front of the error-sign
@@ -208,7 +209,7 @@ case                         outcome
 ===========================  ===================================================
 one return before deadline   pass n+1 updates the row from e(t, n) and x(t, n)
 repeated return              each return overwrites the earlier sign, and the
-                             update uses the last one captured before the
+                             update uses the last one captured by the
                              deadline
 late return (after the       pass n+1 makes no update. The sign counts for pass
 deadline of pass n+1)        n+2, which pairs it with x(t, n+1), the vector of
@@ -428,9 +429,9 @@ access during a clear      held until the clear ends, then performed and
                            acknowledged
 =========================  =====================================================
 
-Because only one ring request is outstanding, two coefficient accesses never
-meet. A clear is started by a ring write to CONTROL, so a clear command never
-meets a pending coefficient access either. A dropped update leaves that tone's
+Because only one ring request is outstanding, two coefficient accesses cannot
+meet. A clear is started by a ring write to CONTROL, so a clear command cannot
+meet a pending coefficient access either. A dropped update leaves that tone's
 row as it was for one pass.
 
 10 Clear
@@ -472,10 +473,12 @@ map make no update, because the previous vectors and the returned signs of the
 symbol before were mapped with the old map. Those passes still clear their
 tones' flags, and updates resume with the second symbol under the new map.
 
-A new skew applies from the beat that carries ``fft_first``. The tones of the
-previous symbol that were still incomplete at that beat, at most its last
-(old largest skew) tones, are dropped and give no output. The first tone of the
-new symbol completes after the new largest skew in beats, as in section 4.
+A new skew applies to the tones of the symbol that starts with the
+``fft_first`` beat. The tones of the previous symbol keep the old skew and
+complete in the first beats of the new symbol, and a beat field that belongs to
+no tone is ignored. Where a lowered skew would make one field carry samples of
+both symbols, the field is taken as the new symbol's sample, and the previous
+symbol's tone that needed it gives no output.
 
 12 Resets
 =========

@@ -72,7 +72,7 @@ A sign bit b stands for s = -1 when b = 1 and s = +1 when b = 0.
 --------------
 
 Lane v computes the product sum of its coefficient row and the disturber vector
-x of the tone, exactly and at full width:
+x of the tone at full width, without rounding:
 
 .. code-block:: text
 
@@ -240,7 +240,7 @@ E14    lane input register takes the bundle and pops its row FIFO
 =====  ========================================================================
 
 The stored signs are in port order, and the pass's own map puts them in line
-order at E12. Every pass gets exactly one bundle, in pass order. A bundle
+order at E12. Every pass gets one bundle, in pass order. A bundle
 carries the fresh bit, the lane's sign, the step shift and the previous vector
 in line order. The fresh bit is 0 when the flag was clear, the lane's
 adaptation is off, the pass is under a new map, or a clear is running when the
