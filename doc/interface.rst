@@ -137,6 +137,8 @@ input rate               at most one vector every second cycle: fft_valid is
 symbol                   starts with a vector that has fft_first = 1
 tone order               each tone index at most once a symbol, in any order
 symbol length            at least 32 vectors, at most 2,048
+repeat distance          two passes of one tone at least 64 cycles apart,
+                         capture to capture
 gaps                     symbols follow back to back or with gaps
 skew                     port p's field carries the sample of the tone presented
                          SKEW[p] valid beats earlier, 0 to 16
@@ -418,9 +420,10 @@ write                      replaces coefficient j in tone t's next write-back.
                            DONE follows the write
 read                       returns coefficient j as read by tone t's next pass,
                            the value before that pass's update
-tone t does not pass       after 4,096 core cycles from the request, the access
-                           takes the write cycle of the next tone slot. The
-                           update that slot would have written is dropped and
+tone t does not pass       4,096 core cycles after the access reaches the lane,
+                           it takes the next bank cycle without a read. A write
+                           is written then, and a read returns the stored word.
+                           A pending update write in that cycle is dropped and
                            SKIPPED counts it
 timeout with tone t held   if tone t is held for its update at that moment, the
 for its update             access waits for that write-back and is served there
@@ -429,10 +432,17 @@ access during a clear      held until the clear ends, then performed and
                            acknowledged
 =========================  =====================================================
 
+An access that reaches the lane after tone t's read and before that pass's
+write-back may be served by that pass or by the next one, so the order is free
+in that window. The access reaches the lane about 30 core cycles after the edge
+that samples B0 of its request frame, and a testbench keeps that window clear
+of tone t's read and write-back where it checks the value.
+
 Because only one ring request is outstanding, two coefficient accesses cannot
 meet. A clear is started by a ring write to CONTROL, so a clear command cannot
 meet a pending coefficient access either. A dropped update leaves that tone's
-row as it was for one pass.
+row as it was for one pass. SKIPPED counts only dropped updates that would
+have changed the row.
 
 10 Clear
 ========
@@ -456,6 +466,11 @@ cycles at the full input rate. After it every coefficient row is the identity
 row, every history vector and error sign is zero, and every sign-received flag
 is clear. The first pass of each tone after a clear makes no update, because
 its flag is clear.
+
+A tone that passes while the clear runs also writes its vector into the history
+store, and the clear may zero that address before or after it. The previous
+vector used by the tone's next update can therefore be either, so the order is
+free there.
 
 11 Port map and skew changes
 ============================
