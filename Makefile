@@ -1,0 +1,142 @@
+# -----------------------------------------------------------------------------
+# Makefile : Crewel-XTC implementation flow
+# -----------------------------------------------------------------------------
+
+SHELL     := /bin/bash
+BUILD     := build
+PDK_ROOT  ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON    ?= python3
+KEY       := $(PYTHON) scripts/stage_key.py
+
+export PDK_ROOT
+
+include tools/tools.mk
+
+# =============================================================================
+# Sources and constraints
+# =============================================================================
+
+RTL_COMMON := $(sort $(wildcard rtl/common/*.sv))
+RTL_xtc_lane := $(RTL_COMMON) $(sort $(wildcard rtl/lane/*.sv))
+RTL_xtc_top  := $(RTL_COMMON) $(sort $(wildcard rtl/lane/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+
+SDC_xtc_lane ?= constraints/xtc_lane.func.sdc
+SDC_xtc_top  ?= constraints/xtc_top.func.sdc
+
+BLACKBOXES_xtc_lane :=
+BLACKBOXES_xtc_top  := xtc_lane
+
+# The top reads the lane through views of the placed lane until the routed
+# lane writes its own.
+LANE_VIEWS  ?= $(BUILD)/xtc_lane/placed_views
+export LANE_VIEWS
+VIEWS_xtc_lane :=
+VIEWS_xtc_top  := $(LANE_VIEWS)/xtc_lane.lib $(LANE_VIEWS)/xtc_lane.lef
+
+# =============================================================================
+# Stages
+# =============================================================================
+
+# name                 script               previous stage
+STAGES := \
+  1_1_outline          floorplan            synth \
+  1_2_macros           macros               1_1_outline \
+  1_3_pins             pins                 1_2_macros \
+  1_4_scan             scan_swap            1_3_pins \
+  1_floorplan          grid                 1_4_scan \
+  2_1_global           place_global         1_floorplan \
+  2_2_chains           scan_stitch          2_1_global \
+  2_place              place_detail         2_2_chains
+
+# Stage outputs that other tools read as DEF.
+DEF_STAGES := 1_floorplan 2_2_chains 2_place
+
+.PHONY: all synth-lane place-lane synth-top place-top ci-flow early-defs \
+        route-lane route-top views-lane signoff clean-lane clean-top FORCE
+
+all: place-lane place-top
+
+synth-lane: $(BUILD)/xtc_lane/synth.v
+place-lane: $(BUILD)/xtc_lane/2_place.odb $(BUILD)/xtc_lane/2_place.def
+synth-top:  $(BUILD)/xtc_top/synth.v
+place-top:  $(BUILD)/xtc_top/2_place.odb $(BUILD)/xtc_top/2_place.def
+
+early-defs: $(BUILD)/xtc_lane/2_place.def $(BUILD)/xtc_top/2_place.def
+
+# =============================================================================
+# Synthesis
+# =============================================================================
+
+define synth_rules
+$(BUILD)/$(1)/keys/synth.key: $$(VIEWS_$(1)) FORCE
+	@mkdir -p $$(@D)
+	@printf '%s\n' $$(RTL_$(1)) > $(BUILD)/$(1)/rtl.f
+	@$(KEY) $$@ $$(RTL_$(1)) $$(SDC_$(1)) $$(wildcard constraints/$(1).common.sdc) $$(VIEWS_$(1)) \
+	  tools/synth.tcl tools/tools.mk
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/keys/synth.key
+	$$(call synthesize,$(1),$(BUILD)/$(1),$(BUILD)/$(1)/rtl.f,$$(SDC_$(1)),$$(BLACKBOXES_$(1)),$$(filter %.lib,$$(VIEWS_$(1))))
+	$(PYTHON) scripts/cell_report.py $(BUILD)/$(1)/synth.v $(1) > $(BUILD)/$(1)/synth_cells.txt
+	@cat $(BUILD)/$(1)/synth_cells.txt
+endef
+
+$(eval $(call synth_rules,xtc_lane))
+$(eval $(call synth_rules,xtc_top))
+
+# =============================================================================
+# Layout
+# =============================================================================
+
+# The key of a stage holds its input database, its scripts, the level's
+# settings and constraints, and the block views that it reads.
+define stage_rules
+$(BUILD)/$(1)/keys/$(2).key: $(BUILD)/$(1)/$(4).$(if $(filter synth,$(4)),v,odb) $$(VIEWS_$(1)) FORCE
+	@$(KEY) $$@ $$< flow/$(3).tcl $$(wildcard flow/$(3)_$(1).tcl) flow/setup.tcl flow/$(1).tcl \
+	  $$(SDC_$(1)) $$(wildcard constraints/$(1).common.sdc) $$(VIEWS_$(1)) tools/tools.mk
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/keys/$(2).key
+	$$(call layout,$(1),flow/$(3).tcl,$(if $(filter synth,$(4)),,$(BUILD)/$(1)/$(4).odb),$$@,$(BUILD)/$(1)/$(2).def)
+
+$(if $(filter $(2),$(DEF_STAGES)),$(BUILD)/$(1)/$(2).def: $(BUILD)/$(1)/$(2).odb)
+endef
+
+$(foreach level,xtc_lane xtc_top,$(foreach i,$(shell seq 1 3 $(words $(STAGES))),\
+  $(eval $(call stage_rules,$(level),$(word $(i),$(STAGES)),$(word $(shell expr $(i) + 1),$(STAGES)),$(word $(shell expr $(i) + 2),$(STAGES))))))
+
+# =============================================================================
+# Lane views for the top
+# =============================================================================
+
+$(BUILD)/xtc_lane/keys/placed_views.key: $(BUILD)/xtc_lane/2_place.odb FORCE
+	@$(KEY) $@ $< flow/views.tcl flow/setup.tcl flow/xtc_lane.tcl $(SDC_xtc_lane) constraints/xtc_lane.common.sdc
+
+$(BUILD)/xtc_lane/placed_views/xtc_lane.lef $(BUILD)/xtc_lane/placed_views/xtc_lane.lib &: $(BUILD)/xtc_lane/keys/placed_views.key
+	@mkdir -p $(BUILD)/xtc_lane/placed_views
+	$(call layout,xtc_lane,flow/views.tcl,$(BUILD)/xtc_lane/2_place.odb,$(BUILD)/xtc_lane/placed_views/views.odb)
+
+# =============================================================================
+# Continuous integration
+# =============================================================================
+
+# The lane goes through global placement and its scan chains, and that
+# netlist is proven against the RTL. The floorplan check reads the legal
+# placement, because global placement still lets cells overlap keep-outs.
+ci-flow: $(BUILD)/xtc_lane/2_2_chains.def $(BUILD)/xtc_lane/2_place.def
+	$(call equivalence,xtc_lane,$(BUILD)/xtc_lane/2_2_chains.v,$(BUILD)/xtc_lane/rtl.f)
+	$(PYTHON) scripts/check_floorplan.py xtc_lane $(BUILD)/xtc_lane/1_floorplan.def $(BUILD)/xtc_lane/2_place.def
+
+# =============================================================================
+# Later stages
+# =============================================================================
+
+route-lane route-top views-lane signoff:
+	@echo "$@: clock tree, routing, views and sign-off are not in the flow yet" >&2
+	@exit 1
+
+clean-lane:
+	rm -rf $(BUILD)/xtc_lane
+clean-top:
+	rm -rf $(BUILD)/xtc_top
+
+FORCE:

@@ -1,0 +1,65 @@
+# -----------------------------------------------------------------------------
+# xtc_lane.tcl : layout settings of the lane partition
+# -----------------------------------------------------------------------------
+
+# =============================================================================
+# Cells and views
+# =============================================================================
+
+set sram_cells     {RM_IHPSG13_1P_2048x64_c2_bm_bist}
+set block_lefs     {}
+set block_libs     {}
+set dont_use_cells {sg13g2_lgcp_* sg13g2_slgcp_* sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll*}
+
+# =============================================================================
+# Floorplan
+# =============================================================================
+
+# The width gives four lanes and three 30 um channels in the top's 5,400 um;
+# the height follows from the starting utilisation.
+set outline_rule     utilisation
+set core_utilisation 0.52
+set die_width        1320.0
+set core_margin      10.0
+set macro_halo       20.0
+
+# =============================================================================
+# Pins
+# =============================================================================
+
+set pin_layers_vertical   {Metal2 Metal4}
+set pin_layers_horizontal {Metal3}
+set pin_spacing_tracks    2
+
+# =============================================================================
+# Power grid
+# =============================================================================
+
+set grid_pin_layers    {TopMetal1}
+set rail_width         0.44
+set strap_layer        TopMetal1
+set strap_width        10.0
+set strap_pitch        100.0
+set sram_strap_width   4.0
+set sram_strap_pitch   40.0
+set sram_strap_offset  10.0
+
+# =============================================================================
+# Placement and routing
+# =============================================================================
+
+set place_density  0.60
+set signal_layers  Metal1-Metal5
+set clock_layers   Metal2-Metal5
+
+# =============================================================================
+# Scan
+# =============================================================================
+
+# Chains by clock port, numbered as the scan_in bits.
+set scan_chains    {core_clk {0 1}}
+set scan_masters   {
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
