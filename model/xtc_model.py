@@ -200,6 +200,7 @@ class Canceller:
         self.adapt = 0
         self.port_map = IDENTITY_MAP
         self.skew = 0
+        self.skew_in_force = 0
         self.bands = [BAND_RESET] * 8
         self.map_pending = False
         self.skew_pending = False
@@ -358,14 +359,14 @@ class Canceller:
             if not is_permutation(data & 0xFF) or data >> 8:
                 return True
             self.port_map = data & 0xFF
-            self.map_pending = True
+            self.map_pending = map_ports(self.port_map) != self.lines
             return False
         if address == REG_SKEW:
             fields = [(data >> (5 * port)) & 0x1F for port in range(PORTS)]
             if max(fields) > MAX_SKEW or data >> 20:
                 return True
             self.skew = data & 0xFFFFF
-            self.skew_pending = True
+            self.skew_pending = self.skew != self.skew_in_force
             return False
         if REG_BAND <= address < REG_BAND + 32 and address % 4 == 0:
             self.bands[(address - REG_BAND) // 4] = data & 0x000F07FF
@@ -473,10 +474,7 @@ class Canceller:
             if self.map_pending:
                 self.lines = map_ports(self.port_map)
                 self.epoch += 1
-            if self.current_symbol is not None:
-                for port in range(PORTS):
-                    if skew[port] < self.current_symbol.skew[port]:
-                        raise ModelError("skew of port %d lowered at a symbol start" % port)
+            self.skew_in_force = self.skew
             self.map_pending = False
             self.skew_pending = False
             self.current_symbol = Symbol(len(self.symbols), skew, list(self.lines), suppress, self.epoch)
@@ -488,11 +486,15 @@ class Canceller:
             raise ModelError("tone %d twice in symbol %d" % (tone, symbol.index))
         symbol.tones.add(tone)
 
+        # Where a lowered skew makes one field serve both symbols, the new
+        # symbol's tone takes it and the old tone gives no output.
         entry = Pending(beat, tone, symbol)
         for port in range(PORTS):
             key = (beat + symbol.skew[port], port)
-            if key in self.waiting:
-                raise ModelError("two tones claim port %d at beat %d" % (port, key[0]))
+            loser = self.waiting.get(key)
+            if loser is not None:
+                for other in [other for other, held in self.waiting.items() if held is loser]:
+                    del self.waiting[other]
             self.waiting[key] = entry
 
         completed = []
