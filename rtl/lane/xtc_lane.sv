@@ -329,14 +329,18 @@ module xtc_lane (
   logic [31:0] corrected;
 
   xtc_lane_mac u_mac (
-    .clk       (core_clk),
-    .scan_en   (scan_en),
-    .valid_e5  (valid_e5),
-    .valid_e6  (valid_e6),
-    .valid_e7  (valid_e7),
-    .row       (row_used_e5),
-    .sample    (sample_e4),
-    .corrected (corrected)
+    .clk          (core_clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .valid_e4     (valid_e4),
+    .valid_e5     (valid_e5),
+    .valid_e6     (valid_e6),
+    .valid_e7     (valid_e7),
+    .identity_e4  (identity_e4),
+    .row          (row_e5),
+    .identity_row (identity_row),
+    .sample       (sample_e4),
+    .corrected    (corrected)
   );
 
   // ---------------------------------------------------------------------------

@@ -3,11 +3,15 @@
 // -----------------------------------------------------------------------------
 module xtc_lane_mac (
   input  logic         clk,
+  input  logic         rst_n,
   input  logic         scan_en,
+  input  logic         valid_e4,
   input  logic         valid_e5,
   input  logic         valid_e6,
   input  logic         valid_e7,
+  input  logic         identity_e4,
   input  logic [127:0] row,
+  input  logic [127:0] identity_row,
   input  logic [127:0] sample,
   output logic [31:0]  corrected
 );
@@ -26,11 +30,31 @@ module xtc_lane_mac (
   endfunction
 
   // ---------------------------------------------------------------------------
-  // Operands of pair (2,3)
+  // Operand selects
   // ---------------------------------------------------------------------------
-  logic         upper_clk;
-  logic [63:0]  upper_row;
-  logic [63:0]  upper_sample;
+  // The coefficient operand is one AND-OR level behind registered one-hot
+  // selects, because the read register feeds the multipliers directly.
+  logic take_read;
+  logic take_identity;
+  logic take_upper;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      take_read     <= 1'b0;
+      take_identity <= 1'b0;
+      take_upper    <= 1'b0;
+    end else begin
+      take_read     <= valid_e4 & ~identity_e4;
+      take_identity <= valid_e4 & identity_e4;
+      take_upper    <= valid_e5;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Coefficients of pair (2,3)
+  // ---------------------------------------------------------------------------
+  logic        upper_clk;
+  logic [63:0] upper_row;
 
   xtc_clock_gate u_gate_upper (
     .clk         (clk),
@@ -40,25 +64,37 @@ module xtc_lane_mac (
   );
 
   always_ff @(posedge upper_clk) begin
-    upper_row    <= row[127:64];
-    upper_sample <= sample[127:64];
+    upper_row <= take_identity ? identity_row[127:64] : row[127:64];
+  end
+
+  // ---------------------------------------------------------------------------
+  // Sample operand, lines 0 and 1 then lines 2 and 3
+  // ---------------------------------------------------------------------------
+  logic        operand_clk;
+  logic [63:0] operand_sample;
+
+  xtc_clock_gate u_gate_operand (
+    .clk         (clk),
+    .enable      (valid_e4 | valid_e5),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    operand_sample <= valid_e4 ? sample[63:0] : sample[127:64];
   end
 
   // ---------------------------------------------------------------------------
   // Multiplier stage 1: real products
   // ---------------------------------------------------------------------------
-  logic               second_pair;
-  logic [63:0]        operand_row;
-  logic [63:0]        operand_sample;
   logic               product_clk;
+  logic [63:0]        operand_row;
   logic signed [31:0] product_ii [2];
   logic signed [31:0] product_qq [2];
   logic signed [31:0] product_iq [2];
   logic signed [31:0] product_qi [2];
 
-  assign second_pair    = valid_e6;
-  assign operand_row    = second_pair ? upper_row : row[63:0];
-  assign operand_sample = second_pair ? upper_sample : sample[63:0];
+  assign operand_row = ({64{take_read}} & row[63:0]) | ({64{take_identity}} & identity_row[63:0]) | ({64{take_upper}} & upper_row);
 
   xtc_clock_gate u_gate_product (
     .clk         (clk),
