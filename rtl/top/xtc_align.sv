@@ -47,18 +47,37 @@ module xtc_align (
 
   logic [4:0] target_depth;
   logic [4:0] target_delay [4];
+  logic [4:0] target_limit;
   logic [4:0] current_depth;
   logic [4:0] current_delay [4];
+  logic [4:0] written_limit;
   logic       skew_switch;
+
+  // Tones of the old symbol still complete after a change, unless a lowered
+  // skew gives one of their fields to the new symbol. The old tones that fit
+  // lie within the first written_limit beats of the new symbol.
+  logic [5:0] fit [4];
+
+  always_comb begin
+    written_limit = current_depth;
+    for (int p = 0; p < 4; p++) begin
+      fit[p] = {1'b0, current_delay[p]} + {1'b0, skew_port[p]};
+      if (fit[p] < {1'b0, written_limit}) begin
+        written_limit = fit[p][4:0];
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       target_depth <= 5'd0;
+      target_limit <= 5'd0;
       for (int p = 0; p < 4; p++) begin
         target_delay[p] <= 5'd0;
       end
     end else begin
       target_depth <= written_depth;
+      target_limit <= written_limit;
       for (int p = 0; p < 4; p++) begin
         target_delay[p] <= written_delay[p];
       end
@@ -72,47 +91,70 @@ module xtc_align (
                        && ({target_depth, target_delay[0], target_delay[1], target_delay[2], target_delay[3]}
                            != {current_depth, current_delay[0], current_delay[1], current_delay[2], current_delay[3]});
 
+  // ---------------------------------------------------------------------------
+  // Change window
+  // ---------------------------------------------------------------------------
+  // A change takes effect at the fft_first beat. For the next 16 beats a beat
+  // completes either a new tone, once the new largest skew has passed, or an
+  // old tone under the old delays, while it is within the limit.
+  localparam logic [4:0] WINDOW = 5'd16;
+
+  logic [4:0] window_count;
+  logic [4:0] window_limit;
+  logic [4:0] old_depth;
+  logic [4:0] old_delay [4];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      window_count  <= WINDOW;
+      window_limit  <= 5'd0;
+      old_depth     <= 5'd0;
       current_depth <= 5'd0;
       for (int p = 0; p < 4; p++) begin
+        old_delay[p]     <= 5'd0;
         current_delay[p] <= 5'd0;
       end
     end else if (skew_switch) begin
+      window_count  <= 5'd1;
+      window_limit  <= target_limit;
+      old_depth     <= current_depth;
       current_depth <= target_depth;
       for (int p = 0; p < 4; p++) begin
+        old_delay[p]     <= current_delay[p];
         current_delay[p] <= target_delay[p];
       end
+    end else if (in_valid && (window_count != WINDOW)) begin
+      window_count <= window_count + 5'd1;
     end
   end
 
+  logic [4:0] beat_count;
+  logic [4:0] new_depth;
+  logic [4:0] limit;
+  logic       new_tone;
+  logic       old_tone;
+  logic       emit;
   logic [4:0] depth;
   logic [4:0] delay [4];
 
+  assign beat_count = skew_switch ? 5'd0 : window_count;
+  assign new_depth  = skew_switch ? target_depth : current_depth;
+  assign limit      = skew_switch ? target_limit : window_limit;
+  assign new_tone   = (beat_count >= new_depth);
+  assign old_tone   = (beat_count < limit);
+  assign emit       = in_valid && (new_tone || old_tone);
+
   always_comb begin
-    depth = skew_switch ? target_depth : current_depth;
-    for (int p = 0; p < 4; p++) begin
-      delay[p] = skew_switch ? target_delay[p] : current_delay[p];
-    end
-  end
-
-  // ---------------------------------------------------------------------------
-  // Suppression after a skew change
-  // ---------------------------------------------------------------------------
-  // The first beats under a new skew would read tones of the old symbol, whose
-  // samples follow the old skew, so they are dropped.
-  logic [4:0] suppress_count;
-  logic [4:0] suppress;
-  logic       emit;
-
-  assign suppress = skew_switch ? depth : suppress_count;
-  assign emit     = in_valid && (suppress == 5'd0);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      suppress_count <= 5'd0;
-    end else if (in_valid) begin
-      suppress_count <= (suppress == 5'd0) ? 5'd0 : suppress - 5'd1;
+    if (new_tone) begin
+      depth = new_depth;
+      for (int p = 0; p < 4; p++) begin
+        delay[p] = skew_switch ? target_delay[p] : current_delay[p];
+      end
+    end else begin
+      depth = skew_switch ? current_depth : old_depth;
+      for (int p = 0; p < 4; p++) begin
+        delay[p] = skew_switch ? current_delay[p] : old_delay[p];
+      end
     end
   end
 
@@ -195,26 +237,42 @@ module xtc_align (
   // ---------------------------------------------------------------------------
   // Port map in force
   // ---------------------------------------------------------------------------
-  // The map changes only on the first vector of a symbol, so every vector of
-  // a symbol is mapped alike.
+  logic       input_start;
   logic       symbol_start;
+  logic [7:0] staged_map;
+  logic       staged_new_map;
+  logic [7:0] start_map;
+  logic       start_new_map;
   logic [7:0] current_map;
   logic       current_new_map;
   logic [7:0] map_used;
   logic       new_map_used;
 
-  assign symbol_start = emit && aligned_first;
-  assign map_used     = symbol_start ? port_map : current_map;
-  assign new_map_used = symbol_start ? (port_map != current_map) : current_new_map;
-  assign map_pending  = (port_map != current_map);
+  assign input_start   = in_valid && in_first;
+  assign start_map     = input_start ? port_map : staged_map;
+  assign start_new_map = input_start ? (port_map != staged_map) : staged_new_map;
+  assign symbol_start  = emit && aligned_first;
+  assign map_used      = symbol_start ? start_map : current_map;
+  assign new_map_used  = symbol_start ? start_new_map : current_new_map;
+  assign map_pending   = (port_map != staged_map);
 
+  // The map is taken at the input fft_first beat and put in force when that
+  // symbol's first vector leaves the FIFOs.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      staged_map      <= MAP_IDENTITY;
+      staged_new_map  <= 1'b0;
       current_map     <= MAP_IDENTITY;
       current_new_map <= 1'b0;
-    end else if (symbol_start) begin
-      current_map     <= port_map;
-      current_new_map <= (port_map != current_map);
+    end else begin
+      if (input_start) begin
+        staged_map     <= port_map;
+        staged_new_map <= (port_map != staged_map);
+      end
+      if (symbol_start) begin
+        current_map     <= map_used;
+        current_new_map <= new_map_used;
+      end
     end
   end
 
