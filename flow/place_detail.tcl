@@ -36,6 +36,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -format full_clock_expanded -digits 3
 report_wns
 report_tns
+report_worst_slack -max
 report_worst_slack -min
 
 write_db $::env(OUTPUT_DB)

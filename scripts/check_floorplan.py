@@ -27,6 +27,7 @@ LEGAL_ORIENTS = {"N": "R0", "FS": "MX", "FN": "MY", "S": "R180"}
 SCAN_CHAINS = {"xtc_lane": [0, 1], "xtc_top": [0, 1, 2, 3, 4]}
 TOP_SIGNAL_LAYER = 5
 BUFFER = re.compile(r"sg13g2_(buf|dlygate)")
+TIE = re.compile(r"sg13g2_tie(hi|lo)$")
 FIRST_STAGE = re.compile(r"(^|[./])meta(\$|\\?\[|$)")
 
 PDK = os.environ.get("PDK_ROOT", "/opt/pdk") + "/ihp-sg13g2/libs.ref"
@@ -187,8 +188,13 @@ def check_utilisation(design, masters, settings):
         plain_of[scan] = plain
     units = design["units"]
     area = 0.0
+    # The netlist entering the floorplan is measured: scan flops count as the
+    # flops that they replace, and the tie cells that the floorplan gives each
+    # tied pin are left out.
     for component in design["components"].values():
         master = plain_of.get(component["master"], component["master"])
+        if TIE.match(master):
+            continue
         width, height = masters[master]["size"]
         area += width * height
     rows = design["rows"]
