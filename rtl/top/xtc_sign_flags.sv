@@ -16,34 +16,70 @@ module xtc_sign_flags (
   localparam int GROUPS = 64;
   localparam int WIDTH  = 32;
 
-  logic [WIDTH-1:0] flag [GROUPS];
-  logic [WIDTH-1:0] set_column;
-  logic [WIDTH-1:0] use_column;
+  // ---------------------------------------------------------------------------
+  // One write an edge
+  // ---------------------------------------------------------------------------
+  // Each flag has a single write port, so a set that meets a use is held for
+  // one edge. Uses and sets are at least two cycles apart, so the next edge is
+  // always free. A set for the tone being used is dropped, because the use has
+  // already taken it through the forwarding path.
+  logic        held_valid;
+  logic [10:0] held_tone;
+  logic        write_valid;
+  logic [10:0] write_tone;
+  logic        write_value;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+      held_tone  <= 11'd0;
+    end else begin
+      held_valid <= set_valid && use_valid && (set_tone != use_tone) && !clear_all;
+      held_tone  <= set_tone;
+    end
+  end
 
   always_comb begin
-    set_column = '0;
-    use_column = '0;
-    set_column[set_tone[4:0]] = 1'b1;
-    use_column[use_tone[4:0]] = 1'b1;
+    if (use_valid) begin
+      write_valid = 1'b1;
+      write_tone  = use_tone;
+      write_value = 1'b0;
+    end else if (held_valid) begin
+      write_valid = 1'b1;
+      write_tone  = held_tone;
+      write_value = 1'b1;
+    end else begin
+      write_valid = set_valid;
+      write_tone  = set_tone;
+      write_value = 1'b1;
+    end
   end
+
+  logic [WIDTH-1:0] column;
+  logic             value;
+
+  always_comb begin
+    column = '0;
+    column[write_tone[4:0]] = 1'b1;
+    if (clear_all) begin
+      column = '1;
+    end
+  end
+
+  assign value = write_value && !clear_all;
 
   // ---------------------------------------------------------------------------
   // Flag groups
   // ---------------------------------------------------------------------------
-  // A pass that uses a flag in the same edge as a new sign for its tone
-  // clears it, because that sign was taken by the forwarding path.
+  logic [WIDTH-1:0] flag [GROUPS];
+
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     logic             group_clk;
-    logic             set_hit;
-    logic             use_hit;
     logic [WIDTH-1:0] flag_q;
-
-    assign set_hit = set_valid && (set_tone[10:5] == 6'(g));
-    assign use_hit = use_valid && (use_tone[10:5] == 6'(g));
 
     xtc_clock_gate u_gate (
       .clk         (clk),
-      .enable      (clear_all || set_hit || use_hit),
+      .enable      (clear_all || (write_valid && (write_tone[10:5] == 6'(g)))),
       .test_enable (scan_en),
       .gated_clk   (group_clk)
     );
@@ -51,10 +87,10 @@ module xtc_sign_flags (
     always_ff @(posedge group_clk or negedge rst_n) begin
       if (!rst_n) begin
         flag_q <= '0;
-      end else if (clear_all) begin
-        flag_q <= '0;
       end else begin
-        flag_q <= (flag_q | ({WIDTH{set_hit}} & set_column)) & ~({WIDTH{use_hit}} & use_column);
+        for (int i = 0; i < WIDTH; i++) begin
+          flag_q[i] <= column[i] ? value : flag_q[i];
+        end
       end
     end
 
