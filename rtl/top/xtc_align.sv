@@ -48,6 +48,9 @@ module xtc_align (
   logic [4:0] target_depth;
   logic [4:0] target_delay [4];
   logic [4:0] target_limit;
+  logic       target_new;
+  logic       target_old;
+  logic       target_changed;
   logic [4:0] current_depth;
   logic [4:0] current_delay [4];
   logic [4:0] written_limit;
@@ -70,14 +73,20 @@ module xtc_align (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      target_depth <= 5'd0;
-      target_limit <= 5'd0;
+      target_depth   <= 5'd0;
+      target_limit   <= 5'd0;
+      target_new     <= 1'b1;
+      target_old     <= 1'b0;
+      target_changed <= 1'b0;
       for (int p = 0; p < 4; p++) begin
         target_delay[p] <= 5'd0;
       end
     end else begin
-      target_depth <= written_depth;
-      target_limit <= written_limit;
+      target_depth   <= written_depth;
+      target_limit   <= written_limit;
+      target_new     <= (written_depth == 5'd0);
+      target_old     <= (written_limit != 5'd0);
+      target_changed <= skew_pending;
       for (int p = 0; p < 4; p++) begin
         target_delay[p] <= written_delay[p];
       end
@@ -87,9 +96,9 @@ module xtc_align (
   assign skew_pending = ({written_depth, written_delay[0], written_delay[1], written_delay[2], written_delay[3]}
                          != {current_depth, current_delay[0], current_delay[1], current_delay[2], current_delay[3]});
 
-  assign skew_switch = in_valid && in_first
-                       && ({target_depth, target_delay[0], target_delay[1], target_delay[2], target_delay[3]}
-                           != {current_depth, current_delay[0], current_delay[1], current_delay[2], current_delay[3]});
+  // The registered comparison lags the delays by one cycle after a change,
+  // which is harmless because fft_first beats are at least 32 beats apart.
+  assign skew_switch = in_valid && in_first && target_changed;
 
   // ---------------------------------------------------------------------------
   // Change window
@@ -101,13 +110,21 @@ module xtc_align (
 
   logic [4:0] window_count;
   logic [4:0] window_limit;
+  logic       window_new;
+  logic       window_old;
   logic [4:0] old_depth;
   logic [4:0] old_delay [4];
+  logic [4:0] next_count;
+
+  // Which tone the next beat completes is decided one beat ahead.
+  assign next_count = window_count + 5'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_count  <= WINDOW;
       window_limit  <= 5'd0;
+      window_new    <= 1'b1;
+      window_old    <= 1'b0;
       old_depth     <= 5'd0;
       current_depth <= 5'd0;
       for (int p = 0; p < 4; p++) begin
@@ -117,6 +134,8 @@ module xtc_align (
     end else if (skew_switch) begin
       window_count  <= 5'd1;
       window_limit  <= target_limit;
+      window_new    <= (target_depth <= 5'd1);
+      window_old    <= (target_limit > 5'd1);
       old_depth     <= current_depth;
       current_depth <= target_depth;
       for (int p = 0; p < 4; p++) begin
@@ -124,29 +143,25 @@ module xtc_align (
         current_delay[p] <= target_delay[p];
       end
     end else if (in_valid && (window_count != WINDOW)) begin
-      window_count <= window_count + 5'd1;
+      window_count <= next_count;
+      window_new   <= (next_count >= current_depth);
+      window_old   <= (next_count < window_limit);
     end
   end
 
-  logic [4:0] beat_count;
-  logic [4:0] new_depth;
-  logic [4:0] limit;
   logic       new_tone;
   logic       old_tone;
   logic       emit;
   logic [4:0] depth;
   logic [4:0] delay [4];
 
-  assign beat_count = skew_switch ? 5'd0 : window_count;
-  assign new_depth  = skew_switch ? target_depth : current_depth;
-  assign limit      = skew_switch ? target_limit : window_limit;
-  assign new_tone   = (beat_count >= new_depth);
-  assign old_tone   = (beat_count < limit);
-  assign emit       = in_valid && (new_tone || old_tone);
+  assign new_tone = skew_switch ? target_new : window_new;
+  assign old_tone = skew_switch ? target_old : window_old;
+  assign emit     = in_valid && (new_tone || old_tone);
 
   always_comb begin
     if (new_tone) begin
-      depth = new_depth;
+      depth = skew_switch ? target_depth : current_depth;
       for (int p = 0; p < 4; p++) begin
         delay[p] = skew_switch ? target_delay[p] : current_delay[p];
       end
