@@ -13,10 +13,12 @@ source [file dirname [info script]]/$level.tcl
 # Physical and timing views
 # =============================================================================
 
-read_lef $pdk/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $pdk/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+# The platform's LEF views name the top via rules as the sign-off DEF reader
+# expects them, so the grid's vias read back.
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
 foreach macro $sram_cells {
-  read_lef $pdk/sg13g2_sram/lef/$macro.lef
+  read_lef $platform/lef/$macro.lef
 }
 foreach view $block_lefs {
   read_lef $view
