@@ -260,7 +260,7 @@ module xtc_tb;
     return 16'(value);
   endfunction
 
-  // Product sum kept exact, rounded half up from Q3.29 to Q1.15 and saturated.
+  // reference output
   function automatic logic [127:0] corrected(input logic [127:0] x, input int tone, input bit with_pending);
     logic [127:0] y;
     for (int v = 0; v < 4; v++) begin
@@ -467,8 +467,7 @@ module xtc_tb;
       ring_in = 8'h00;
   end
 
-  // Returned bytes are framed as the node frames them: a byte with bit 7 set
-  // outside a frame starts eight.
+  // frame receiver
   always @(negedge ring_clk) begin
     if (!ring_rst_n) begin
       rx_count = 0;
@@ -772,8 +771,9 @@ module xtc_tb;
       address = case_ring[i][47:32];
       data    = case_ring[i][31:0];
       start   = base + int'(case_ring[i][79:56]);
+      // The case's outcome rests on each access starting at its own cycle.
       if (core_edge > start)
-        $display("note: ring access %0d started %0d cycles late", i, core_edge - start);
+        fail($sformatf("ring access %0d started %0d cycles late: the one before had not finished", i, core_edge - start));
       while (core_edge < start)
         @(negedge core_clk);
       ring_access(op == 4'd1 ? OP_WRITE : OP_READ, address, op == 4'd1 ? data : 32'h0, status, value);
@@ -1028,8 +1028,7 @@ module xtc_tb;
     wait_clear_end();
   endtask
 
-  // Frames for other nodes, refused accesses and a request while one is
-  // outstanding.
+  // ring protocol rules
   task automatic ring_rules();
     logic [63:0] response;
     logic [63:0] request;
@@ -1069,6 +1068,12 @@ module xtc_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     limit_ns = 1.0e6;
+    for (int i = 0; i < MAX_SYMBOLS; i++) begin
+      symbol_full_rate[i]  = 1'b0;
+      symbol_start_edge[i] = -1;
+    end
+
+    // watchdog
     fork
       begin
         #(limit_ns);
@@ -1089,6 +1094,7 @@ module xtc_tb;
       end
     endcase
 
+    // figures
     if (worst_latency >= 0) begin
       $display("FIGURE latency_cycles %0d", worst_latency);
       if (worst_latency > LATENCY_LIMIT)
