@@ -52,7 +52,7 @@ STAGES := \
 # Stage outputs that other tools read as DEF.
 DEF_STAGES := 1_floorplan 2_2_chains 2_place
 
-.PHONY: all synth-lane place-lane synth-top place-top ci-flow early-defs \
+.PHONY: all synth-lane place-lane synth-top place-top ci ci-function ci-flow ci-early early-defs \
         route-lane route-top views-lane signoff clean-lane clean-top FORCE
 
 all: place-lane place-top
@@ -125,6 +125,28 @@ $(BUILD)/xtc_lane/placed_views/xtc_lane.lef $(BUILD)/xtc_lane/placed_views/xtc_l
 ci-flow: $(BUILD)/xtc_lane/2_2_chains.def $(BUILD)/xtc_lane/2_place.def
 	$(call equivalence,xtc_lane,$(BUILD)/xtc_lane/2_2_chains.v,$(BUILD)/xtc_lane/rtl.f)
 	$(PYTHON) scripts/check_floorplan.py xtc_lane $(BUILD)/xtc_lane/1_floorplan.def $(BUILD)/xtc_lane/2_place.def
+
+# Every landing: the top's bench, coverage and mutants, both levels' design
+# descriptions, the lane's flow through placement with its equivalence and
+# floorplan check, and the early constraint run of each level.
+CI_SIGNOFF := $(BUILD)/signoff
+
+# OPEN and PARTIAL verdicts exit 0, FAIL and ERROR stop make.
+SIGNOFF_CORES ?= 8
+signoff_run = signoff run $(1) $(2) -j $(SIGNOFF_CORES) --out $(3)
+CI_TOP_CHECKS  := --only lock,design,bench,coverage,mutants
+CI_LANE_CHECKS := --only lock,design
+
+ci: ci-function ci-flow ci-early
+	@echo "ci: 3 passed, 0 failed"
+
+ci-function:
+	$(call signoff_run,signoff/xtc_top.toml,$(CI_TOP_CHECKS),$(CI_SIGNOFF)/ci_top)
+	$(call signoff_run,signoff/xtc_lane.toml,$(CI_LANE_CHECKS),$(CI_SIGNOFF)/ci_lane)
+
+ci-early: $(BUILD)/xtc_lane/2_place.def $(BUILD)/xtc_top/synth.v
+	$(call signoff_run,signoff/xtc_lane.toml,--early $(BUILD)/xtc_lane/2_place.def,$(CI_SIGNOFF)/xtc_lane.early)
+	$(call signoff_run,signoff/xtc_top.toml,--early $(BUILD)/xtc_top/synth.v,$(CI_SIGNOFF)/xtc_top.early)
 
 # =============================================================================
 # Later stages
