@@ -15,7 +15,8 @@ second review of the revised plan found S1 to S5. Every finding below was
 shown with a failing case, and the plan was changed before the RTL was
 written, except where the table gives the reason for no change. Test names are
 runs of the top-level testbench. R9, R10 and R12 are covered by synthesis and
-layout runs instead. The last column gives the state of that test or run.
+layout runs instead. The last column gives the state of that test or run. The
+testbench has run on the RTL only, not yet on the netlists.
 
 The findings are listed in the following table.
 
@@ -37,7 +38,7 @@ The findings are listed in the following table.
      - Ordering is stated per store. The history store reads before it writes
        and never forwards.
      - history
-     - not yet run
+     - passes on the RTL
    * - R2
      - Counted from the reference port's first tone, symbol_cycles is
        4,094 + 2 x skew + L and misses the goal at a skew of 3 tones.
@@ -45,7 +46,7 @@ The findings are listed in the following table.
      - symbol_cycles counts from the capture of the last port's sample of the
        first tone, giving 4,094 + L at any skew.
      - skew
-     - not yet run
+     - passes on the RTL at skews 5, 11 and 16
    * - R3
      - A sign returned 4,090 cycles after its output reaches the store after
        the next pass has read it, so that pass uses the sign of the symbol
@@ -55,7 +56,7 @@ The findings are listed in the following table.
        formed after it with forwarding from the write buffer, the lanes hold
        the read row and the top delays the previous vector.
      - deadline
-     - not yet run
+     - passes on the RTL
    * - R4
      - At full rate both cycles of every slot are used, so a ring read never
        completes, ring writes are lost to updates in flight, and a clear riding
@@ -65,8 +66,8 @@ The findings are listed in the following table.
        read data, and an access that times out takes a slot's write cycle and
        skips that update (counted in SKIPPED). The clear stops updates and
        writes from its own counter in every cycle without a read.
-     - ring_traffic
-     - not yet run
+     - ring_traffic, signs
+     - passes on the RTL
    * - R5
      - No reset reaches an SRAM, so the first symbol after power-on is
        corrected with unknown coefficients and out_data is X in four-state
@@ -75,7 +76,7 @@ The findings are listed in the following table.
      - The clear runs when the core reset ends, and the lanes use the identity
        row while it runs.
      - first_cycles, resets
-     - not yet run
+     - passes on the RTL
    * - R6
      - The error word has no spare bit, so a missing sign reuses an old one
        and an unknown sign corrupts a coefficient.
@@ -85,7 +86,7 @@ The findings are listed in the following table.
        not updated, and the outcomes of repeated and missing returns are
        specified.
      - signs
-     - not yet run
+     - passes on the RTL
    * - R7
      - Clearing a lane's adaptation enable closes the update path's clock gate
        with 2 to 7 updates held, which later overwrite loaded coefficients or
@@ -94,7 +95,7 @@ The findings are listed in the following table.
      - The gate is enabled by the adaptation enable or any update stage still
        valid.
      - adapt_gate
-     - not yet run
+     - passes on the RTL
    * - R8
      - The sizing rule can choose M = 1, which cannot take a tone every second
        cycle.
@@ -103,7 +104,7 @@ The findings are listed in the following table.
        rate of one vector every fourth cycle. The throughput goal is
        normalised by M.
      - workload
-     - not yet run
+     - passes on the RTL
    * - R9
      - Metal1, Metal5 and TopMetal2 all run east-west, so the top grid joins
        none of the strip's rails, and feeds on the north and south edges reach
@@ -123,7 +124,7 @@ The findings are listed in the following table.
        held by reporting counts against the estimates, the choice of M and the
        outline fixed at 52%.
      - first synthesis, counts against 16,000 and 12,000
-     - not yet run
+     - counts to be measured
    * - R11
      - Only the workload run measured latency, so tones three cycles apart
        waiting for a read phase could reach 15 cycles unseen.
@@ -131,7 +132,7 @@ The findings are listed in the following table.
      - Every traffic run reports its worst latency and the goal bounds the
        worst over all runs. Reads are issued when the tone needs them.
      - spacing
-     - not yet run
+     - passes on the RTL
    * - R12
      - SRAM data and mask pins need 1.05 ns of hold at the slow corner, not
        0.85 ns, and the nearest lane's inputs need about one delay cell a bit.
@@ -146,8 +147,8 @@ The findings are listed in the following table.
      - high
      - Coefficient accesses are held until the clear ends, then performed and
        acknowledged.
-     - ring_traffic
-     - not yet run
+     - signs
+     - passes on the RTL
    * - S2
      - A ring reset alone changes the request data under a pending core write,
        which then writes a corrupted value, and the next response is paired
@@ -157,7 +158,7 @@ The findings are listed in the following table.
        a synchronised level, and the slave waits for busy low before a new
        request.
      - resets
-     - not yet run
+     - passes on the RTL
    * - S3
      - A ring write that times out while an update of the same tone is already
        in flight is overwritten by that update's write-back.
@@ -165,7 +166,7 @@ The findings are listed in the following table.
      - An access whose tone is held in the row FIFO at the timeout waits for
        that write-back and is applied there.
      - ring_traffic
-     - not yet run
+     - passes on the RTL
    * - S4
      - Error returns in consecutive cycles overflow the two-entry write buffer
        and signs are lost without notice.
@@ -173,7 +174,7 @@ The findings are listed in the following table.
      - The return rate is stated as at most one every second cycle, and drops
        are counted in ERR_DROPPED.
      - map_change
-     - not yet run
+     - passes on the RTL
    * - S5
      - A port-map change in traffic applies the new map to vectors already in
        flight, so their corrected samples leave on the wrong ports.
@@ -181,4 +182,4 @@ The findings are listed in the following table.
      - The map is applied at fft_first and carried with each vector, and the
        first symbol under a new map makes no update.
      - map_change
-     - not yet run
+     - passes on the RTL

@@ -73,9 +73,9 @@ every port, shift mode   both, 40 ns  10 ns          scan shift at 25 MHz
 
 The lane ports are listed in the following table. Every input and output is
 registered at the lane edge. The top decodes the lane of a coefficient access
-and raises ``bc_coef_req`` only at that lane. ``bc_upd_sign``, ``bc_adapt`` and
-``bc_coef_req`` are driven for each lane, and every other ``bc_`` input is
-shared by the four lanes.
+and raises ``bc_coef_req`` only at that lane. ``bc_upd_fresh``,
+``bc_upd_sign``, ``bc_adapt`` and ``bc_coef_req`` are driven for each lane, and
+every other ``bc_`` input is shared by the four lanes.
 
 ==============  ===  =====  ======================================================
 port            dir  width  description
@@ -96,10 +96,13 @@ bc_clear_we     in   1      write the identity row at bc_clear_addr, only with
                             bc_valid = 0
 bc_clear_addr   in   11     tone written by the clear
 bc_upd_valid    in   1      update bundle of the oldest held pass
-bc_upd_fresh    in   1      1: apply the update
-bc_upd_sign     in   2      this lane's error sign (I, Q)
+bc_upd_fresh    in   1      1: apply the update, already gated by this lane's
+                            adaptation enable
+bc_upd_sign     in   2      this lane's error sign (I, Q), undefined without
+                            bc_upd_fresh
 bc_upd_shift    in   4      step shift k of the tone
-bc_upd_data     in   128    previous vector x(t, n), line order
+bc_upd_data     in   128    previous vector x(t, n), line order, undefined
+                            without bc_upd_fresh
 bc_adapt        in   1      this lane's adaptation enable
 bc_coef_req     in   1      coefficient access for this lane, one cycle
 bc_coef_write   in   1      1: write, 0: read
@@ -291,6 +294,10 @@ and the tone t in bits [10:0]. For example, 0xA805 is c_12 of tone 5: lane 1,
 column 1. The outcome of a COEF access against traffic is given in section 9.
 The two counters are reset only by the core reset.
 
+A write to CONTROL.adapt or a BAND register applies to updates formed after
+it. The step shift of a pass is taken when its update is formed, at the launch
+edge of its output.
+
 8 Register ring protocol
 ========================
 
@@ -422,7 +429,8 @@ read                       returns coefficient j as read by tone t's next pass,
                            the value before that pass's update
 tone t does not pass       4,096 core cycles after the access reaches the lane,
                            it takes the next bank cycle without a read. A write
-                           is written then, and a read returns the stored word.
+                           writes coefficient j alone then, and a read returns
+                           the stored coefficient.
                            A pending update write in that cycle is dropped and
                            SKIPPED counts it
 timeout with tone t held   if tone t is held for its update at that moment, the
@@ -436,7 +444,9 @@ An access that reaches the lane after tone t's read and before that pass's
 write-back may be served by that pass or by the next one, so the order is free
 in that window. The access reaches the lane about 30 core cycles after the edge
 that samples B0 of its request frame, and a testbench keeps that window clear
-of tone t's read and write-back where it checks the value.
+of tone t's read and write-back where it checks the value. A COEF access made
+outside a clear, timed out or not, ends DONE within 4,096 + 160 core cycles of
+the start of its request frame, given that the host polls without gaps.
 
 Because only one ring request is outstanding, two coefficient accesses cannot
 meet. A clear is started by a ring write to CONTROL, so a clear command cannot
@@ -460,9 +470,12 @@ While the clear runs:
 - coefficient accesses are held,
 - other register accesses proceed.
 
-The clear writes one tone address in every broadcast cycle without a tone. It
-ends after 2,048 such cycles, which is 2,048 cycles without traffic and 4,096
-cycles at the full input rate. After it every coefficient row is the identity
+The clear writes one tone address in every broadcast cycle without a tone, and
+clear_busy stays 1 for one more slot after the last. At the full input rate it
+ends 4,097 cycles after it starts, and without traffic a little over 2,048
+cycles after. After the core reset, STATUS.clear_busy reads 0 from 4,096 + 16
+core cycles after ``core_rst_n`` rises. After it every coefficient row is the
+identity
 row, every history vector and error sign is zero, and every sign-received flag
 is clear. The first pass of each tone after a clear makes no update, because
 its flag is clear.

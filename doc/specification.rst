@@ -132,11 +132,15 @@ runs when the core reset ends and when CONTROL.clear is written with 1. While it
 runs, the lanes substitute the identity row for every row they read and drop
 every update, so each output is its port's own sample.
 
-The clear has one 11-bit address counter. The counter advances in every
-broadcast cycle that carries no tone, and every store applies the same write in
-its own free cycle at a fixed offset from that cycle. After address 2047 the
-clear ends. At the full input rate every other cycle is free, so a clear ends
-within 2,048 tone slots (4,096 cycles).
+The clear resets every flag at once when it starts, and empties the error
+write buffer. It then has one 11-bit address counter, which advances in every
+broadcast cycle that carries no tone. The lanes write the identity row in that
+cycle, and the history and error-sign stores apply the zero write one edge
+later, when no read can be made. No history or error-sign read is made for a
+pass while the clear runs. The clear ends after address 2047, and the lanes see
+it for one more slot so that the first read after it finds the stores free. At
+the full input rate every other cycle is free, so a clear takes 2,048 tone
+slots and ends 4,097 cycles after it starts.
 
 3 Units
 =======
@@ -242,16 +246,25 @@ E14    lane input register takes the bundle and pops its row FIFO
 The stored signs are in port order, and the pass's own map puts them in line
 order at E12. Every pass gets one bundle, in pass order. A bundle
 carries the fresh bit, the lane's sign, the step shift and the previous vector
-in line order. The fresh bit is 0 when the flag was clear, the lane's
-adaptation is off, the pass is under a new map, or a clear is running when the
-bundle is formed.
+in line order. The fresh bit is driven to each lane on its own wire, and it
+is 0 when the flag was clear, the lane's adaptation is off, the pass is under a
+new map, or a clear is running when the bundle is formed. The sign and the
+previous vector are undefined where the fresh bit is 0. The step shift is
+looked up at E11 with the band registers of that time.
 
 A row waits in the lane from E5 to E14, and a previous vector waits in the top
 from E4 to E13, nine cycles each. At one tone every second cycle at most five
-passes lie in that window, so the row FIFO of 8 entries (row 128 bits, tone 11
-bits, identity flag, ring-write flag) and the history hold FIFO have three
-entries spare. The update stages then compute the sign terms, shift, subtract
-and saturate, and write the new row in the next free cycle of the banks.
+passes lie in that window. The row FIFO has 8 entries (row 128 bits, tone 11
+bits, identity flag, ring-write flag), so the bundle could come as late as 18
+cycles after its pass's E3, against 11 now. The history hold FIFO has 5
+entries.
+
+The lane's update takes two stages after the bundle (sign terms with the
+rounding constant, then shift, subtraction and saturation) and queues the row
+in a write-back queue of two entries. The banks take the write at E17 at the
+earliest, or one cycle later when a tone read holds the bank, and writes wait
+behind older ones. The bank port serves, in order of priority, a tone read, a
+clear write, a timed-out ring access and a queued write-back.
 
 4.3 Throughput
 --------------
@@ -289,8 +302,8 @@ store             macro                               count  size (um)        wo
 ================  ==================================  =====  ===============  ==================
 coefficient bank  RM_IHPSG13_1P_2048x64_c2_bm_bist    8      784.48 x 626.70  bank 0 {c_v0, c_v1},
                                                                               bank 1 {c_v2, c_v3}
-history           RM_IHPSG13_1P_2048x64_c2_bm_bist    2      784.48 x 626.70  bank 0 {x_0, x_1},
-                                                                              bank 1 {x_2, x_3}
+history           RM_IHPSG13_1P_2048x64_c2_bm_bist    2      784.48 x 626.70  bank 0 {x_1, x_0},
+                                                                              bank 1 {x_3, x_2}
 error signs       RM_IHPSG13_1P_1024x16_c2_bm_bist    1      236.80 x 336.46  tone 2w in [7:0],
                                                                               2w+1 in [15:8]
 ================  ==================================  =====  ===============  ==================
@@ -468,8 +481,9 @@ delay cell a bit is planned there. Counting the lane inputs (4 x 337 bits), the
 returns (4 x 35 bits) and the inputs of the SRAMs (10 x 142 and 45 bits), about
 2,950 delay cells of 16.33 um2 give about 48,000 um2 of hold buffers.
 
-The limit is 10% of the cell area, about 156,000 um2 at the planned 76,000
-cells of about 20.5 um2. A hold buffer is any delay cell or any cell that the
+The limit is 10% of the cell area. At 18.3 um2 a cell (section 8.1) the planned
+cells take about 4 x 292,000 + 283,000 = 1.45 mm2, so the limit is about
+145,000 um2. A hold buffer is any delay cell or any cell that the
 router inserted for hold. The cell area counts every standard cell of the top
 and the four lanes, without fill, decap, tap and antenna cells and without
 the macros.
@@ -477,98 +491,137 @@ the macros.
 8 Floorplan
 ===========
 
-8.1 Top
+8.1 Lane
+--------
+
+The lane outline is the same for all four instances. Its width is fixed by the
+top's row of lanes, and its height by a starting utilisation of 52%,
+(cell area + macro area) / core area, from the netlist entering the floorplan.
+The core is inset by whole sites and rows, 10.08 um at each side and 11.34 um
+at the top and bottom. For the plan's outline of 1,320 x 1,910 um:
+
+.. code-block:: text
+
+   core            = 1,299.84 x 1,887.32 um        = 2,453,214 um2
+   macro area      = 2 x 784.48 x 626.70           =   983,267 um2 (40%)
+   cell area @ 52% = 0.52 x 2,453,214 - 983,267    =   292,404 um2
+   per cell        = 292,404 / 16,000              =      18.3 um2
+
+Utilisation counts scan flip-flops as their plain twins, and leaves out the
+tie cells that the floorplan adds for tied pins. The outline is fixed at RTL
+freeze from the netlist of that time.
+
+The lane is laid out in two columns. The west column, 784.48 um wide, holds
+coefficient bank 0 flush with the north-west core corner in R0 and bank 1 flush
+with the south-west corner in MX, so that both face their pins (on the macros'
+lower edge in R0) into a logic band between them. Each macro has a keep-out of
+20 um. The band is then 1,887.32 - 2 x 626.70 - 2 x 20 = 594 um high and holds
+the read registers, the complex MACs and the update. The east column, about
+495 um wide beyond the keep-out, holds the boundary registers and the path from
+the south pins to the band.
+
+All 382 signal pins of the lane lie on its south edge, from the keep-out's east
+edge (815 um) to 20 um before the east corner, on Metal2 and Metal4 two tracks
+apart. That is one pin every 1.3 um over about 485 um.
+
+8.2 Top
 -------
 
 The top is a 2:1 rectangle with its long edge south, where every wide interface
 lies. The four lanes stand in a row along the north edge, and the top's own
 logic and SRAMs fill a strip along the south. The main sizes follow from the
-lane outline (section 8.2):
+lane outline:
 
 .. code-block:: text
 
-   width  = 4 x 1,320 (lanes) + 3 x 30 (channels) + 2 x 15 (ends) = 5,400 um
-   height = 5,400 / 2                                             = 2,700 um
-   strip  = 2,700 - 1,910 (lanes) - 30 (channel) - 30 (north edge) = 730 um
+   lane step = 1,320 + 29.76 (channel, whole sites)          = 1,349.76 um
+   width     = 3 x 1,349.76 + 1,320 + 2 x 15.36 (margins)    = 5,400 um
+   height    = 5,400 / 2                                     = 2,700 um
+   strip     = 2,700 - 1,910 (lanes) - 2 x 15 (margins)      =   760 um
+   beneath a 30 um channel under the lanes                   =   730 um
 
-The die is then 14.58 mm2, and the strip 5,400 x 730 um = 3.94 mm2. Its
-contents are placed as given in the following table.
+The die is 14.58 mm2, and the strip below the channel 5,400 x 730 um =
+3.94 mm2. The lanes are flush with the north core edge, and lanes 2 and 3 are
+placed in MY so that their pins face the centre. The strip's contents are
+placed as given in the following table.
 
-===================================  ==========================================
-region                               content
-===================================  ==========================================
-strip centre, over the south pins    input stations, alignment, crossbar,
-                                     broadcast and return stations, output
-                                     registers
-strip, either side of the centre     history SRAMs 0 and 1, pins facing the
-                                     centre logic
-strip, beside the error inputs       error-sign SRAM and its scheduler
-strip, west end                      ring slave and registers, near the ring
-                                     pins
-strip, north edge                    routing band carrying the broadcast west
-                                     and east to the lanes' pin spans
-===================================  ==========================================
+==================================  ============================================
+region                              content
+==================================  ============================================
+strip centre, over the south pins   input stations, alignment, crossbar,
+                                    broadcast and return stations, output
+                                    registers
+north of the strip, either side of  history SRAMs 0 (MY, west) and 1 (R0, east),
+a 1,000 um centre region            30 um below the lanes, pins facing south
+north of the strip, 30 um east of   error-sign SRAM (R0) and its scheduler
+mid-die
+strip, west end                     ring slave and registers, near the ring pins
+strip, north edge                   routing band carrying the broadcast west and
+                                    east to the lanes' pin spans
+==================================  ============================================
 
-The strip's macros take 2 x 491,634 + 79,674 = 1,062,941 um2. With the top's
-own logic at about 15,500 cells of 20.5 um2, the strip is filled to about 35%,
-which leaves room for the routing band and the hold buffers.
+Each macro of the top has a keep-out of 15 um. The strip's macros take
+2 x 491,634 + 79,674 = 1,062,941 um2. With the top's own logic at about 15,500
+cells of 18.3 um2 (283,000 um2), the strip is filled to about 34%, which leaves
+room for the routing band and the hold buffers.
 
-The history SRAMs stand 626.70 um tall in a 730 um strip, which leaves about
-100 um at its north edge. The band carries 333 shared broadcast bits, 8 bits
-for each lane on its side, and 2 x 35 return bits each way, about 411 wires.
-On two horizontal layers at a pitch of 0.42 um that needs about 86 um, so it
-fits above the SRAMs and can spread onto Metal5 over them. The broadcast
-reaches the lanes at unequal distances, from about 300 to 2,400 um from the
-strip centre.
+The band carries the 332 shared broadcast bits, the 5 bits of each lane on its
+side and 2 x 35 return bits, about 412 wires each way. On two horizontal layers
+at a pitch of 0.42 um that needs about 87 um. The macros block only Metal1 to
+Metal4, so the band can also spread onto Metal5 over the history SRAMs. The
+broadcast reaches the lanes at unequal distances, from about 300 to 2,400 um
+from the strip centre.
 
-8.2 Lane
---------
+8.3 Pins of the top
+-------------------
 
-The lane outline is fixed at RTL freeze by a starting utilisation of 52%,
-(cell area + macro area) / core area, from the netlist entering the floorplan,
-and it is the same for all four instances. The planned outline is
-1,320 x 1,910 um:
+Every wide interface of the top is on the south edge, on Metal2 at a pitch of
+2.88 um, in the port DSP's order and interleaved by port. The 303 pins span
+303 x 2.88 = 873 um around mid-die, so they lie under the strip's centre logic.
+The order from west to east is given in the following table.
 
-.. code-block:: text
+========  ===========================================================
+part      pins
+========  ===========================================================
+port 0    fft_data, out_data and err_sign of the port
+port 1    as port 0
+shared    fft_valid, fft_first, fft_tone, err_valid, err_tone
+clock     core_clk, at the middle of the edge
+shared    core_rst_n, out_valid, out_tone
+port 2    as port 0
+port 3    as port 0
+========  ===========================================================
 
-   core area       = 1,320 x 1,910               = 2,521,200 um2
-   macro area      = 2 x 784.48 x 626.70         =   983,267 um2 (39%)
-   cell area @ 52% = 0.52 x 2,521,200 - 983,267  =   327,757 um2
-   per cell        = 327,757 / 16,000            =      20.5 um2
-
-The lane is laid out in two columns. The west column, 784.48 um wide, holds
-coefficient bank 0 at the north edge in R0 and bank 1 below it in MX, so that
-both face their pins (on the macros' lower edge) into a logic band between
-them. The two banks take 2 x 626.70 = 1,253.4 um of the height, which leaves
-656.6 um for the band. The band holds the read registers, the complex MACs and
-the update. The east column, 1,320 - 784.48 = 535.5 um wide, holds the boundary
-registers and the path from the south pins to the band.
-
-8.3 Pins
---------
-
-Every wide interface of the top is on the south edge, in the port DSP's order
-and interleaved by port. From west to east, port p's group holds its input
-sample, its corrected output and its error sign. The shared fields (valids,
-tones and ``fft_first``) stand between the groups of ports 1 and 2, with
-``core_clk`` at the middle of the edge. The ring and test ports are on the
-west edge.
-
-Each lane's signal pins lie on its south edge within the east column's span,
-facing the strip. Lanes 2 and 3 may be mirrored to bring their pins nearer the
-centre, if their layout is otherwise unchanged.
+The ring ports, ``scan_en``, ``scan_in``, ``scan_out`` and ``test_mode`` are on
+the west edge, on Metal3 at a pitch of 2.52 um from 100 um above the south
+corner.
 
 9 Power grid
 ============
 
 In this kit Metal1, Metal5 and TopMetal2 run east-west and TopMetal1
-north-south. Both levels have Metal1 rails joined to vertical TopMetal1 straps,
-and Metal5 straps crossing every SRAM's vertical Metal4 supply pins, joined to
-TopMetal1. The lane's supply pins are its TopMetal1 straps. The top adds
-east-west TopMetal2 straps over the whole die, which join its own TopMetal1
-straps and the lanes' TopMetal1 pins. The top is fed at the west and east ends
-of its TopMetal2 straps, which are its power sources. Signals use Metal1 to
-Metal5 at both levels.
+north-south. The grid is given in the following table.
+
+==========  =====================  ==========================================
+layer       level                  straps
+==========  =====================  ==========================================
+Metal1      both                   rails of 0.44 um along the rows
+TopMetal1   both                   10 um wide, 100 um pitch a net, VDD and VSS
+                                   50 um apart, joined to the rails. The
+                                   lane's straps are its supply pins
+Metal5      both, over each SRAM   4 um wide, 40 um pitch, 10 um from the
+                                   macro edge, crossing the vertical Metal4
+                                   supply pins and joined to TopMetal1
+TopMetal2   top                    10 um wide, 100 um pitch a net, over the
+                                   whole die, joined to the top's TopMetal1
+                                   straps and to the lanes' TopMetal1 pins
+==========  =====================  ==========================================
+
+The Metal5 straps over an SRAM are offset so that a VDD strap crosses the
+macro's short VDD pins at either end in every allowed orientation. The top is
+fed at the west and east ends of its TopMetal2 straps, which are its power
+sources. Signals use Metal1 to Metal5 at both levels, and clocks Metal2 to
+Metal5.
 
 The static drop of 3% a rail is shared as 1.5% for the top and 1.5% for the
 lane, because the drops of the two levels add. The top's share is checked with
@@ -583,15 +636,30 @@ TopMetal2 straps 10 um wide, one of each net every 100 um, at an estimated
    drop at centre = 6.2 mA x 7.83 ohm / 8         = 6.1 mV  (0.5% of 1.2 V)
 
 The factor 8 applies to a strap loaded evenly and fed at both ends. The
-remaining 1% of the top's share covers the vias and TopMetal1. The power figure
-is an estimate until the workload run gives the activity.
+remaining 1% of the top's share covers the vias and TopMetal1.
+
+Inside a lane, a Metal1 rail runs 100 um between two TopMetal1 straps of its
+net. With an estimated 40 mW a lane spread over its core:
+
+.. code-block:: text
+
+   current a rail segment = 40 mW / 1.2 V x (100 x 3.78) / 2,453,214  = 5.1 uA
+   rail R                 = 0.135 ohm/sq x 100 / 0.44                = 30.7 ohm
+   drop                   = 5.1 uA x 30.7 ohm / 8                    = 0.02 mV
+
+The lane's drop is therefore set by its vias and the TopMetal1 segments
+between the top's TopMetal2 straps, and it stays well inside 1.5%. Both power
+figures are estimates until the workload run gives the activity.
 
 10 Test
 =======
 
-The design has full scan with the kit's scan flip-flops, swapped in after the
-floorplan and stitched by placement. No chain crosses a clock domain or a level.
-The 13 chains are listed in the following table.
+The design has full scan with the kit's scan flip-flops. After the floorplan
+every flip-flop is replaced by its scan twin under its own name, with SCE on
+``scan_en``, and the chains are stitched by location after a first global
+placement. Chains are formed by clock port and never cross a clock domain or a
+level. Each runs serpentine over bands 40 um high and is cut into parts of
+equal length. The 13 chains are listed in the following table.
 
 ===================  ============  =====================================
 scan_in / scan_out   level         domain
@@ -602,7 +670,9 @@ scan_in / scan_out   level         domain
 ===================  ============  =====================================
 
 Each level ties its own ``scan_out`` bits low in the RTL, and the top wires the
-lane chains through. Shift runs at 25 MHz.
+lane chains through. Shift runs at 25 MHz. The first stage of a synchroniser is
+stitched directly before the flip-flop that it feeds, so it never ends a chain
+and its output reaches no new logic.
 
 Clock gates are ``sg13g2_slgcp_1`` behind the wrapper ``xtc_clock_gate``, with
 ``scan_en`` on the test enable. Gated groups are kept large (tens of flops or
@@ -646,30 +716,50 @@ symbol_cycles at M = 2          4,105                 to be measured
 ===============
 
 The reference model is bit-exact to sections 2 and 4, and it writes the
-expected outputs and coefficients of every bench run. The self-checking
-testbench drives ``xtc_top`` from those files and checks every corrected
-vector, every ring response and the final coefficients. Every traffic run
-prints ``FIGURE latency_cycles``, the worst latency of the run, and the
-workload run also prints ``FIGURE symbol_cycles`` and
+stimulus, the expected outputs and the expected ring read data of every replay
+run. The self-checking testbench drives ``xtc_top`` from those files and
+checks every corrected vector in order, every ring response and the final
+coefficients. The model brackets the timing that the interface leaves free
+(the arrival of a ring access, the moment an update is formed and the
+write-back), and a case is kept only if its results are the same across that
+range.
+
+The testbench drives inputs at the falling edge of ``core_clk``, and the ring
+at the falling edge of ``ring_clk``. The two clocks drift against each other.
+Every reset pulse lasts exactly the minimum of 160 ns, placed away from every
+clock edge. The latency of each output is counted from the capture of the beat
+that carries its tone's last sample, and every output must show 11 cycles.
+Every traffic run prints ``FIGURE latency_cycles``, the worst latency of the
+run, and the workload run also prints ``FIGURE symbol_cycles`` and
 ``FIGURE lane_multipliers``. The goals bound the worst latency over all runs at
-14 and ``symbol_cycles`` x M at 8,220.
+14 and ``symbol_cycles`` x M at 8,220. The runs first_cycles and resets start
+from random register and SRAM contents.
 
 The bench runs are listed in the following table.
 
 =============  ================================================================
 run            content
 =============  ================================================================
-workload       three back-to-back symbols at the full rate, adaptation on
-skew           workload at port skews of 0, 5, 11 and 16 tones
-history        random data over three symbols, previous vector and
-               coefficients checked after each
-deadline       signs returned just before, at and just after the deadline
-signs          repeated, missing and late signs, short symbols
-ring_traffic   ring reads and writes at the full rate, timeouts, clear
-adapt_gate     adaptation enable cleared and set in mid-symbol
+workload       four back-to-back symbols of 2,048 tones at the full rate,
+               adaptation on
+skew           512-tone symbols at port skews of up to 5, 11 and 16 tones,
+               changed in traffic, with the same symbol_cycles in each
+history        the same 256 tones in a new order with new data in each of four
+               symbols, outputs and coefficients against the model
+deadline       signs returned 12, 11 and 1 cycles before the deadline, at it
+               and one cycle after it
+signs          early, late, repeated and missing signs, short symbols, a clear
+               with a coefficient write held behind it
+ring_traffic   ring reads and writes at the full rate, a tone missing from the
+               first symbol, timeouts, protocol errors and BUSY
+adapt_gate     adaptation enable cleared in mid-symbol, coefficients loaded,
+               enable set again
 spacing        tones three cycles apart, one port at 16 tones of skew
-first_cycles   traffic from the first accepted cycle after the core reset
-resets         each reset alone and both, in mid-traffic and in the handshake
-map_change     port-map and skew changes in traffic, fast error returns
-random         random traffic, gaps and register accesses
+first_cycles   both resets from power-on, first accepted edges, traffic through
+               the automatic clear, core reset alone in mid-symbol
+resets         each reset alone and both, during coefficient accesses and in
+               each ring cycle of a register transfer
+map_change     port-map change in traffic, error returns in a burst at the
+               stated rate across a gap
+random         random symbols, spacing, gaps, skews, map, bands and signs
 =============  ================================================================
