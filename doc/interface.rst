@@ -118,13 +118,21 @@ rt_skip         out  1      one cycle: an update was skipped for a timed-out
                             access
 ==============  ===  =====  ======================================================
 
-Every pass (``bc_valid``) is followed by exactly one update bundle
+Every pass (``bc_valid``) is followed by one update bundle
 (``bc_upd_valid``), in pass order, with ``bc_upd_fresh`` = 0 where no update
 applies. ``bc_upd_fresh`` is 1 only when the tone's sign-received flag was set,
 the lane's adaptation enable is set, no clear runs and the pass is not in the
 first symbol under a new port map. ``rt_valid`` is launched 6 cycles after the
 edge that captures ``bc_valid`` (E3 to E9 in Crewel-XTC specification,
 section 4).
+
+A coefficient access is taken at the edge r that captures ``bc_coef_req``, and
+the first pass captured at r or later serves it. If no pass is captured from r
+to r + 4,095, the access takes the first cycle from r + 4,097 on without a tone
+read or clear write. ``rt_coef_ack`` follows 2 cycles after the serving pass's
+read register for a read, and with the bank write for a write, one cycle later
+where it would meet ``rt_valid``. While ``bc_clear`` = 1 the lane drops every
+update, even with ``bc_upd_fresh`` = 1.
 
 4 FFT input
 ===========

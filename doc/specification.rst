@@ -316,10 +316,10 @@ above them.
 5.2 Store ordering
 ------------------
 
-Every SRAM port does at most one read and one write in each two-cycle tone
-slot. The scheduler of each store issues a read in the cycle that the tone
-needs it and places writes in cycles without a read, and MEN, REN and WEN are
-low in idle cycles. The stores differ in how a read meets a write to the same
+Every SRAM port takes at most one read in each two-cycle tone slot. The
+scheduler of each store issues a read in the cycle that the tone needs it and
+places writes in cycles without a read, and MEN, REN and WEN are low in idle
+cycles. The stores differ in how a read meets a write to the same
 address:
 
 - The history store reads x(t, n) before it writes x(t, n+1) to the same
