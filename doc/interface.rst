@@ -482,11 +482,12 @@ The clear writes one tone address in every broadcast cycle without a tone, and
 clear_busy stays 1 for one more slot after the last. At the full input rate it
 ends 4,097 cycles after it starts, and without traffic a little over 2,048
 cycles after. After the core reset, STATUS.clear_busy reads 0 from 4,096 + 16
-core cycles after ``core_rst_n`` rises. After it every coefficient row is the
-identity
-row, every history vector and error sign is zero, and every sign-received flag
-is clear. The first pass of each tone after a clear makes no update, because
-its flag is clear.
+core cycles after ``core_rst_n`` rises.
+
+After a clear every coefficient row is the identity row, every history vector
+and error sign is zero, and every sign-received flag is clear. The first pass
+of each tone after a clear makes no update, unless a sign for the tone is
+captured after the clear ends and by that pass's deadline.
 
 A tone that passes while the clear runs also writes its vector into the history
 store, and the clear may zero that address before or after it. The previous
