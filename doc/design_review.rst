@@ -9,8 +9,8 @@ Crewel-XTC design review
 1 Findings
 ==========
 
-The plan was reviewed before design work against the requirements alone, by
-working concrete cases through it. The first review found R1 to R12, and a
+The plan was reviewed before design work, with only the requirements and the
+plan as input, by working concrete cases through it. The first review found R1 to R12, and a
 second review of the revised plan found S1 to S5. Every finding below was
 shown with a failing case, and the plan was changed before the RTL was
 written, except where the table gives the reason for no change. Test names are

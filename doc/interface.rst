@@ -500,8 +500,8 @@ free there.
 A write to PORT_MAP or SKEW is stored at once, and its pending bit in STATUS
 is set while the written value differs from the one in force. The new value
 takes effect with the next vector presented with ``fft_first`` = 1, and the
-pending bit then clears. A write of the value already in force changes
-nothing.
+pending bit then clears. A second write before that vector replaces the
+first, and a write of the value already in force changes nothing.
 
 The map is carried with each vector to the inverse crossbar, so every output is
 mapped with the same map as its input, and vectors already in the design keep
