@@ -1,0 +1,21 @@
+.. -----------------------------------------------------------------------------
+.. runs.rst : table of implementation runs
+.. -----------------------------------------------------------------------------
+
+=========
+Runs
+=========
+
+Each row is one run of the flow that decided something. Setup and hold are the
+worst slacks at the slow and fast corner respectively, in ns; TNS is the total
+negative setup slack. Area is standard-cell area without macros. A dash means
+the stage did not produce the figure.
+
+=====  ==========  ===============  ======  ======  ======  ========  =====  ============  ==========================
+run    level       stage reached    WNS     TNS     hold    overflow  DRC    area (um2)    record
+=====  ==========  ===============  ======  ======  ======  ========  =====  ============  ==========================
+001    xtc_lane    synthesis        -1.52   -       -       -         -      296,784       001_first_synthesis.rst
+001    xtc_top     synthesis        -2.32   -       -       -         -      444,581       001_first_synthesis.rst
+002    xtc_lane    legal placement  +0.53   0.00    -0.50   -         -      -             002_first_placement.rst
+002    xtc_top     global placement -       -       -       -         -      -             002_first_placement.rst
+=====  ==========  ===============  ======  ======  ======  ========  =====  ============  ==========================
