@@ -38,7 +38,7 @@ input rate                              one vector every second cycle
 latency                                 11 cycles (bound 14)
 complex multipliers a lane (M)          2
 SRAM macros                             11 (ten 2048x64, one 1024x16)
-planned cells                           76,000 (four lanes of 16,000, top 12,000)
+planned cells                           92,076 (four lanes of 18,809, top 16,840)
 die                                     about 5,400 x 2,700 um
 ======================================  =========================================
 
@@ -481,9 +481,9 @@ delay cell a bit is planned there. Counting the lane inputs (4 x 337 bits), the
 returns (4 x 35 bits) and the inputs of the SRAMs (10 x 142 and 45 bits), about
 2,950 delay cells of 16.33 um2 give about 48,000 um2 of hold buffers.
 
-The limit is 10% of the cell area. At 18.3 um2 a cell (section 8.1) the planned
-cells take about 4 x 292,000 + 283,000 = 1.45 mm2, so the limit is about
-145,000 um2. A hold buffer is any delay cell or any cell that the
+The limit is 10% of the cell area. At the first synthesis the cells take
+4 x 296,784 + 444,581 = 1.63 mm2, so the limit is about 163,000 um2.
+A hold buffer is any delay cell or any cell that the
 router inserted for hold. The cell area counts every standard cell of the top
 and the four lanes, without fill, decap, tap and antenna cells and without
 the macros.
@@ -494,8 +494,9 @@ the macros.
 8.1 Lane
 --------
 
-The lane outline is the same for all four instances. Its width is fixed by the
-top's row of lanes, and its height by a starting utilisation of 52%,
+The lane outline is the same for all four instances. Its width is fixed at
+1,320 um, so that four lanes and three channels fill the top's 5,400 um, and
+its height by a starting utilisation of 52%,
 (cell area + macro area) / core area, from the netlist entering the floorplan.
 The core is inset by whole sites and rows, 10.08 um at each side and 11.34 um
 at the top and bottom. For the plan's outline of 1,320 x 1,910 um:
@@ -509,13 +510,20 @@ at the top and bottom. For the plan's outline of 1,320 x 1,910 um:
 
 Utilisation counts scan flip-flops as their plain twins, and leaves out the
 tie cells that the floorplan adds for tied pins. The outline is fixed at RTL
-freeze from the netlist of that time.
+freeze from the netlist of that time. The first synthesis (section 11) gives
+296,784 um2 of cells and 7,424 um2 of buffers, so:
+
+.. code-block:: text
+
+   core height = (304,208 + 983,267) / (0.52 x 1,299.84)  = 1,904.8 um
+               = 1,905.12 um in whole rows
+   die         = 1,320.00 x (1,905.12 + 2 x 11.34)         = 1,320.00 x 1,927.80 um
 
 The lane is laid out in two columns. The west column, 784.48 um wide, holds
 coefficient bank 0 flush with the north-west core corner in R0 and bank 1 flush
 with the south-west corner in MX, so that both face their pins (on the macros'
 lower edge in R0) into a logic band between them. Each macro has a keep-out of
-20 um. The band is then 1,887.32 - 2 x 626.70 - 2 x 20 = 594 um high and holds
+20 um. The band is then 1,905.12 - 2 x 626.70 - 2 x 20 = 612 um high and holds
 the read registers, the complex MACs and the update. The east column, about
 495 um wide beyond the keep-out, holds the boundary registers and the path from
 the south pins to the band.
@@ -537,13 +545,12 @@ lane outline:
    lane step = 1,320 + 29.76 (channel, whole sites)          = 1,349.76 um
    width     = 3 x 1,349.76 + 1,320 + 2 x 15.36 (margins)    = 5,400 um
    height    = 5,400 / 2                                     = 2,700 um
-   strip     = 2,700 - 1,910 (lanes) - 2 x 15 (margins)      =   760 um
-   beneath a 30 um channel under the lanes                   =   730 um
+   strip     = 2,700 - 1,927.80 (lanes) - 2 x 15.36          =   741 um
 
-The die is 14.58 mm2, and the strip below the channel 5,400 x 730 um =
-3.94 mm2. The lanes are flush with the north core edge, and lanes 2 and 3 are
-placed in MY so that their pins face the centre. The strip's contents are
-placed as given in the following table.
+With the plan's lane height of 1,910 um the strip was 760 um, or 730 um below a
+30 um channel. The die is 14.58 mm2. The lanes are flush with the north core
+edge, and lanes 2 and 3 are placed in MY so that their pins face the centre.
+The strip's contents are placed as given in the following table.
 
 ==================================  ============================================
 region                              content
@@ -556,21 +563,22 @@ a 1,000 um centre region            30 um below the lanes, pins facing south
 north of the strip, 30 um east of   error-sign SRAM (R0) and its scheduler
 mid-die
 strip, west end                     ring slave and registers, near the ring pins
-strip, north edge                   routing band carrying the broadcast west and
-                                    east to the lanes' pin spans
+channel and Metal5 over the         broadcast west and east to the lanes' pin
+history SRAMs                       spans, return back to the centre
 ==================================  ============================================
 
 Each macro of the top has a keep-out of 15 um. The strip's macros take
-2 x 491,634 + 79,674 = 1,062,941 um2. With the top's own logic at about 15,500
-cells of 18.3 um2 (283,000 um2), the strip is filled to about 34%, which leaves
-room for the routing band and the hold buffers.
+2 x 491,634 + 79,674 = 1,062,941 um2, and the top's own logic 444,581 um2 at
+the first synthesis. Below the 30 um channel the strip is 5,400 x 711 um =
+3.84 mm2, so it is filled to about 39%, which leaves room for the broadcast
+and the hold buffers.
 
-The band carries the 332 shared broadcast bits, the 5 bits of each lane on its
-side and 2 x 35 return bits, about 412 wires each way. On two horizontal layers
-at a pitch of 0.42 um that needs about 87 um. The macros block only Metal1 to
-Metal4, so the band can also spread onto Metal5 over the history SRAMs. The
-broadcast reaches the lanes at unequal distances, from about 300 to 2,400 um
-from the strip centre.
+The broadcast carries the 332 shared bits and the 5 bits of each lane on its
+side, and the return 2 x 35 bits, about 412 wires each way. The macros block
+only Metal1 to Metal4, so these wires can run east-west on Metal5 over the
+history SRAMs, where at a pitch of 0.42 um they take 173 um of the macros'
+627 um height. The broadcast reaches the lanes at unequal distances, from
+about 300 to 2,400 um from the strip centre.
 
 8.3 Pins of the top
 -------------------
@@ -670,7 +678,8 @@ scan_in / scan_out   level         domain
 ===================  ============  =====================================
 
 Each level ties its own ``scan_out`` bits low in the RTL, and the top wires the
-lane chains through. Shift runs at 25 MHz. The first stage of a synchroniser is
+lane chains through. Shift runs at 25 MHz. The lane's 2,956 flip-flops give two
+chains of 1,478, so a load takes 1,478 x 40 ns = 59 us. The first stage of a synchroniser is
 stitched directly before the flip-flop that it feeds, so it never ends a chain
 and its output reaches no new logic.
 
@@ -687,30 +696,37 @@ more):
 11 Sizing
 =========
 
-The planned sizes are 16,000 cells a lane and 12,000 for the top's own logic,
+The first plan was 16,000 cells a lane and 12,000 for the top's own logic,
 76,000 in all. The sign-received flags (2,048 flip-flops and their access)
-add about 3,500 cells to the top, and the row FIFO adds about 900 flip-flops to
-each lane, so both estimates are expected to rise. The locked cell figures are
-ceilings at twice the estimates (32,000 a lane, 24,000 for the top), because
-synthesis settings alone move the count by half. The counts are reported
-against the estimates.
+were expected to add about 3,500 cells to the top, and the held rows about 900
+flip-flops to each lane. The locked cell figures are ceilings at twice the
+first estimates (32,000 a lane, 24,000 for the top), because synthesis
+settings alone move a count by half.
 
-M = 2 is planned. If the first synthesis is far from the lane estimate, M is set
-within 1 to 2 to come nearest it, and the planned size is corrected rather than
-padded or cut. At M = 1 the input rate becomes one vector every fourth cycle.
+If the first synthesis is far from the lane estimate, M is set within 1 to 2 to
+come nearest it, and the planned size is corrected rather than padded or cut.
+The first synthesis gave 18,809 cells a lane, 7% over the corrected estimate of
+about 17,500. The multipliers take 10,702 of them at M = 2, so M = 1 would
+bring the lane to about 14,300, 18% under the estimate, and would halve the
+input rate to one vector every fourth cycle. M = 2 is therefore kept, and the
+planned sizes are corrected to the first synthesis. The top's own logic is
+16,840 cells, of which the flags take about 6,950 and the alignment FIFOs about
+5,900.
 
-The measured figures are listed in the following table.
+The planned and measured figures are listed in the following table. Counts
+leave out buffers and tie cells.
 
-==============================  ====================  =================
-figure                          plan                  measured
-==============================  ====================  =================
-lane cells                      16,000                to be measured
-top cells, own logic            12,000                to be measured
-lane outline                    1,320 x 1,910 um      to be measured
-lane utilisation at floorplan   52%                   to be measured
-latency (latency_cycles)        11                    to be measured
-symbol_cycles at M = 2          4,105                 to be measured
-==============================  ====================  =================
+==============================  ======================  ==========================
+figure                          plan                    measured
+==============================  ======================  ==========================
+lane cells                      18,809 (first 16,000)   18,809, first synthesis
+top cells, own logic            16,840 (first 12,000)   16,840, first synthesis
+lane outline (die)              1,320 x 1,910 um        1,320.00 x 1,927.80 um
+lane utilisation at floorplan   52%                     52.00%
+top outline                     5,400 x 2,700 um        5,400 x 2,700 um
+latency (latency_cycles)        11                      11, every bench run on RTL
+symbol_cycles at M = 2          4,105                   4,105, workload on RTL
+==============================  ======================  ==========================
 
 12 Verification
 ===============
