@@ -562,7 +562,8 @@ north of the strip, either side of  history SRAMs 0 (MY, west) and 1 (R0, east),
 a 1,000 um centre region            30 um below the lanes, pins facing south
 north of the strip, 30 um east of   error-sign SRAM (R0) and its scheduler
 mid-die
-strip, west end                     ring slave and registers, near the ring pins
+strip, west end, 250 um wide        ring slave, handshake and registers, near the
+                                    ring pins, held in a region
 channel and Metal5 over the         broadcast west and east to the lanes' pin
 history SRAMs                       spans, return back to the centre
 ==================================  ============================================
@@ -627,7 +628,7 @@ TopMetal2   top                    10 um wide, 100 um pitch a net, over the
 
 The Metal5 straps over an SRAM are offset so that a VDD strap crosses the
 macro's short VDD pins at either end in every allowed orientation. The top is
-fed at the west and east ends of its TopMetal2 straps, which are its power
+fed at the west and east ends of every TopMetal2 strap, which are its power
 sources. Signals use Metal1 to Metal5 at both levels, and clocks Metal2 to
 Metal5.
 
@@ -638,12 +639,14 @@ TopMetal2 straps 10 um wide, one of each net every 100 um, at an estimated
 
 .. code-block:: text
 
-   straps a net   = 2,700 / 100                   = 27
-   current each   = 200 mW / 1.2 V / 27           = 6.2 mA
-   strap R        = 0.0145 ohm/sq x 5,400 / 10    = 7.83 ohm
-   drop at centre = 6.2 mA x 7.83 ohm / 8         = 6.1 mV  (0.5% of 1.2 V)
+   VDD straps     = 26 (y = 90.12 + 100k um), VSS 27 (y = 40.12 + 100k um)
+   current each   = 200 mW / 1.2 V / 26           = 6.4 mA
+   strap R        = 0.0145 ohm/sq x 5,390 / 10    = 7.82 ohm
+   drop at centre = 6.4 mA x 7.82 ohm / 8         = 6.3 mV  (0.5% of 1.2 V)
 
-The factor 8 applies to a strap loaded evenly and fed at both ends. The
+The sources sit 5 um inside the die edge, at x = 5 and 5,395 um, so a strap
+spans 5,390 um between them. The factor 8 applies to a strap loaded evenly and
+fed at both ends. The
 remaining 1% of the top's share covers the vias and TopMetal1.
 
 Inside a lane, a Metal1 rail runs 100 um between two TopMetal1 straps of its
