@@ -532,9 +532,10 @@ What each reset does alone is given in the following table.
 ==================  ==========================================================
 reset               outcome
 ==================  ==========================================================
-core_rst_n alone    every core-domain register of both levels returns to its
-                    reset value. Vectors and updates in flight are lost, and
-                    out_valid is 0. FFT and error inputs are ignored. The ring
+core_rst_n alone    every core-domain control register of both levels takes
+                    its reset value. Vectors and updates in flight are lost,
+                    and the SRAM contents stay until the clear. out_valid is
+                    0, and FFT and error inputs are ignored. The ring
                     slave keeps forwarding bytes, and a new request gets ERROR.
                     An outstanding request ends with ERROR, unless its result
                     had already reached the ring side, in which case its poll
