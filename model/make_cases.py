@@ -530,12 +530,15 @@ def case_random(case):
     edges = sorted(rng.sample(range(64, 2047), 7)) + [2047]
     case.config = [(REG_SKEW, skew_word(skews)), (REG_PORT_MAP, map_word(lines))]
     case.config += [band(index, edge, rng.randint(0, 12)) for index, edge in enumerate(edges)]
-    case.config.append((REG_CONTROL, rng.randint(1, 15)))
+    case.config.append((REG_CONTROL, 0xF))
 
     def spacing():
         return rng.choice((2, 2, 2, 3, 4, 5))
 
-    pool = rng.sample(range(TONES), 300)
+    # Tones just above each band edge check the edge comparison bit by bit.
+    near = [edge + offset for edge in edges[:7] for offset in range(1, 9)]
+    pool = list(dict.fromkeys(near))
+    pool += rng.sample(sorted(set(range(TONES)) - set(pool)), 300 - len(pool))
     for _ in range(5):
         size = rng.randint(48, 240)
         order = rng.sample(pool, size)

@@ -19,6 +19,7 @@ module xtc_tb;
   localparam realtime RING_PHASE     = 7.3;
   localparam realtime RESET_LENGTH   = 160.0;
   localparam realtime EDGE_CLEARANCE = 0.3;
+  localparam int      ERROR_BURST    = 32;
 
   localparam int LOG_SIZE    = 65536;
   localparam int MAX_SYMBOLS = 4096;
@@ -1026,6 +1027,37 @@ module xtc_tb;
       ring_write(BAND0_ADDRESS, BAND_RESET);
     end
     wait_clear_end();
+    error_burst();
+  endtask
+
+  // Returns in consecutive cycles at full input rate fill the write buffer,
+  // because every second cycle holds a pass's read. About half must be dropped.
+  task automatic error_burst();
+    logic [31:0] dropped_before;
+    logic [31:0] dropped_after;
+    int          first_edge;
+
+    ring_read(DROPPED_ADDRESS, dropped_before);
+    stream_next_edge = core_edge + 2;
+    stream_on = 1'b1;
+    repeat (40) @(negedge core_clk);
+    first_edge = core_edge + 2;
+    for (int i = 0; i < ERROR_BURST; i++) begin
+      err_beat_t beat;
+      beat.edge_number = 32'(first_edge + i);
+      beat.tone        = 11'($urandom);
+      beat.sign        = 8'($urandom);
+      err_plan.push_back(beat);
+    end
+    while (err_plan.size() > 0)
+      @(negedge core_clk);
+    repeat (8) @(negedge core_clk);
+    drain();
+    ring_read(DROPPED_ADDRESS, dropped_after);
+    $display("error burst: %0d of %0d returns dropped", dropped_after - dropped_before, ERROR_BURST);
+    if (int'(dropped_after - dropped_before) < ERROR_BURST / 2 - 3 || int'(dropped_after - dropped_before) > ERROR_BURST / 2)
+      fail($sformatf("%0d of %0d returns in consecutive cycles dropped, expected %0d to %0d", dropped_after - dropped_before, ERROR_BURST,
+                     ERROR_BURST / 2 - 3, ERROR_BURST / 2));
   endtask
 
   // ring protocol rules
