@@ -71,8 +71,8 @@
       "+test=ring_traffic",
       "+test=adapt_gate",
       "+test=spacing",
-      "+test=first_cycles",
-      "+test=resets",
+      "+test=first_cycles +verilator+rand+reset+2",
+      "+test=resets +verilator+rand+reset+2",
       "+test=map_change",
       "+test=random"
     ]

@@ -262,7 +262,7 @@ def case_workload(case):
 
 
 def case_skew(case):
-    segments = [(5, 0, 2, 4), (11, 3, 11, 7), (16, 16, 13, 9)]
+    segments = [(0, 0, 0, 0), (5, 0, 2, 4), (11, 3, 11, 7), (16, 16, 13, 9)]
     case.config = [(REG_SKEW, skew_word(segments[0])), band(0, 1023, 3), band(1, 2047, 4),
                    (REG_CONTROL, 0xF)]
     firsts = []

@@ -11,11 +11,12 @@ lane = ['rtl/lane/xtc_lane.sv'] + sorted(f for f in glob.glob('rtl/lane/*.sv') i
 top = sorted(f for f in glob.glob('rtl/top/*.sv') if f != 'rtl/top/xtc_top.sv') + ['rtl/top/xtc_top.sv']
 tests = ["workload", "skew", "history", "deadline", "signs", "ring_traffic", "adapt_gate", "spacing",
          "first_cycles", "resets", "map_change", "random"]
+random_start = {"first_cycles", "resets"}
 tbfiles = sorted(glob.glob('tb/*.sv'))
 tbfiles = [f for f in tbfiles if not f.endswith('xtc_tb.sv')] + ['tb/xtc_tb.sv']
 models = sorted(glob.glob('tb/models/*.v')) + sorted(glob.glob('tb/models/*.sv'))
 bench = {"top": "xtc_tb", "files": models + tbfiles, "inc": [], "data": ["tests/cases"], "seconds": 40,
-         "plusargs": ["+test=" + t for t in tests]}
+         "plusargs": ["+test=" + t + (" +verilator+rand+reset+2" if t in random_start else "") for t in tests]}
 clocks = [{"port": "core_clk", "period_ns": 11.428, "target_ns": 11.428},
           {"port": "ring_clk", "period_ns": 40.0, "target_ns": 40.0}]
 macros = ["RM_IHPSG13_1P_2048x64_c2_bm_bist", "RM_IHPSG13_1P_1024x16_c2_bm_bist", "xtc_lane"]
