@@ -143,7 +143,7 @@ the traffic are given in the following table.
 =======================  =======================================================
 rule                     value
 =======================  =======================================================
-input rate               at most one vector every second cycle: fft_valid is
+input rate               at most one vector every second cycle, so fft_valid is
                          never 1 in two consecutive cycles (M = 2)
 symbol                   starts with a vector that has fft_first = 1
 tone order               each tone index at most once a symbol, in any order
@@ -298,8 +298,8 @@ with ERROR and leaves the register unchanged. PORT_MAP and SKEW read back the
 value last written, which may still be pending.
 
 A COEF address holds the lane v in bits [14:13], the column j in bits [12:11]
-and the tone t in bits [10:0]. For example, 0xA805 is c_12 of tone 5: lane 1,
-column 1. The outcome of a COEF access against traffic is given in section 9.
+and the tone t in bits [10:0]. For example, 0xA805 is c_11 of tone 5 (lane 1,
+column 1). The outcome of a COEF access against traffic is given in section 9.
 The two counters are reset only by the core reset.
 
 A write to CONTROL.adapt or a BAND register applies to updates formed after
@@ -360,9 +360,9 @@ code   name      meaning
 0x05   IDLE      poll: no request is outstanding
 =====  ========  ============================================================
 
-A request frame is checked in this order: an outstanding request gives BUSY,
-a core in reset gives ERROR, a core still busy with an earlier access gives
-BUSY, and otherwise the request is ACCEPTED. The last BUSY case is seen for a
+A request frame is checked in order. An outstanding request gives BUSY, a core
+in reset gives ERROR, a core still busy with an earlier access gives BUSY, and
+otherwise the request is ACCEPTED. The last BUSY case is seen for a
 few ring cycles after a DONE poll and after a ring reset that left an access
 running in the core.
 
