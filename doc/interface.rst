@@ -386,7 +386,7 @@ returns IDLE. A host performs an access as follows:
 
 The result of a register access reaches the ring side 11 or 12 ring clock
 cycles after the edge that samples B0 of the request. With frames sent back to
-back and one idle byte between them, the first poll returns BUSY and the second
+back, or one idle byte apart, the first poll returns BUSY and the second
 returns DONE. For example, a write of 0x0000_0003 to CONTROL (enabling lines 0
 and 1) returns these frames:
 

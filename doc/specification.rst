@@ -367,7 +367,7 @@ ring   ``ring_clk``  40 ns, asynchronous to the core clock  40 ns
 =====  ============  =====================================  ==========
 
 Setup uncertainty is 0.34 ns and hold uncertainty 0.05 ns in both modes, and
-cell and net delays are derated by 5% early and late. Timing is met at the slow
+cell and net delays are derated by 5% early and late. Timing is checked at the slow
 corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C), where the SRAMs
 take the kit's fast view at -55 C.
 
