@@ -37,3 +37,15 @@ layout = mkdir -p $(BUILD)/$(1)/logs && \
 
 # $(call equivalence,level,netlist,file list)
 equivalence = tools/equivalence.sh $(1) $(2) $(3) $(BUILD)/$(1)/equiv
+
+# =============================================================================
+# Simulation
+# =============================================================================
+
+# Four-state runs of the top's bench and scan shift through a stitched
+# netlist. The check scripts put their file list where {files} stands.
+SIM_THREADS ?= 2
+XSIM_SIMULATOR = poppy sim --top xtc_tb --seed 1 -nospecify --threads $(SIM_THREADS) \
+  --build-threads $(SIM_THREADS) --cache $(BUILD)/xsim/cache -f {files}
+SCAN_SIMULATOR = poppy sim --top scan_tb --seed 1 -nospecify --threads $(SIM_THREADS) \
+  --build-threads $(SIM_THREADS) --cache $(BUILD)/scan_shift/cache -f {files}
