@@ -149,6 +149,21 @@ ci-early: $(BUILD)/xtc_lane/2_place.def $(BUILD)/xtc_top/synth.v
 	$(call signoff_run,signoff/xtc_top.toml,--early $(BUILD)/xtc_top/synth.v,$(CI_SIGNOFF)/xtc_top.early)
 
 # =============================================================================
+# Own simulation checks
+# =============================================================================
+
+.PHONY: xsim xsim-bad
+
+# Four-state runs of the top with the SRAMs unknown
+xsim:
+	$(PYTHON) scripts/xsim.py --simulator "$(XSIM_SIMULATOR)" --out $(BUILD)/xsim
+
+# The four-state check must refuse a bench that drives fft_valid unknown.
+xsim-bad:
+	! $(PYTHON) scripts/xsim.py --simulator "$(XSIM_SIMULATOR)" --out $(BUILD)/xsim_bad \
+	  --defines tests/cases/bad_xsim_input/defines.f first_cycles
+
+# =============================================================================
 # Later stages
 # =============================================================================
 

@@ -3,6 +3,11 @@
 // -----------------------------------------------------------------------------
 `timescale 1ns/1ps
 
+// The four-state check's bad case sets this to 1'bx.
+`ifndef XTC_TB_IDLE_VALID
+`define XTC_TB_IDLE_VALID 1'b0
+`endif
+
 module xtc_tb;
 
   // ---------------------------------------------------------------------------
@@ -212,7 +217,7 @@ module xtc_tb;
       stream_tone      = (stream_tone + 1) % stream_length;
       stream_next_edge = next_edge + stream_spacing;
     end else begin
-      fft_valid = 1'b0;
+      fft_valid = `XTC_TB_IDLE_VALID;
       fft_first = 1'($urandom);
       fft_tone  = 11'($urandom);
       fft_data  = random_vector();
