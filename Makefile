@@ -152,7 +152,7 @@ ci-early: $(BUILD)/xtc_lane/2_place.def $(BUILD)/xtc_top/synth.v
 # Own simulation checks
 # =============================================================================
 
-.PHONY: xsim xsim-bad
+.PHONY: xsim xsim-bad scan-sim scan-sim-cut
 
 # Four-state runs of the top with the SRAMs unknown
 xsim:
@@ -162,6 +162,15 @@ xsim:
 xsim-bad:
 	! $(PYTHON) scripts/xsim.py --simulator "$(XSIM_SIMULATOR)" --out $(BUILD)/xsim_bad \
 	  --defines tests/cases/bad_xsim_input/defines.f first_cycles
+
+# Scan shift through every chain of both levels' stitched netlists
+scan-sim: $(BUILD)/xtc_lane/2_2_chains.odb $(BUILD)/xtc_top/2_2_chains.odb
+	$(PYTHON) scripts/scan_shift.py --simulator "$(SCAN_SIMULATOR)" --level xtc_lane
+	$(PYTHON) scripts/scan_shift.py --simulator "$(SCAN_SIMULATOR)" --level xtc_top
+
+# The shift check must refuse a lane netlist with one chain link cut.
+scan-sim-cut: $(BUILD)/xtc_lane/2_2_chains.odb
+	! $(PYTHON) scripts/scan_shift.py --simulator "$(SCAN_SIMULATOR)" --level xtc_lane --cut 1
 
 # =============================================================================
 # Later stages
