@@ -196,9 +196,13 @@ module xtc_regs (
     if (!core_rst_n) begin
       band_edge  <= {8{BAND_EDGE_RESET}};
       band_shift <= {8{BAND_SHIFT_RESET}};
-    end else if (write_band) begin
-      band_edge[11*band_index +: 11] <= host_wdata[10:0];
-      band_shift[4*band_index +: 4]  <= host_wdata[19:16];
+    end else begin
+      for (int b = 0; b < 8; b++) begin
+        if (write_band && band_index == 3'(b)) begin
+          band_edge[11*b +: 11] <= host_wdata[10:0];
+          band_shift[4*b +: 4]  <= host_wdata[19:16];
+        end
+      end
     end
   end
 
