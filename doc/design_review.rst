@@ -46,7 +46,7 @@ The findings are listed in the following table.
      - symbol_cycles counts from the capture of the last port's sample of the
        first tone, giving 4,094 + L at any skew.
      - skew
-     - passes on the RTL at skews 5, 11 and 16
+     - passes on the RTL
    * - R3
      - A sign returned 4,090 cycles after its output reaches the store after
        the next pass has read it, so that pass uses the sign of the symbol
@@ -75,7 +75,7 @@ The findings are listed in the following table.
      - high
      - The clear runs when the core reset ends, and the lanes use the identity
        row while it runs.
-     - first_cycles, resets
+     - first_cycles, resets, four-state check
      - passes on the RTL
    * - R6
      - The error word has no spare bit, so a missing sign reuses an old one
@@ -173,7 +173,7 @@ The findings are listed in the following table.
      - medium
      - The return rate is stated as at most one every second cycle, and drops
        are counted in ERR_DROPPED.
-     - map_change
+     - map_change, resets
      - passes on the RTL
    * - S5
      - A port-map change in traffic applies the new map to vectors already in

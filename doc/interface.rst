@@ -198,7 +198,9 @@ store, which writes the oldest entry in every cycle without a read. A return
 that finds the buffer full after that cycle's write is dropped, the tone's flag
 and signs are left as they were, and ERR_DROPPED counts it. Reads come at most
 every second cycle, so at the stated rate the buffer is never full, and a
-count in ERR_DROPPED shows returns faster than the stated rate. Returns still
+count in ERR_DROPPED shows returns faster than the stated rate. N returns in
+consecutive cycles at the full input rate lose between N/2 - 3 and N/2 of
+them. Returns still
 in the buffer when a clear starts are discarded.
 
 Error returns are ignored while a clear runs, while the core is in reset and

@@ -427,6 +427,29 @@ The limits follow from the table:
    insertion = latest flop             = 3.65 ns   (limit 5.1 ns, 1.45 ns spare)
    skew      = 3.65 - 3.00             = 0.65 ns   (limit 0.7 ns, 0.05 ns spare)
 
+Each lane builds its tree from its clock pin with sg13g2_buf_4, buf_8 and
+buf_16 (buf_16 at the root) in clusters of 8, with the SRAM clock pins taken
+off the net first. Each SRAM then gets its own sg13g2_buf_8 5 um from its clock
+pin, fed from the tree net that brings the pin nearest to 0.375 ns before the
+flip-flops' mean, the middle of its window. The lane's own tree latency (about
+1.50 ns) sets the 2.0 ns target of the lane clock pins.
+
+The top's tree builder balances the top's own flip-flops and clock gates, with
+the lane and SRAM clock pins taken off ``core_clk`` and a skew bound of
+0.25 ns, and builds the ring clock's tree in the same step. A root buffer 5 um
+inside the clock pin and a chain of sg13g2_buf_2 ahead of it bring the top's
+flip-flops to a mean of 3.50 ns. Two designed branches leave the clock pin's
+net:
+
+- the lanes, through one buf_16 driver in the middle of the strip and a buf_16
+  under each lane's clock pin, each lane padded to the latest and a common
+  chain bringing the four to the flip-flops' mean less the lane's tree latency,
+- the SRAMs, through one buf_8 feed and a buf_8 5 um from each clock pin, with
+  delay chains bringing each pin to the flip-flops' mean less 0.375 ns.
+
+Every inserted clock cell is legalised before the next arrival is read, because
+stacked buffers moved by legalisation shift the arrivals by up to 0.2 ns.
+
 Both figures are measured flat, without derates, at each corner. The sinks are
 every rising-edge register clock pin of ``core_clk`` at both levels, clock gates
 excepted, and every SRAM clock pin. Insertion is the latest arrival and skew
@@ -483,8 +506,9 @@ returns (4 x 35 bits) and the inputs of the SRAMs (10 x 142 and 45 bits), about
 
 The limit is 10% of the cell area. At the first synthesis the cells take
 4 x 296,784 + 444,581 = 1.63 mm2, so the limit is about 163,000 um2.
-A hold buffer is any delay cell or any cell that the
-router inserted for hold. The cell area counts every standard cell of the top
+Hold is repaired at both corners with a margin of 0.10 ns, which the SRAM
+inputs need. A hold buffer is any delay cell or any cell that the router
+inserted for hold. The cell area counts every standard cell of the top
 and the four lanes, without fill, decap, tap and antenna cells and without
 the macros.
 
@@ -672,17 +696,17 @@ placement. Chains are formed by clock port and never cross a clock domain or a
 level. Each runs serpentine over bands 40 um high and is cut into parts of
 equal length. The 13 chains are listed in the following table.
 
-===================  ============  =====================================
-scan_in / scan_out   level         domain
-===================  ============  =====================================
-[3:0]                top           core clock
-[4]                  top           ring clock
-[5+2v+1:5+2v]        lane v        core clock, two chains in each lane
-===================  ============  =====================================
+===================  ============  ===========  ========================
+scan_in / scan_out   level         domain       flip-flops a chain
+===================  ============  ===========  ========================
+[3:0]                top           core clock   1,697
+[4]                  top           ring clock   158
+[5+2v+1:5+2v]        lane v        core clock   1,478 (two chains)
+===================  ============  ===========  ========================
 
 Each level ties its own ``scan_out`` bits low in the RTL, and the top wires the
-lane chains through. Shift runs at 25 MHz. The lane's 2,956 flip-flops give two
-chains of 1,478, so a load takes 1,478 x 40 ns = 59 us. The first stage of a synchroniser is
+lane chains through. Shift runs at 25 MHz, so a load of the longest chain takes
+1,697 x 40 ns = 68 us. The first stage of a synchroniser is
 stitched directly before the flip-flop that it feeds, so it never ends a chain
 and its output reaches no new logic.
 
@@ -754,6 +778,12 @@ run, and the workload run also prints ``FIGURE symbol_cycles`` and
 14 and ``symbol_cycles`` x M at 8,220. The runs first_cycles and resets start
 from random register and SRAM contents.
 
+Two simulations of the project's own complete the bench. A four-state run of
+first_cycles, resets and ring_traffic, with the SRAMs unknown, fails on any
+unknown output after the first reset. A scan shift run pushes random bits
+through all 13 chains of the stitched netlists of both levels and checks the
+length of every chain at ``scan_out``.
+
 The bench runs are listed in the following table.
 
 =============  ================================================================
@@ -761,8 +791,8 @@ run            content
 =============  ================================================================
 workload       four back-to-back symbols of 2,048 tones at the full rate,
                adaptation on
-skew           512-tone symbols at port skews of up to 5, 11 and 16 tones,
-               changed in traffic, with the same symbol_cycles in each
+skew           512-tone symbols at port skews of 0 and of up to 5, 11 and 16
+               tones, changed in traffic, with the same symbol_cycles in each
 history        the same 256 tones in a new order with new data in each of four
                symbols, outputs and coefficients against the model
 deadline       signs returned 12, 11 and 1 cycles before the deadline, at it
@@ -777,7 +807,8 @@ spacing        tones three cycles apart, one port at 16 tones of skew
 first_cycles   both resets from power-on, first accepted edges, traffic through
                the automatic clear, core reset alone in mid-symbol
 resets         each reset alone and both, during coefficient accesses and in
-               each ring cycle of a register transfer
+               each ring cycle of a register transfer, error returns in
+               consecutive cycles
 map_change     port-map change in traffic, error returns in a burst at the
                stated rate across a gap
 random         random symbols, spacing, gaps, skews, map, bands and signs
