@@ -427,6 +427,11 @@ The limits follow from the table:
    insertion = latest flop             = 3.65 ns   (limit 5.1 ns, 1.45 ns spare)
    skew      = 3.65 - 3.00             = 0.65 ns   (limit 0.7 ns, 0.05 ns spare)
 
+Both figures are measured flat, without derates, at each corner. The sinks are
+every rising-edge register clock pin of ``core_clk`` at both levels, clock gates
+excepted, and every SRAM clock pin. Insertion is the latest arrival and skew
+the latest minus the earliest.
+
 Each lane builds its tree from its clock pin with sg13g2_buf_4, buf_8 and
 buf_16 (buf_16 at the root) in clusters of 8, with the SRAM clock pins taken
 off the net first. Each SRAM then gets its own sg13g2_buf_8 5 um from its clock
@@ -449,11 +454,6 @@ net:
 
 Every inserted clock cell is legalised before the next arrival is read, because
 stacked buffers moved by legalisation shift the arrivals by up to 0.2 ns.
-
-Both figures are measured flat, without derates, at each corner. The sinks are
-every rising-edge register clock pin of ``core_clk`` at both levels, clock gates
-excepted, and every SRAM clock pin. Insertion is the latest arrival and skew
-the latest minus the earliest.
 
 7.2 Lane budgets
 ----------------
