@@ -112,7 +112,7 @@ bc_coef_wdata   in   32     coefficient to write, {I, Q}
 rt_valid        out  1      corrected sample of this lane's line
 rt_data         out  32     corrected sample with rt_valid, coefficient read data
                             with rt_coef_ack
-rt_coef_ack     out  1      coefficient access done, one cycle, never with
+rt_coef_ack     out  1      coefficient access done, one cycle, not with
                             rt_valid
 rt_skip         out  1      one cycle: an update was skipped for a timed-out
                             access
@@ -197,7 +197,7 @@ Accepted returns enter a two-entry write buffer in front of the error-sign
 store, which writes the oldest entry in every cycle without a read. A return
 that finds the buffer full after that cycle's write is dropped, the tone's flag
 and signs are left as they were, and ERR_DROPPED counts it. Reads come at most
-every second cycle, so at the stated rate the buffer is never full, and a
+every second cycle, so at the stated rate the buffer does not fill, and a
 count in ERR_DROPPED shows returns faster than the stated rate. N returns in
 consecutive cycles at the full input rate lose between N/2 - 3 and N/2 of
 them. Returns still
@@ -319,7 +319,7 @@ one ring clock cycle later, except the bytes that it substitutes. The idle byte
 is 0x00. A frame is 8 consecutive bytes, B0 to B7. A byte with bit 7 set that
 arrives outside a frame starts one, and the next seven bytes belong to it
 whatever their value. A frame belongs to this node when B0[4:0] = 5'b0_0001,
-and every other frame passes unchanged. Bytes B0 to B2 are never changed.
+and every other frame passes unchanged. Bytes B0 to B2 are not changed.
 
 The bytes of a frame are given in the following table.
 
@@ -415,7 +415,7 @@ answers with an acknowledge level and a busy level (an operation is running or
 the acknowledge is high), and both cross into the ring domain through two-stage
 synchronisers. The ring-side synchroniser of busy resets to 1. The slave
 changes the held request data or raises the request only while the request is
-low and the synchronised busy is low, also after its own reset, so an access
+low and the synchronised busy is low, also after a ring reset, so an access
 is executed at most once. The core's synchroniser and edge record of the
 request reset to 1, so a request still high through a core reset is not taken
 as new.

@@ -145,7 +145,7 @@ slots and ends 4,097 cycles after it starts.
 3 Units
 =======
 
-Each unit is one module in its own file. The units of both levels are listed in
+Each unit is one module in a file of the same name. The units of both levels are listed in
 the following table.
 
 =================  =====  ======================================================
@@ -243,10 +243,10 @@ E13    broadcast station drives the update bundle (bc_upd\_)
 E14    lane input register takes the bundle and pops its row FIFO
 =====  ========================================================================
 
-The stored signs are in port order, and the pass's own map puts them in line
+The stored signs are in port order, and the map of the pass puts them in line
 order at E12. Every pass gets one bundle, in pass order. A bundle
 carries the fresh bit, the lane's sign, the step shift and the previous vector
-in line order. The fresh bit is driven to each lane on its own wire, and it
+in line order. The fresh bit is driven to each lane on a separate wire, and it
 is 0 when the flag was clear, the lane's adaptation is off, the pass is under a
 new map, or a clear is running when the bundle is formed. The sign and the
 previous vector are undefined where the fresh bit is 0. The step shift is
@@ -293,7 +293,7 @@ enter the figure, because it counts from the last port's sample.
 5.1 Macros
 ----------
 
-All memories are single-port IHP macros, each behind its own wrapper, with
+All memories are single-port IHP macros, each behind a wrapper, with
 A_DLY tied high and the BIST port tied off. The macros are listed in the
 following table.
 
@@ -394,7 +394,7 @@ core_rst_n, ring_rst_n      max delay 10.0 ns from the pin      every synchronis
 
 ``core_rst_n`` and ``ring_rst_n`` are active low, asserted asynchronously and
 released through a two-stage synchroniser in their own domain. Each lane has
-its own synchroniser on ``core_rst_n``. With ``test_mode`` = 1 the synchronisers
+a separate synchroniser on ``core_rst_n``. With ``test_mode`` = 1 the synchronisers
 are bypassed and the reset pin drives the flops directly, so that scan controls
 every reset. What each reset does alone, and its minimum length, are given in
 Crewel-XTC interface, section 12.
@@ -434,12 +434,12 @@ the latest minus the earliest.
 
 Each lane builds its tree from its clock pin with sg13g2_buf_4, buf_8 and
 buf_16 (buf_16 at the root) in clusters of 8, with the SRAM clock pins taken
-off the net first. Each SRAM then gets its own sg13g2_buf_8 5 um from its clock
+off the net first. Each SRAM then gets an sg13g2_buf_8 5 um from its clock
 pin, fed from the tree net that brings the pin nearest to 0.375 ns before the
-flip-flops' mean, the middle of its window. The lane's own tree latency (about
+flip-flops' mean, the middle of its window. The lane's tree latency (about
 1.50 ns) sets the 2.0 ns target of the lane clock pins.
 
-The top's tree builder balances the top's own flip-flops and clock gates, with
+The top's tree builder balances the top's flip-flops and clock gates, with
 the lane and SRAM clock pins taken off ``core_clk`` and a skew bound of
 0.25 ns, and builds the ring clock's tree in the same step. A root buffer 5 um
 inside the clock pin and a chain of sg13g2_buf_2 ahead of it bring the top's
@@ -690,9 +690,9 @@ figures are estimates until the workload run gives the activity.
 =======
 
 The design has full scan with the kit's scan flip-flops. After the floorplan
-every flip-flop is replaced by its scan twin under its own name, with SCE on
+every flip-flop is replaced by its scan twin under the same name, with SCE on
 ``scan_en``, and the chains are stitched by location after a first global
-placement. Chains are formed by clock port and never cross a clock domain or a
+placement. Chains are formed by clock port and do not cross a clock domain or a
 level. Each runs serpentine over bands 40 um high and is cut into parts of
 equal length. The 13 chains are listed in the following table.
 
@@ -704,10 +704,10 @@ scan_in / scan_out   level         domain       flip-flops a chain
 [5+2v+1:5+2v]        lane v        core clock   1,478 (two chains)
 ===================  ============  ===========  ========================
 
-Each level ties its own ``scan_out`` bits low in the RTL, and the top wires the
+Each level ties the ``scan_out`` bits of its chains low in the RTL, and the top wires the
 lane chains through. Shift runs at 25 MHz, so a load of the longest chain takes
 1,697 x 40 ns = 68 us. The first stage of a synchroniser is
-stitched directly before the flip-flop that it feeds, so it never ends a chain
+stitched directly before the flip-flop that it feeds, so it does not end a chain
 and its output reaches no new logic.
 
 Clock gates are ``sg13g2_slgcp_1`` behind the wrapper ``xtc_clock_gate``, with
@@ -778,7 +778,7 @@ run, and the workload run also prints ``FIGURE symbol_cycles`` and
 14 and ``symbol_cycles`` x M at 8,220. The runs first_cycles and resets start
 from random register and SRAM contents.
 
-Two simulations of the project's own complete the bench. A four-state run of
+Two further simulations complete the bench. A four-state run of
 first_cycles, resets and ring_traffic, with the SRAMs unknown, fails on any
 unknown output after the first reset. A scan shift run pushes random bits
 through all 13 chains of the stitched netlists of both levels and checks the
