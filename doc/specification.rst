@@ -506,8 +506,9 @@ returns (4 x 35 bits) and the inputs of the SRAMs (10 x 142 and 45 bits), about
 
 The limit is 10% of the cell area. At the first synthesis the cells take
 4 x 296,784 + 444,581 = 1.63 mm2, so the limit is about 163,000 um2.
-Hold is repaired at both corners with a margin of 0.10 ns, which the SRAM
-inputs need. A hold buffer is any delay cell or any cell that the router
+Hold is repaired at both corners with a margin of at least 0.10 ns, which the
+SRAM inputs need. At the top an SRAM's clock branch shares no path with the
+stations beyond the clock pin, so the top's margin can be larger. A hold buffer is any delay cell or any cell that the router
 inserted for hold. The cell area counts every standard cell of the top
 and the four lanes, without fill, decap, tap and antenna cells and without
 the macros.
