@@ -32,7 +32,7 @@ BLACKBOXES_xtc_top  := xtc_lane
 LANE_VIEWS  ?= $(BUILD)/xtc_lane/placed_views
 export LANE_VIEWS
 VIEWS_xtc_lane :=
-VIEWS_xtc_top  := $(LANE_VIEWS)/xtc_lane.lib $(LANE_VIEWS)/xtc_lane.lef
+VIEWS_xtc_top  := $(LANE_VIEWS)/xtc_lane_slow.lib $(LANE_VIEWS)/xtc_lane.lef
 
 # =============================================================================
 # Stages
@@ -53,7 +53,7 @@ STAGES := \
 DEF_STAGES := 1_floorplan 2_2_chains 2_place
 
 .PHONY: all synth-lane place-lane synth-top place-top ci ci-function ci-flow ci-early early-defs \
-        route-lane route-top views-lane signoff clean-lane clean-top FORCE
+        route-lane route-top gds-lane views-lane signoff-lane signoff clean-lane clean-top FORCE
 
 all: place-lane place-top
 
@@ -108,12 +108,37 @@ $(foreach level,xtc_lane xtc_top,$(foreach i,$(shell seq 1 3 $(words $(STAGES)))
 # Lane views for the top
 # =============================================================================
 
-$(BUILD)/xtc_lane/keys/placed_views.key: $(BUILD)/xtc_lane/2_place.odb FORCE
-	@$(KEY) $@ $< flow/views.tcl flow/setup.tcl flow/xtc_lane.tcl $(SDC_xtc_lane) constraints/xtc_lane.common.sdc
+# Each corner's view is written in a session of its own, and the reset
+# pin's checks and the abstract's symmetry are set by the script.
+LANE_VIEW_CORNERS := slow typ fast
 
-$(BUILD)/xtc_lane/placed_views/xtc_lane.lef $(BUILD)/xtc_lane/placed_views/xtc_lane.lib &: $(BUILD)/xtc_lane/keys/placed_views.key
-	@mkdir -p $(BUILD)/xtc_lane/placed_views
-	$(call layout,xtc_lane,flow/views.tcl,$(BUILD)/xtc_lane/2_place.odb,$(BUILD)/xtc_lane/placed_views/views.odb)
+# $(call lane_view_key,key,database)
+define lane_view_key
+$(BUILD)/xtc_lane/keys/$(1).key: $(2) FORCE
+	@$$(KEY) $$@ $$< flow/views.tcl flow/setup.tcl flow/xtc_lane.tcl $$(SDC_xtc_lane) constraints/xtc_lane.common.sdc
+endef
+
+# $(call lane_view_lib,folder,database,key,corner)
+define lane_view_lib
+$(1)/xtc_lane_$(4).lib: export VIEW_CORNER := $(4)
+$(1)/xtc_lane_$(4).lib: export VIEW_LIB := $(1)/xtc_lane_$(4).lib
+$(1)/xtc_lane_$(4).lib: $(BUILD)/xtc_lane/keys/$(3).key
+	@mkdir -p $(1) $(BUILD)/xtc_lane/views
+	$$(call layout,xtc_lane,flow/views.tcl,$(2),$(BUILD)/xtc_lane/views/$(3)_$(4).odb)
+endef
+
+# $(call lane_view_lef,folder,database,key)
+define lane_view_lef
+$(1)/xtc_lane.lef: export VIEW_LEF := $(1)/xtc_lane.lef
+$(1)/xtc_lane.lef: $(BUILD)/xtc_lane/keys/$(3).key
+	@mkdir -p $(1) $(BUILD)/xtc_lane/views
+	$$(call layout,xtc_lane,flow/views.tcl,$(2),$(BUILD)/xtc_lane/views/$(3)_abstract.odb)
+endef
+
+# Written like the routed lane's views below, from the legal placement.
+$(eval $(call lane_view_key,placed_views,$(BUILD)/xtc_lane/2_place.odb))
+$(foreach corner,slow fast,$(eval $(call lane_view_lib,$(BUILD)/xtc_lane/placed_views,$(BUILD)/xtc_lane/2_place.odb,placed_views,$(corner))))
+$(eval $(call lane_view_lef,$(BUILD)/xtc_lane/placed_views,$(BUILD)/xtc_lane/2_place.odb,placed_views))
 
 # =============================================================================
 # Continuous integration
@@ -176,9 +201,75 @@ scan-sim-cut: $(BUILD)/xtc_lane/2_2_chains.odb
 # Later stages
 # =============================================================================
 
-route-lane route-top views-lane signoff:
+route-top signoff:
 	@echo "$@: clock tree, routing, views and sign-off are not in the flow yet" >&2
 	@exit 1
+
+# =============================================================================
+# Clock tree, routing and finish
+# =============================================================================
+
+# name                 script               previous stage
+ROUTE_STAGES := \
+  3_1_tree             cts                  2_place \
+  3_cts                repair               3_1_tree \
+  4_1_global           route_global         3_cts \
+  4_route              route_detail         4_1_global \
+  5_final              finish               4_route
+
+ROUTE_SCRIPTS := flow/setup.tcl flow/corners.tcl flow/report.tcl
+
+define route_stage_rules
+$(BUILD)/$(1)/keys/$(2).key: $(BUILD)/$(1)/$(4).odb $$(VIEWS_$(1)) FORCE
+	@$(KEY) $$@ $$< flow/$(3).tcl $(ROUTE_SCRIPTS) flow/$(1).tcl \
+	  $$(SDC_$(1)) $$(wildcard constraints/$(1).common.sdc) $$(VIEWS_$(1)) tools/tools.mk
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/keys/$(2).key
+	$$(call layout,$(1),flow/$(3).tcl,$(BUILD)/$(1)/$(4).odb,$$@,$(if $(filter 5_final,$(2)),$(BUILD)/$(1)/final.def))
+endef
+
+$(foreach i,$(shell seq 1 3 $(words $(ROUTE_STAGES))),\
+  $(eval $(call route_stage_rules,xtc_lane,$(word $(i),$(ROUTE_STAGES)),$(word $(shell expr $(i) + 1),$(ROUTE_STAGES)),$(word $(shell expr $(i) + 2),$(ROUTE_STAGES)))))
+
+LANE := $(BUILD)/xtc_lane
+SRAM_GDS_xtc_lane := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_2048x64_c2_bm_bist.gds
+
+$(LANE)/final.def $(LANE)/final.v $(LANE)/final.spef: $(LANE)/5_final.odb
+
+route-lane: $(LANE)/5_final.odb
+
+# =============================================================================
+# Lane GDS and picture
+# =============================================================================
+
+$(LANE)/final.gds: $(LANE)/final.def scripts/merge_gds.py
+	klayout -zz -r scripts/merge_gds.py -rd input_def=$< -rd output_gds=$@ -rd macros="$(SRAM_GDS_xtc_lane)" \
+	  > $(LANE)/logs/gds.log 2>&1 || { tail -20 $(LANE)/logs/gds.log; rm -f $@; exit 1; }
+
+runs/xtc_lane.png: $(LANE)/final.def scripts/layout_image.tcl
+	DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_image.tcl \
+	  > $(LANE)/logs/image.log 2>&1 || { tail -20 $(LANE)/logs/image.log; exit 1; }
+
+gds-lane: $(LANE)/final.gds runs/xtc_lane.png
+
+# =============================================================================
+# Lane views for the top, routed
+# =============================================================================
+
+$(eval $(call lane_view_key,views,$(LANE)/5_final.odb))
+$(foreach corner,$(LANE_VIEW_CORNERS),$(eval $(call lane_view_lib,$(LANE),$(LANE)/5_final.odb,views,$(corner))))
+$(eval $(call lane_view_lef,$(LANE),$(LANE)/5_final.odb,views))
+
+views-lane: $(LANE)/xtc_lane.lef $(foreach corner,$(LANE_VIEW_CORNERS),$(LANE)/xtc_lane_$(corner).lib)
+
+# =============================================================================
+# Lane sign-off
+# =============================================================================
+
+# A whole run takes four cores, and runs alone.
+signoff-lane: SIGNOFF_CORES := 4
+signoff-lane: gds-lane views-lane
+	$(call signoff_run,signoff/xtc_lane.toml,,$(BUILD)/signoff/xtc_lane)
 
 clean-lane:
 	rm -rf $(BUILD)/xtc_lane

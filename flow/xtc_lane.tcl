@@ -63,3 +63,35 @@ set scan_masters   {
   sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
   sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
+
+# =============================================================================
+# Clock tree
+# =============================================================================
+
+# The lane's flip-flops sit 1.5 ns behind its clock pin, and the SRAM clock
+# pins lead their mean by 0.25 to 0.50 ns.
+set clock_port          core_clk
+set clock_root_buffer   sg13g2_buf_16
+set clock_buffers       {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_cluster_size  8
+set clock_flop_latency  1.50
+set clock_trunk_step    0.12
+set sram_clock_buffer   sg13g2_buf_8
+set sram_clock_lead     0.375
+
+# =============================================================================
+# Timing repair
+# =============================================================================
+
+set setup_margin 0.10
+set hold_margin  0.10
+
+# =============================================================================
+# Routing
+# =============================================================================
+
+# Share of each layer's global routing capacity held back.
+set routing_adjustments {Metal1 0.65 Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+set antenna_cell        sg13g2_antennanp
+set antenna_margin      10
+set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
