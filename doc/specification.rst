@@ -611,7 +611,7 @@ about 300 to 2,400 um from the strip centre.
 
 Every wide interface of the top is on the south edge, on Metal2 at a pitch of
 2.88 um, in the port DSP's order and interleaved by port. The 303 pins span
-303 x 2.88 = 873 um around mid-die, so they lie under the strip's centre logic.
+302 x 2.88 = 870 um around mid-die, so they lie under the strip's centre logic.
 The order from west to east is given in the following table.
 
 ========  ===========================================================
