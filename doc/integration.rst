@@ -1,0 +1,411 @@
+.. -----------------------------------------------------------------------------
+.. integration.rst : Crewel-XTC hand-off to chip integration
+.. -----------------------------------------------------------------------------
+
+==============================
+Crewel-XTC integration notes
+==============================
+
+1 Design
+========
+
+Crewel-XTC is delivered to the chip as one hard block, ``xtc_top``, which
+contains the four instances ``u_lane0`` to ``u_lane3`` of the hardened lane
+partition ``xtc_lane`` and 11 SRAM macros. The chip places and wires
+``xtc_top`` only. The lane views are handed over as well, because the top's
+layout and timing are built on them and a chip-level flat timing run reads
+them.
+
+The block is not signed off yet. The hand-off views come from the best routed
+database of each level, and the items still open are listed in section 9. The
+function, pipeline and floorplan are given in Crewel-XTC specification, and the
+behaviour at the ports and registers in Crewel-XTC interface.
+
+2 Views
+=======
+
+2.1 Files
+---------
+
+Every view is written by make into ``build/`` and is never committed. The
+views of both levels and the targets that build them are given in the
+following table.
+
+=====================  =================================  =================================  ====================
+view                   xtc_top                            xtc_lane                           make target
+=====================  =================================  =================================  ====================
+synthesised netlist    build/xtc_top/synth.v              build/xtc_lane/synth.v             synth-top, synth-lane
+routed netlist         build/xtc_top/final.v              build/xtc_lane/final.v             route-top, route-lane
+layout (DEF)           build/xtc_top/final.def            build/xtc_lane/final.def           route-top, route-lane
+parasitics (SPEF)      build/xtc_top/final.spef           build/xtc_lane/final.spef          route-top, route-lane
+written SDC            build/xtc_top/final.sdc            build/xtc_lane/final.sdc           route-top, route-lane
+source SDC             constraints/xtc_top.func.sdc,      constraints/xtc_lane.func.sdc,     none
+                       constraints/xtc_top.shift.sdc      constraints/xtc_lane.shift.sdc
+GDS                    build/xtc_top/final.gds            build/xtc_lane/final.gds           gds-top, gds-lane
+abstract (LEF)         not built yet                      build/xtc_lane/xtc_lane.lef        views-lane
+timing (Liberty)       not built yet                      build/xtc_lane/xtc_lane_slow.lib,  views-lane
+                                                          xtc_lane_typ.lib and
+                                                          xtc_lane_fast.lib
+pin order              build/xtc_top/final.def            build/xtc_lane/xtc_lane.lef        route-top, views-lane
+picture                runs/xtc_top.png                   runs/xtc_lane.png                  gds-top, gds-lane
+=====================  =================================  =================================  ====================
+
+The top's GDS contains the lane's GDS and the kit's SRAM layouts, so it is
+complete. The routed netlist leaves out fill cells. The SPEF of ``final.spef``
+is one extraction with the kit's rules, and sign-off extracts its own
+parasitics for each corner, which the project's flat timing reads.
+
+The source SDC of each mode sources a common part (``xtc_top.common.sdc``,
+``xtc_lane.common.sdc``) and the sign-off command's helper for the mean clock
+arrival at the registers. The written ``final.sdc`` holds the functional mode
+with those arrivals resolved, each port delay taken from the register clock pin
+nearest the mean (``-reference_pin``), so another timer can read it without
+the helper.
+
+2.2 Corners
+-----------
+
+The timing views and sign-off use the corners given in the following table.
+
+======  =====================  ===================  =======================
+corner  standard cells         SRAM macros          use
+======  =====================  ===================  =======================
+slow    1.08 V, 125 C          1.08 V, 125 C        setup, clock budgets
+typ     1.20 V, 25 C           1.20 V, 25 C         lane view only
+fast    1.32 V, -40 C          1.32 V, -55 C        hold
+======  =====================  ===================  =======================
+
+Each lane Liberty file is written in a session with one corner loaded and
+without the ports' driving cells. The lane's ``core_rst_n`` carries the
+recovery and removal checks of its synchroniser. The lane abstract allows
+mirroring (``SYMMETRY X Y``), because lanes 2 and 3 stand in MY.
+
+3 Placement in the chip
+=======================
+
+3.1 Outline and layers
+----------------------
+
+The block is a rectangle of 5,400 x 2,700 um (14.58 mm2) with its long edge
+south. The four lanes fill the north of it, each 1,320.00 x 1,927.80 um, and
+the top's own logic and SRAMs fill a strip 741 um deep along the south.
+Signals are routed on Metal1 to Metal5 and power on TopMetal1 and TopMetal2,
+so every layer is in use above the block. The layout is checked without chip
+wiring over it, and chip signals must stay outside the outline.
+
+The block must be placed in R0. A mirrored block would reverse the port DSP's
+pin order along the south edge.
+
+3.2 Pins
+--------
+
+Every signal pin is on the south or the west edge. The pin rows are given in
+the following table, with coordinates from the block's south-west corner.
+
+=====  ======  =======  ===========================  =====  ===================================
+edge   layer   pitch    span                         pins   content
+=====  ======  =======  ===========================  =====  ===================================
+south  Metal2  2.88 um  x = 2,247.84 to 3,117.60 um  303    FFT input, corrected output, error
+                                                            return, core clock and reset
+west   Metal3  2.52 um  y = 99.96 to 213.36 um       46     register ring, ring clock and
+                                                            reset, scan and test ports
+=====  ======  =======  ===========================  =====  ===================================
+
+The south pins follow the port DSP's order, interleaved by port. Within a bus
+the bits rise from west to east. The order from west to east is given in the
+following table.
+
+=========  ==============================================================
+group      pins, west to east
+=========  ==============================================================
+port 0     fft_data[0] to [31], out_data[0] to [31], err_sign[0], [1]
+port 1     fft_data[32] to [63], out_data[32] to [63], err_sign[2], [3]
+shared     fft_valid, fft_first, fft_tone[0] to [10], err_valid,
+           err_tone[0] to [10]
+clock      core_clk, at x = 2,700.00 um, the middle of the edge
+shared     core_rst_n, out_valid, out_tone[0] to [10]
+port 2     fft_data[64] to [95], out_data[64] to [95], err_sign[4], [5]
+port 3     fft_data[96] to [127], out_data[96] to [127], err_sign[6], [7]
+=========  ==============================================================
+
+The west pins are sorted by name from south to north: ``ring_clk``,
+``ring_in[0]`` to ``[7]``, ``ring_out[0]`` to ``[7]``, ``ring_rst_n``,
+``scan_en``, ``scan_in[0]`` to ``[12]``, ``scan_out[0]`` to ``[12]`` and
+``test_mode``.
+
+3.3 Power
+---------
+
+The block's supply pins are its TopMetal2 straps, which run east-west across
+the whole die, 10 um wide, one of each net every 100 um. VSS straps lie at
+y = 40.12 + 100k um (k = 0 to 26) and VDD straps at y = 90.12 + 100k um
+(k = 0 to 25). Below them, TopMetal1 straps run north-south at the same width
+and pitch, and the lanes' own TopMetal1 straps are joined to the top's
+TopMetal2.
+
+The chip must feed every TopMetal2 strap at both its west and its east end,
+because the static IR analysis takes its sources there, 5 um inside the die
+edge (x = 5 and 5,395 um). A strap fed at one end only has four times the
+drop at its far end.
+
+The static drop limit of 3% a rail is shared between the levels, because their
+drops add. The shares and the present figures are given in the following
+table.
+
+======  =====  ===================================================  ===========
+level   share  figure                                               source
+======  =====  ===================================================  ===========
+top     1.5%   0.5% along a TopMetal2 strap at 200 mW for the       estimate
+               block, the rest of the share left for the vias and
+               TopMetal1
+lane    1.5%   0.02 mV along a Metal1 rail at 40 mW a lane, the     estimate
+               share set by the vias and TopMetal1
+======  =====  ===================================================  ===========
+
+Both shares count from the strap ends, so the chip's own drop up to those
+points comes on top of them. The power figures are estimates until the
+workload run gives the activity.
+
+4 Clocks
+========
+
+4.1 Core clock
+--------------
+
+``core_clk`` runs at 87.5 MHz (11.428 ns) with a setup uncertainty of 0.34 ns
+and a hold uncertainty of 0.05 ns. It enters at the middle of the south edge,
+and the block's tree is built from that pin. The chip's own tree ends at the
+pin, and every figure below counts from it. The budgets at the slow corner are
+given in the following table.
+
+==============================  =====================  =====================
+point                           arrival from core_clk  limit
+==============================  =====================  =====================
+each lane clock pin             2.0 ns, the four       none
+                                within 0.05 ns
+top and lane flip-flops         3.35 to 3.65 ns        insertion 5.1 ns
+SRAM clock pins, both levels    3.00 to 3.25 ns        insertion 5.1 ns
+every flip-flop and SRAM pin    0.65 ns of skew        skew 0.7 ns
+==============================  =====================  =====================
+
+The SRAM clock pins are clocked 0.25 to 0.50 ns ahead of the flip-flops' mean,
+each from its own buffer next to the pin. This is intentional, because the
+2048x64 macro gives its read data up to 9.3 ns after its clock and its data
+inputs need up to 1.05 ns of hold at the slow corner. A flat skew report must
+therefore count the SRAM pins as early sinks, not as a fault of the tree.
+
+4.2 Partition clock budget
+--------------------------
+
+The lane has one clock-latency budget, valid for all four instances. It is
+the flat budget less the 2.0 ns to the lane clock pin, as given in the
+following table.
+
+======================  ==========================  ===========================
+point                   arrival from the lane's     derivation
+                        core_clk pin
+======================  ==========================  ===========================
+lane flip-flops         1.50 ns mean                3.50 - 2.00 ns
+lane SRAM clock pins    1.00 to 1.25 ns             3.00 to 3.25 - 2.00 ns
+======================  ==========================  ===========================
+
+The top reads the lane's tree latency from the lane's slow timing view and
+sets the four lane clock pins to the flip-flops' mean less that latency. A new
+lane view therefore moves the lane pins with it, and the top's tree must be
+rebuilt with the view.
+
+4.3 Ring clock and shift
+------------------------
+
+``ring_clk`` runs at 25 MHz (40 ns) and is asynchronous to ``core_clk``. It
+has its own tree, which is not balanced against the core clock. In scan shift both clocks run at 25 MHz and stay asynchronous.
+
+5 Port budgets
+==============
+
+5.1 Top
+-------
+
+Port delays count from the mean clock arrival at the block's registers, about
+3.5 ns after ``core_clk`` at the slow corner, and not from the clock pin. They
+hold when the chip clocks the port DSP's and the demappers' registers at that
+same mean. Every input is driven by an sg13g2_buf_4 and every output loaded
+with 20 fF. The budgets of ``xtc_top`` are given in the following table.
+
+=======================  ========  =====  ========  ========  ======================
+ports                    clock     dir    max (ns)  min (ns)  note
+=======================  ========  =====  ========  ========  ======================
+fft\_\*                  core_clk  in     4.6       0.0       south edge
+err\_\*                  core_clk  in     5.7       0.0       south edge
+out\_\*                  core_clk  out    5.1       0.0       south edge
+ring_in\*                ring_clk  in     20.0      0.0       west edge
+ring_out\*               ring_clk  out    20.0      0.0       west edge
+scan_in\*, scan_out\*    own       both   1.0       0.0       functional mode, no
+                         chain's                              data
+core_rst_n, ring_rst_n   none      in     10.0      none      maximum delay from
+                                                              the pin
+every port, shift        both      both   10.0      0.0       scan shift
+=======================  ========  =====  ========  ========  ======================
+
+The minimum of 0.0 ns means that the block repairs its own input hold against
+a zero outside delay. Hold at the block's inputs then holds as long as the
+chip's launching register is clocked no later than the block's register mean.
+
+5.2 Partition
+-------------
+
+The lane has one set of port budgets, valid for all four instances, whatever
+the length of the top's wire to each. They count from the mean clock arrival
+that the top's stations and the lane's registers share. The budgets of
+``xtc_lane`` are given in the following table, and derived in Crewel-XTC
+specification, section 7.2.
+
+======================  =====  ========  ========  ===============================
+ports                   dir    max (ns)  min (ns)  note
+======================  =====  ========  ========  ===============================
+bc\_\*, lane_id         in     6.0       0.0       time used by the top outside
+                                                   the lane's pins
+rt\_\*                  out    6.0       0.0       as the inputs, 20 fF load
+scan_in\*, scan_out\*   both   1.0       0.0       functional mode, no data
+core_rst_n              in     6.0       none      maximum delay from the pin,
+                                                   recovery in the view
+every port, shift       both   20.0      0.0       the top's 10 ns and up to
+                                                   10 ns of its wire
+======================  =====  ========  ========  ===============================
+
+6 Resets
+========
+
+``core_rst_n`` and ``ring_rst_n`` are active low. Each is asserted
+asynchronously and released through a two-stage synchroniser in its own
+domain, and each lane has its own synchroniser on ``core_rst_n``. The
+requirements on the chip's reset drivers are given in the following table.
+
+======================  ==========================================================
+item                    requirement
+======================  ==========================================================
+minimum length          160 ns (4 ring_clk periods, 14 core_clk periods), for
+                        each reset, with both clocks running
+order                   free, alone or together
+wire in the block       at most 10.0 ns from the pin to every synchroniser
+first FFT and error     captured at the third core_clk rising edge after
+input                   core_rst_n rises
+first ring frame        B0 sampled at the third ring_clk rising edge after
+                        ring_rst_n rises
+======================  ==========================================================
+
+A core reset starts the clear, which writes the identity row into every
+coefficient bank. While it runs each output equals its port's own input
+sample, and STATUS.clear_busy reads 0 from 4,096 + 16 core cycles after
+``core_rst_n`` rises. What each reset does alone is given in Crewel-XTC
+interface, section 12.
+
+7 Test
+======
+
+The block has full scan with 13 chains, which do not cross clocks or levels.
+``scan_en`` and ``test_mode`` must both be 1 in scan shift and both be 0 in
+functional mode. In shift, ``test_mode`` = 1 bypasses every reset synchroniser,
+so the reset pins act at once, and they must be held inactive while the chains
+shift. Clock gates take ``scan_en`` on their test enable, so every gated clock
+runs during shift. Shift runs at 25 MHz on both clocks.
+
+Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The chains are listed in
+the following table, with their lengths in the present stitched netlists.
+
+=========  =============  ==========  ==========  =====================
+bits       level          clock       chains      flip-flops a chain
+=========  =============  ==========  ==========  =====================
+[3:0]      top            core_clk    4           1,697
+[4]        top            ring_clk    1           158
+[6:5]      u_lane0        core_clk    2           1,478
+[8:7]      u_lane1        core_clk    2           1,478
+[10:9]     u_lane2        core_clk    2           1,478
+[12:11]    u_lane3        core_clk    2           1,478
+=========  =============  ==========  ==========  =====================
+
+The chains hold 18,770 flip-flops. A load of the longest chain takes
+1,697 x 40 ns = 67.9 us. Only the functional and shift modes are constrained,
+so capture timing in test mode is not checked by the block.
+
+8 Register ring
+===============
+
+The block is one node of the chip's 8-bit register ring. Its node number is 1,
+fixed in the RTL, so it takes the frames whose B0[4:0] is 5'b0_0001. The ring ports are given in the following table.
+
+==========  ===  =====  =================================================
+port        dir  width  connection
+==========  ===  =====  =================================================
+ring_clk    in   1      ring clock of every node, 25 MHz
+ring_rst_n  in   1      ring reset, active low
+ring_in     in   8      ring_out of the previous node, or the host
+ring_out    out  8      ring_in of the next node, or the host
+==========  ===  =====  =================================================
+
+The node passes every byte from ``ring_in`` to ``ring_out`` one ring_clk cycle
+later, substituting only the bytes of frames addressed to it, so the ring's
+loop latency grows by one cycle. The idle byte is 0x00, and ``ring_out`` is
+0x00 while ``ring_rst_n`` is low. Frames, status codes and the polling
+sequence are given in Crewel-XTC interface, section 8.
+
+9 Make targets and open items
+=============================
+
+9.1 Targets
+-----------
+
+The lane is built first, because the top reads its routed views from
+``build/xtc_lane`` (another folder can be named by ``LANE_VIEWS``). The
+targets are given in the following table, in build order.
+
+================  ===============================================================
+target            builds or checks
+================  ===============================================================
+route-lane        lane clock tree, routing, final database, netlist, DEF, SPEF
+                  and SDC
+views-lane        lane abstract and Liberty at the slow, typical and fast corner
+gds-lane          lane GDS and picture
+signoff-lane      sign-off of the lane
+route-top         the top from synthesis to its final database, netlist, DEF,
+                  SPEF and SDC
+gds-top           top GDS, with the lane and SRAM layouts merged, and picture
+signoff-top       sign-off of the top
+ci                testbench, coverage and mutants, the lane through placement
+                  with equivalence and floorplan check, early sign-off runs
+xsim              four-state runs of the top's testbench with the SRAMs unknown
+scan-sim          shift through all 13 chains of both levels' stitched netlists
+signoff           every level from a clean checkout to GDS, sign-off and the
+                  project's own checks
+================  ===============================================================
+
+9.2 Open items
+--------------
+
+The design is not signed off. Every miss stands with its figure in
+``signoff/pending``, and the README's table of targets gives the measured
+figures against the targets. The open items that concern the hand-off are
+listed below.
+
+- ``make signoff`` does not yet run the whole flow, and stops with an error.
+- No abstract or timing view of ``xtc_top`` is built yet.
+- Flat insertion, skew, hold-buffer area and flat setup and hold with
+  extracted parasitics have not been measured over both levels. The clock
+  figures of section 4 are budgets.
+- The IR figures of section 3.3 are estimates, and no grid or IR check has
+  run on the routed top.
+- The testbench has run on the RTL only, not on the netlists.
+- Top-level timing reads the lane through its timing view, so its figures
+  are estimates until a flat run with both levels' parasitics.
+
+The figures that recorded runs gave so far are given in the following table.
+
+=======  ========  ================  ==========================================
+run      level     stage             figure
+=======  ========  ================  ==========================================
+001      xtc_lane  synthesis         18,809 cells, 296,784 um2
+001      xtc_top   synthesis         16,840 cells of its own, 444,581 um2
+002      xtc_lane  legal placement   setup +0.53 ns at the slow corner, ideal
+                                     clock
+002      xtc_top   global placement  stopped on 4 unconstrained lane reset pins
+=======  ========  ================  ==========================================
