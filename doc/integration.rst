@@ -185,14 +185,15 @@ each lane clock pin             2.0 ns, the four       none
                                 within 0.05 ns
 top and lane flip-flops         3.35 to 3.65 ns        insertion 5.1 ns
 SRAM clock pins, both levels    3.00 to 3.25 ns        insertion 5.1 ns
-every flip-flop and SRAM pin    0.65 ns of skew        skew 0.7 ns
+every flip-flop and SRAM pin    3.00 to 3.65 ns        skew 0.7 ns
 ==============================  =====================  =====================
 
-The SRAM clock pins are clocked 0.25 to 0.50 ns ahead of the flip-flops' mean,
+The flat skew is then 3.65 - 3.00 = 0.65 ns, and the insertion 3.65 ns. The
+SRAM clock pins are clocked 0.25 to 0.50 ns ahead of the flip-flops' mean,
 each from its own buffer next to the pin. This is intentional, because the
 2048x64 macro gives its read data up to 9.3 ns after its clock and its data
-inputs need up to 1.05 ns of hold at the slow corner. A flat skew report must
-therefore count the SRAM pins as early sinks, not as a fault of the tree.
+inputs need up to 1.05 ns of hold at the slow corner. The SRAM pins count in
+the flat skew, and the budget of 0.65 ns includes their lead.
 
 4.2 Partition clock budget
 --------------------------
