@@ -6,10 +6,11 @@
 # Cells and views
 # =============================================================================
 
-set sram_cells     {RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_1024x16_c2_bm_bist}
-set block_lefs     [list $::env(LANE_VIEWS)/xtc_lane.lef]
-set block_libs     [list $::env(LANE_VIEWS)/xtc_lane.lib]
-set dont_use_cells {sg13g2_lgcp_* sg13g2_slgcp_* sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll*}
+set sram_cells      {RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_1024x16_c2_bm_bist}
+set block_lefs      [list $::env(LANE_VIEWS)/xtc_lane.lef]
+set block_libs      [list $::env(LANE_VIEWS)/xtc_lane_slow.lib]
+set block_fast_libs [list $::env(LANE_VIEWS)/xtc_lane_fast.lib]
+set dont_use_cells  {sg13g2_lgcp_* sg13g2_slgcp_* sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll*}
 
 # =============================================================================
 # Floorplan
@@ -24,6 +25,9 @@ set macro_halo       15.0
 # Logic at the strip centre spans this width between the history SRAMs.
 set centre_width     1000.0
 set sram_gap         30.0
+
+# The ring slave and the registers keep to a region at the west end.
+set ring_region_width 250.0
 
 # =============================================================================
 # Pins
@@ -71,3 +75,42 @@ set scan_masters   {
   sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
   sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
+
+# =============================================================================
+# Clock tree
+# =============================================================================
+
+# Top flip-flops and the lanes' flip-flops meet at one mean arrival. The lane
+# clock pins come earlier by the lane's own tree, as its timing view gives it,
+# and the SRAM clock pins lead the flip-flops' mean.
+set clock_port          core_clk
+set clock_root_buffer   sg13g2_buf_16
+set clock_buffers       {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_delay_buffer  sg13g2_buf_2
+set clock_delay_sizes   {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
+set clock_cluster_size  8
+set clock_max_skew      0.25
+set clock_flop_latency  3.50
+set sram_clock_buffer   sg13g2_buf_8
+set sram_clock_lead     0.375
+
+# =============================================================================
+# Timing repair
+# =============================================================================
+
+# The SRAM data inputs need about 1 ns of hold at the slow corner, and their
+# clock branch shares only the clock pin with the flip-flops, so hold is
+# repaired with 0.15 ns in hand. A margin of 0.08 ns left one SRAM input
+# 19 ps short after extraction.
+set setup_margin 0.10
+set hold_margin  0.15
+
+# =============================================================================
+# Routing
+# =============================================================================
+
+# Share of each layer's global routing capacity held back.
+set routing_adjustments {Metal1 0.65 Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+set antenna_cell        sg13g2_antennanp
+set antenna_margin      10
+set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

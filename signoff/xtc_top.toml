@@ -104,3 +104,42 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after placement, lane chains rewired through"
+
+# =============================================================================
+# Power
+# =============================================================================
+# The top is fed at the west and east ends of every TopMetal2 strap, 5 um
+# inside the die edge. The grid puts VSS straps at y = 40.12 + 100k um
+# (k = 0..26) and VDD straps at y = 90.12 + 100k um (k = 0..25).
+[power]
+sources.VDD = [
+  ["TopMetal2", 5.0, 90.12], ["TopMetal2", 5395.0, 90.12], ["TopMetal2", 5.0, 190.12], ["TopMetal2", 5395.0, 190.12],
+  ["TopMetal2", 5.0, 290.12], ["TopMetal2", 5395.0, 290.12], ["TopMetal2", 5.0, 390.12], ["TopMetal2", 5395.0, 390.12],
+  ["TopMetal2", 5.0, 490.12], ["TopMetal2", 5395.0, 490.12], ["TopMetal2", 5.0, 590.12], ["TopMetal2", 5395.0, 590.12],
+  ["TopMetal2", 5.0, 690.12], ["TopMetal2", 5395.0, 690.12], ["TopMetal2", 5.0, 790.12], ["TopMetal2", 5395.0, 790.12],
+  ["TopMetal2", 5.0, 890.12], ["TopMetal2", 5395.0, 890.12], ["TopMetal2", 5.0, 990.12], ["TopMetal2", 5395.0, 990.12],
+  ["TopMetal2", 5.0, 1090.12], ["TopMetal2", 5395.0, 1090.12], ["TopMetal2", 5.0, 1190.12], ["TopMetal2", 5395.0, 1190.12],
+  ["TopMetal2", 5.0, 1290.12], ["TopMetal2", 5395.0, 1290.12], ["TopMetal2", 5.0, 1390.12], ["TopMetal2", 5395.0, 1390.12],
+  ["TopMetal2", 5.0, 1490.12], ["TopMetal2", 5395.0, 1490.12], ["TopMetal2", 5.0, 1590.12], ["TopMetal2", 5395.0, 1590.12],
+  ["TopMetal2", 5.0, 1690.12], ["TopMetal2", 5395.0, 1690.12], ["TopMetal2", 5.0, 1790.12], ["TopMetal2", 5395.0, 1790.12],
+  ["TopMetal2", 5.0, 1890.12], ["TopMetal2", 5395.0, 1890.12], ["TopMetal2", 5.0, 1990.12], ["TopMetal2", 5395.0, 1990.12],
+  ["TopMetal2", 5.0, 2090.12], ["TopMetal2", 5395.0, 2090.12], ["TopMetal2", 5.0, 2190.12], ["TopMetal2", 5395.0, 2190.12],
+  ["TopMetal2", 5.0, 2290.12], ["TopMetal2", 5395.0, 2290.12], ["TopMetal2", 5.0, 2390.12], ["TopMetal2", 5395.0, 2390.12],
+  ["TopMetal2", 5.0, 2490.12], ["TopMetal2", 5395.0, 2490.12], ["TopMetal2", 5.0, 2590.12], ["TopMetal2", 5395.0, 2590.12],
+]
+sources.VSS = [
+  ["TopMetal2", 5.0, 40.12], ["TopMetal2", 5395.0, 40.12], ["TopMetal2", 5.0, 140.12], ["TopMetal2", 5395.0, 140.12],
+  ["TopMetal2", 5.0, 240.12], ["TopMetal2", 5395.0, 240.12], ["TopMetal2", 5.0, 340.12], ["TopMetal2", 5395.0, 340.12],
+  ["TopMetal2", 5.0, 440.12], ["TopMetal2", 5395.0, 440.12], ["TopMetal2", 5.0, 540.12], ["TopMetal2", 5395.0, 540.12],
+  ["TopMetal2", 5.0, 640.12], ["TopMetal2", 5395.0, 640.12], ["TopMetal2", 5.0, 740.12], ["TopMetal2", 5395.0, 740.12],
+  ["TopMetal2", 5.0, 840.12], ["TopMetal2", 5395.0, 840.12], ["TopMetal2", 5.0, 940.12], ["TopMetal2", 5395.0, 940.12],
+  ["TopMetal2", 5.0, 1040.12], ["TopMetal2", 5395.0, 1040.12], ["TopMetal2", 5.0, 1140.12], ["TopMetal2", 5395.0, 1140.12],
+  ["TopMetal2", 5.0, 1240.12], ["TopMetal2", 5395.0, 1240.12], ["TopMetal2", 5.0, 1340.12], ["TopMetal2", 5395.0, 1340.12],
+  ["TopMetal2", 5.0, 1440.12], ["TopMetal2", 5395.0, 1440.12], ["TopMetal2", 5.0, 1540.12], ["TopMetal2", 5395.0, 1540.12],
+  ["TopMetal2", 5.0, 1640.12], ["TopMetal2", 5395.0, 1640.12], ["TopMetal2", 5.0, 1740.12], ["TopMetal2", 5395.0, 1740.12],
+  ["TopMetal2", 5.0, 1840.12], ["TopMetal2", 5395.0, 1840.12], ["TopMetal2", 5.0, 1940.12], ["TopMetal2", 5395.0, 1940.12],
+  ["TopMetal2", 5.0, 2040.12], ["TopMetal2", 5395.0, 2040.12], ["TopMetal2", 5.0, 2140.12], ["TopMetal2", 5395.0, 2140.12],
+  ["TopMetal2", 5.0, 2240.12], ["TopMetal2", 5395.0, 2240.12], ["TopMetal2", 5.0, 2340.12], ["TopMetal2", 5395.0, 2340.12],
+  ["TopMetal2", 5.0, 2440.12], ["TopMetal2", 5395.0, 2440.12], ["TopMetal2", 5.0, 2540.12], ["TopMetal2", 5395.0, 2540.12],
+  ["TopMetal2", 5.0, 2640.12], ["TopMetal2", 5395.0, 2640.12],
+]

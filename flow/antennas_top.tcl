@@ -1,0 +1,73 @@
+# -----------------------------------------------------------------------------
+# antennas_top.tcl : diodes at the lanes' edges
+# -----------------------------------------------------------------------------
+
+source [file dirname [info script]]/setup.tcl
+
+set block [ord::get_db_block]
+set diode [[ord::get_db] findMaster $antenna_cell]
+foreach mterm [$diode getMTerms] {
+  if {[$mterm getSigType] eq "SIGNAL"} {
+    set diode_pin [$mterm getName]
+  }
+}
+
+# The lane's abstract states no antenna values, so a check of the top sees
+# neither the gates behind its inputs nor the drivers of its outputs. A
+# diode goes beside each lane input and beside each gate that a lane drives.
+set ::diodes 0
+proc add_diode {block diode pin net x y} {
+  set inst [odb::dbInst_create $block $diode lane_antenna_$::diodes]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm $pin] connect $net
+  incr ::diodes
+}
+
+# =============================================================================
+# Lane edges
+# =============================================================================
+
+set rows_top 0
+foreach row [$block getRows] {
+  set rows_top [expr {max($rows_top, [[$row getBBox] yMax])}]
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+foreach lane [$block getInsts] {
+  if {[[$lane getMaster] getName] ne "xtc_lane"} {
+    continue
+  }
+  foreach iterm [$lane getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    if {[$iterm isInputSignal]} {
+      add_diode $block $diode $diode_pin $net [$box xMin] [expr {min([$box yMin], $rows_top) - $row_height}]
+      continue
+    }
+
+    # Gates on a lane output net
+    foreach load [$net getITerms] {
+      set inst [$load getInst]
+      if {$inst eq $lane || ![$load isInputSignal] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      add_diode $block $diode $diode_pin $net $x $y
+    }
+  }
+}
+puts "antennas: $::diodes diodes at the lanes' edges"
+
+# =============================================================================
+# Legal placement
+# =============================================================================
+
+global_connect
+detailed_placement
+check_placement -verbose
+
+write_db $::env(OUTPUT_DB)
