@@ -27,12 +27,12 @@ SDC_xtc_top  ?= constraints/xtc_top.func.sdc
 BLACKBOXES_xtc_lane :=
 BLACKBOXES_xtc_top  := xtc_lane
 
-# The top reads the lane through views of the placed lane until the routed
-# lane writes its own.
-LANE_VIEWS  ?= $(BUILD)/xtc_lane/placed_views
+# The top reads the routed lane's views, one Liberty file a corner. Views of
+# an earlier lane stage can stand in by LANE_VIEWS=FOLDER.
+LANE_VIEWS  ?= $(BUILD)/xtc_lane
 export LANE_VIEWS
 VIEWS_xtc_lane :=
-VIEWS_xtc_top  := $(LANE_VIEWS)/xtc_lane_slow.lib $(LANE_VIEWS)/xtc_lane.lef
+VIEWS_xtc_top  := $(LANE_VIEWS)/xtc_lane_slow.lib $(LANE_VIEWS)/xtc_lane_fast.lib $(LANE_VIEWS)/xtc_lane.lef
 
 # =============================================================================
 # Stages
@@ -49,11 +49,25 @@ STAGES := \
   2_2_chains           scan_stitch          2_1_global \
   2_place              place_detail         2_2_chains
 
+# The top places its own logic in regions of the strip ahead of global
+# placement.
+STAGES_xtc_lane := $(STAGES)
+STAGES_xtc_top  := \
+  1_1_outline          floorplan            synth \
+  1_2_macros           macros               1_1_outline \
+  1_3_pins             pins                 1_2_macros \
+  1_4_scan             scan_swap            1_3_pins \
+  1_floorplan          grid                 1_4_scan \
+  1_5_regions          regions_top          1_floorplan \
+  2_1_global           place_global         1_5_regions \
+  2_2_chains           scan_stitch          2_1_global \
+  2_place              place_detail         2_2_chains
+
 # Stage outputs that other tools read as DEF.
 DEF_STAGES := 1_floorplan 2_2_chains 2_place
 
 .PHONY: all synth-lane place-lane synth-top place-top ci ci-function ci-flow ci-early early-defs \
-        route-lane route-top gds-lane views-lane signoff-lane signoff clean-lane clean-top FORCE
+        route-lane route-top gds-lane gds-top views-lane signoff-lane signoff-top signoff clean-lane clean-top FORCE
 
 all: place-lane place-top
 
@@ -76,7 +90,7 @@ $(BUILD)/$(1)/keys/synth.key: $$(VIEWS_$(1)) FORCE
 	  tools/synth.tcl tools/tools.mk
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/keys/synth.key
-	$$(call synthesize,$(1),$(BUILD)/$(1),$(BUILD)/$(1)/rtl.f,$$(SDC_$(1)),$$(BLACKBOXES_$(1)),$$(filter %.lib,$$(VIEWS_$(1))))
+	$$(call synthesize,$(1),$(BUILD)/$(1),$(BUILD)/$(1)/rtl.f,$$(SDC_$(1)),$$(BLACKBOXES_$(1)),$$(filter %_slow.lib,$$(VIEWS_$(1))))
 	$(PYTHON) scripts/cell_report.py $(BUILD)/$(1)/synth.v $(1) > $(BUILD)/$(1)/synth_cells.txt
 	@cat $(BUILD)/$(1)/synth_cells.txt
 endef
@@ -101,8 +115,8 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/keys/$(2).key
 $(if $(filter $(2),$(DEF_STAGES)),$(BUILD)/$(1)/$(2).def: $(BUILD)/$(1)/$(2).odb)
 endef
 
-$(foreach level,xtc_lane xtc_top,$(foreach i,$(shell seq 1 3 $(words $(STAGES))),\
-  $(eval $(call stage_rules,$(level),$(word $(i),$(STAGES)),$(word $(shell expr $(i) + 1),$(STAGES)),$(word $(shell expr $(i) + 2),$(STAGES))))))
+$(foreach level,xtc_lane xtc_top,$(foreach i,$(shell seq 1 3 $(words $(STAGES_$(level)))),\
+  $(eval $(call stage_rules,$(level),$(word $(i),$(STAGES_$(level))),$(word $(shell expr $(i) + 1),$(STAGES_$(level))),$(word $(shell expr $(i) + 2),$(STAGES_$(level)))))))
 
 # =============================================================================
 # Lane views for the top
@@ -201,8 +215,8 @@ scan-sim-cut: $(BUILD)/xtc_lane/2_2_chains.odb
 # Later stages
 # =============================================================================
 
-route-top signoff:
-	@echo "$@: clock tree, routing, views and sign-off are not in the flow yet" >&2
+signoff:
+	@echo "$@: the full sign-off of both levels is not in the flow yet" >&2
 	@exit 1
 
 # =============================================================================
@@ -270,6 +284,51 @@ views-lane: $(LANE)/xtc_lane.lef $(foreach corner,$(LANE_VIEW_CORNERS),$(LANE)/x
 signoff-lane: SIGNOFF_CORES := 4
 signoff-lane: gds-lane views-lane
 	$(call signoff_run,signoff/xtc_lane.toml,,$(BUILD)/signoff/xtc_lane)
+
+# =============================================================================
+# Top: clock tree, routing and finish
+# =============================================================================
+
+# The top builds its own clock trunk, and puts diodes at the lanes' edges
+# ahead of global routing.
+# name                 script               previous stage
+TOP_ROUTE_STAGES := \
+  3_1_tree             clock_top            2_place \
+  3_cts                repair               3_1_tree \
+  3_2_antennas         antennas_top         3_cts \
+  4_1_global           route_global         3_2_antennas \
+  4_route              route_detail         4_1_global \
+  5_final              finish               4_route
+
+$(foreach i,$(shell seq 1 3 $(words $(TOP_ROUTE_STAGES))),\
+  $(eval $(call route_stage_rules,xtc_top,$(word $(i),$(TOP_ROUTE_STAGES)),$(word $(shell expr $(i) + 1),$(TOP_ROUTE_STAGES)),$(word $(shell expr $(i) + 2),$(TOP_ROUTE_STAGES)))))
+
+TOP := $(BUILD)/xtc_top
+
+$(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/5_final.odb
+
+route-top: $(TOP)/5_final.odb
+
+# The lanes' layout comes from the lane's own GDS, the SRAMs' from the kit.
+SRAM_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds
+TOP_MACRO_GDS := $(SRAM_GDS)/RM_IHPSG13_1P_2048x64_c2_bm_bist.gds \
+  $(SRAM_GDS)/RM_IHPSG13_1P_1024x16_c2_bm_bist.gds $(LANE)/final.gds
+TOP_MACRO_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_1024x16_c2_bm_bist.lef $(LANE_VIEWS)/xtc_lane.lef
+
+$(TOP)/final.gds: $(TOP)/final.def $(LANE)/final.gds scripts/merge_gds.py
+	klayout -zz -r scripts/merge_gds.py -rd input_def=$< -rd output_gds=$@ \
+	  -rd macros="$(TOP_MACRO_GDS)" -rd lefs="$(LANE_VIEWS)/xtc_lane.lef" \
+	  > $(TOP)/logs/gds.log 2>&1 || { tail -20 $(TOP)/logs/gds.log; rm -f $@; exit 1; }
+
+runs/xtc_top.png: $(TOP)/final.def scripts/layout_image.tcl
+	DEF=$< IMAGE=$@ LEFS="$(TOP_MACRO_LEFS)" QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_image.tcl \
+	  > $(TOP)/logs/image.log 2>&1 || { tail -20 $(TOP)/logs/image.log; exit 1; }
+
+gds-top: $(TOP)/final.gds runs/xtc_top.png
+
+# The top's levels check reads the lane's own sign-off report.
+signoff-top: gds-top $(TOP)/final.v
+	$(call signoff_run,signoff/xtc_top.toml,,$(BUILD)/signoff/xtc_top)
 
 clean-lane:
 	rm -rf $(BUILD)/xtc_lane
