@@ -210,6 +210,10 @@ lane flip-flops         1.50 ns mean                3.50 - 2.00 ns
 lane SRAM clock pins    1.00 to 1.25 ns             3.00 to 3.25 - 2.00 ns
 ======================  ==========================  ===========================
 
+In run 003 the routed lane's flip-flops arrive 1.404 to 1.579 ns after its
+clock pin (mean 1.488 ns), and its two SRAM clock pins lead that mean by 0.339
+to 0.475 ns, at the slow corner with extracted parasitics.
+
 The top reads the lane's tree latency from the lane's slow timing view and
 sets the four lane clock pins to the flip-flops' mean less that latency. A new
 lane view therefore moves the lane pins with it, and the top's tree must be
@@ -393,8 +397,8 @@ listed below.
 - Flat insertion, skew, hold-buffer area and flat setup and hold with
   extracted parasitics have not been measured over both levels. The clock
   figures of section 4 are budgets.
-- The IR figures of section 3.3 are estimates, and no grid or IR check has
-  run on the routed top.
+- The IR figures of section 3.3 are estimates. No IR check has run at either
+  level yet.
 - The testbench has run on the RTL only, not on the netlists.
 - Top-level timing reads the lane through its timing view, so its figures
   are estimates until a flat run with both levels' parasitics.
@@ -409,4 +413,12 @@ run      level     stage             figure
 002      xtc_lane  legal placement   setup +0.53 ns at the slow corner, ideal
                                      clock
 002      xtc_top   global placement  stopped on 4 unconstrained lane reset pins
+003      xtc_lane  routed, sign-off  setup +0.448 ns (slow), hold +0.028 ns
+                                     (fast), 179 hold buffers (0.44% of the
+                                     cell area), router clean
 =======  ========  ================  ==========================================
+
+In run 003 the lane's sign-off passed timing, clocks, electrical, routing,
+antennas, grid, macros, placement, equivalence, crossings and LVS. Its
+testbench, coverage, mutants, gate-level simulation, power and IR checks did
+not run.
