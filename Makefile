@@ -183,7 +183,7 @@ ci-function:
 	$(call signoff_run,signoff/xtc_top.toml,$(CI_TOP_CHECKS),$(CI_SIGNOFF)/ci_top)
 	$(call signoff_run,signoff/xtc_lane.toml,$(CI_LANE_CHECKS),$(CI_SIGNOFF)/ci_lane)
 
-ci-early: $(BUILD)/xtc_lane/2_place.def $(BUILD)/xtc_top/synth.v
+ci-early: $(BUILD)/xtc_lane/2_place.def $(BUILD)/xtc_top/synth.v views-lane
 	$(call signoff_run,signoff/xtc_lane.toml,--early $(BUILD)/xtc_lane/2_place.def,$(CI_SIGNOFF)/xtc_lane.early)
 	$(call signoff_run,signoff/xtc_top.toml,--early $(BUILD)/xtc_top/synth.v,$(CI_SIGNOFF)/xtc_top.early)
 
