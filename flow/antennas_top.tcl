@@ -1,8 +1,24 @@
 # -----------------------------------------------------------------------------
-# antennas_top.tcl : diodes at the lanes' edges
+# antennas_top.tcl : design-rule margins and diodes at the lanes' edges
 # -----------------------------------------------------------------------------
 
 source [file dirname [info script]]/setup.tcl
+
+# =============================================================================
+# Design rules
+# =============================================================================
+
+# Repair before routing reads estimated wires, and extraction then found a
+# few long nets just over the slew and load limits. The nets of ports under
+# case analysis (test_mode, scan_en), which run to all four lanes, are
+# buffered too, because repair leaves them alone by default.
+estimate_parasitics -placement
+repair_design -slew_margin $design_rule_margin -cap_margin $design_rule_margin -case_ports
+detailed_placement
+
+# =============================================================================
+# Diodes
+# =============================================================================
 
 set block [ord::get_db_block]
 set diode [[ord::get_db] findMaster $antenna_cell]

@@ -105,6 +105,9 @@ set sram_clock_lead     0.375
 set setup_margin 0.10
 set hold_margin  0.15
 
+# Percent of the slew and load limits kept in hand before routing.
+set design_rule_margin 20
+
 # =============================================================================
 # Routing
 # =============================================================================

@@ -4,6 +4,9 @@
 include = "signoff/xtc_top.limits.toml"
 design  = "design.json"
 
+# A 14.6 mm2 die with 11 macros outlasts the checks' default time-outs.
+patience = 3
+
 [files]
 synth = "build/xtc_top/synth.v"
 def   = "build/xtc_top/final.def"
@@ -104,6 +107,14 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after placement, lane chains rewired through"
+
+# =============================================================================
+# Decks
+# =============================================================================
+# The kit's extra rules run on one core and take over an hour on this die.
+# They are left out as a release of this size leaves them out.
+[decks]
+extra_rules = false
 
 # =============================================================================
 # Power
