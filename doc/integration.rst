@@ -413,12 +413,14 @@ run      level     stage             figure
 002      xtc_lane  legal placement   setup +0.53 ns at the slow corner, ideal
                                      clock
 002      xtc_top   global placement  stopped on 4 unconstrained lane reset pins
-003      xtc_lane  routed, sign-off  setup +0.448 ns (slow), hold +0.028 ns
-                                     (fast), 179 hold buffers (0.44% of the
-                                     cell area), router clean
+003      xtc_lane  routed, sign-off  setup +0.612 ns (slow) and hold
+                                     +0.027 ns (fast) at sign-off, 179 hold
+                                     buffers (0.44% of the cell area), router
+                                     clean
 =======  ========  ================  ==========================================
 
 In run 003 the lane's sign-off passed timing, clocks, electrical, routing,
-antennas, grid, macros, placement, equivalence, crossings and LVS. Its
+antennas, grid, macros, placement, equivalence, crossings, DRC and LVS. Its
 testbench, coverage, mutants, gate-level simulation, power and IR checks did
-not run.
+not run, and its hold slack into the SRAM data pins is under the 0.1 ns margin
+that repair aims for.
