@@ -72,8 +72,12 @@ power and IR drop could not run, because the bench builds the whole design
 and the lane's sign-off configuration names no model for the top's 1024x16
 SRAM. The record check fails too, since no recorded run exists yet. Those
 misses stand in ``signoff/pending``; the next fix is a
-``[[macro]]`` entry for that SRAM in the lane's configuration, after which the
-power and IR figures of the lane are measured for the first time.
+``[[macro]]`` entry for that SRAM in the lane's configuration. A copy of the
+configuration with that entry, run outside the repository on bench, power and
+IR only, gave the workload's pass (latency 11 cycles, 4,105 symbol cycles),
+20.9 mW for the lane at the typical corner and a static drop of 0.026% on VSS
+and 0.024% on VDD, against the lane's 1.5%. Coverage, mutants and gate-level
+simulation were not run that way.
 
 The timing views were checked at the top only for constraint coverage. With
 the routed slow view, the top's synthesised netlist and its functional
