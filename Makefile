@@ -315,9 +315,11 @@ TOP_MACRO_GDS := $(SRAM_GDS)/RM_IHPSG13_1P_2048x64_c2_bm_bist.gds \
   $(SRAM_GDS)/RM_IHPSG13_1P_1024x16_c2_bm_bist.gds $(LANE)/final.gds
 TOP_MACRO_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_1024x16_c2_bm_bist.lef $(LANE_VIEWS)/xtc_lane.lef
 
+# The DEF reader looks for a relative LEF path beside the DEF and, not finding
+# it, places the mirrored lanes one lane width off, so the path is absolute.
 $(TOP)/final.gds: $(TOP)/final.def $(LANE)/final.gds scripts/merge_gds.py
 	klayout -zz -r scripts/merge_gds.py -rd input_def=$< -rd output_gds=$@ \
-	  -rd macros="$(TOP_MACRO_GDS)" -rd lefs="$(LANE_VIEWS)/xtc_lane.lef" \
+	  -rd macros="$(TOP_MACRO_GDS)" -rd lefs="$(abspath $(LANE_VIEWS)/xtc_lane.lef)" \
 	  > $(TOP)/logs/gds.log 2>&1 || { tail -20 $(TOP)/logs/gds.log; rm -f $@; exit 1; }
 
 runs/xtc_top.png: $(TOP)/final.def scripts/layout_image.tcl
