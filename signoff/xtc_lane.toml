@@ -82,6 +82,11 @@ load_ff   = 20
 [[macro]]
 name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
 
+# The lane is tested where it stands, in the top's bench, which also builds
+# the error-sign store
+[[macro]]
+name = "RM_IHPSG13_1P_1024x16_c2_bm_bist"
+
 # =============================================================================
 # Crossings and inserted logic
 # =============================================================================

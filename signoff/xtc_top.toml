@@ -67,6 +67,15 @@ lib  = { slow = "build/xtc_lane/xtc_lane_slow.lib", typical = "build/xtc_lane/xt
 # =============================================================================
 # Crossings
 # =============================================================================
+# Each lane releases its reset through its own two-stage synchroniser, which
+# the lane's own sign-off judges; at the top the reset ends at the lane pins.
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n"]
+to     = ["u_lane0.core_rst_n", "u_lane1.core_rst_n", "u_lane2.core_rst_n", "u_lane3.core_rst_n"]
+modes  = ["func"]
+reason = "reset of a hardened lane, synchronised inside the lane and checked in the lane's sign-off"
+
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "ring_rst_n"]
@@ -91,7 +100,7 @@ reason = "held while req is high and the channel is busy, sampled once after the
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ring_bridge.ack", "u_ring_bridge.busy", "u_core_reset_sync.released"]
+from   = ["u_ring_bridge.ack", "u_ring_bridge.busy", "core_ready"]
 reason = "acknowledge, busy level and core_ready into the ring domain"
 
 [[crossing]]
