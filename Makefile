@@ -67,7 +67,7 @@ STAGES_xtc_top  := \
 DEF_STAGES := 1_floorplan 2_2_chains 2_place
 
 .PHONY: all synth-lane place-lane synth-top place-top ci ci-function ci-flow ci-early early-defs \
-        route-lane route-top gds-lane gds-top views-lane signoff-lane signoff-top signoff clean-lane clean-top FORCE
+        route-lane route-top gds-lane gds-top views-lane signoff-lane signoff-top signoff own-checks flat-timing clock-report hold-area floorplan-checks own-check-faults clean-lane clean-top FORCE
 
 all: place-lane place-top
 
@@ -215,9 +215,32 @@ scan-sim-cut: $(BUILD)/xtc_lane/2_2_chains.odb
 # Later stages
 # =============================================================================
 
-signoff:
-	@echo "$@: the full sign-off of both levels is not in the flow yet" >&2
-	@exit 1
+# Every level from its sources to GDS and its sign-off, then the project's own
+# checks across both levels. Run it as 'make -k signoff' so that every check
+# reports even when an earlier one fails.
+TIMER ?= sta
+
+signoff: signoff-lane signoff-top own-checks
+
+own-checks: flat-timing clock-report hold-area floorplan-checks xsim scan-sim
+
+flat-timing clock-report: signoff-lane signoff-top
+flat-timing:
+	$(TIMER) -no_init -exit scripts/flat_timing.tcl
+clock-report:
+	$(TIMER) -no_init -exit scripts/clock_report.tcl
+
+hold-area: $(BUILD)/xtc_lane/final.v $(BUILD)/xtc_top/final.v
+	$(PYTHON) scripts/hold_buffer_area.py --top $(BUILD)/xtc_top/final.v --lane $(BUILD)/xtc_lane/final.v
+
+floorplan-checks: $(BUILD)/xtc_lane/2_place.def $(BUILD)/xtc_top/2_place.def
+	$(PYTHON) scripts/check_floorplan.py xtc_lane $(BUILD)/xtc_lane/1_floorplan.def $(BUILD)/xtc_lane/2_place.def
+	$(PYTHON) scripts/check_floorplan.py xtc_top $(BUILD)/xtc_top/1_floorplan.def $(BUILD)/xtc_top/2_place.def
+
+# Each own check must refuse a bad input.
+own-check-faults: xsim-bad scan-sim-cut
+	$(MAKE) -C tests/cases/bad_timing_inputs TIMER=$(TIMER)
+	$(MAKE) -C tests/cases/bad_floorplan
 
 # =============================================================================
 # Clock tree, routing and finish

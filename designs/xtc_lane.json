@@ -56,7 +56,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=skew",
+      "+test=history",
+      "+test=deadline",
+      "+test=signs",
+      "+test=ring_traffic",
+      "+test=adapt_gate",
+      "+test=spacing",
+      "+test=first_cycles +verilator+rand+reset+2",
+      "+test=resets +verilator+rand+reset+2",
+      "+test=map_change",
+      "+test=random"
     ],
     "instance": "dut.u_lane0"
   },

@@ -32,7 +32,6 @@ top_design = {
 lane_bench = dict(bench)
 lane_bench["files"] = common + top + models + tbfiles
 lane_bench["instance"] = "dut.u_lane0"
-lane_bench["plusargs"] = ["+test=workload"]
 lane_design = {
     "top": "xtc_lane", "files": common + lane, "inc": [],
     "clocks": [clocks[0]],
