@@ -67,7 +67,7 @@ STAGES_xtc_top  := \
 DEF_STAGES := 1_floorplan 2_2_chains 2_place
 
 .PHONY: all synth-lane place-lane synth-top place-top ci ci-function ci-flow ci-early early-defs \
-        route-lane route-top gds-lane gds-top views-lane signoff-lane signoff-top signoff own-checks flat-timing clock-report hold-area floorplan-checks own-check-faults clean-lane clean-top FORCE
+        route-lane route-top gds-lane gds-top views-lane signoff-lane signoff-top signoff own-checks flat-timing clock-report hold-area floorplan-checks own-check-faults pin-orders clean-lane clean-top FORCE
 
 all: place-lane place-top
 
@@ -236,6 +236,12 @@ hold-area: $(BUILD)/xtc_lane/final.v $(BUILD)/xtc_top/final.v
 floorplan-checks: $(BUILD)/xtc_lane/2_place.def $(BUILD)/xtc_top/2_place.def
 	$(PYTHON) scripts/check_floorplan.py xtc_lane $(BUILD)/xtc_lane/1_floorplan.def $(BUILD)/xtc_lane/2_place.def
 	$(PYTHON) scripts/check_floorplan.py xtc_top $(BUILD)/xtc_top/1_floorplan.def $(BUILD)/xtc_top/2_place.def
+
+# Signal pin order of each level for the hand-off, read from its final DEF
+pin-orders: $(BUILD)/xtc_lane/pin_order.csv $(BUILD)/xtc_top/pin_order.csv
+
+$(BUILD)/%/pin_order.csv: $(BUILD)/%/final.def scripts/pin_order.py
+	$(PYTHON) scripts/pin_order.py $< > $@
 
 # Each own check must refuse a bad input.
 own-check-faults: xsim-bad scan-sim-cut
