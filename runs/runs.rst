@@ -8,7 +8,7 @@ Runs
 
 Each row is one run of the flow that decided something. Setup and hold are the
 worst slacks at the slow and fast corner respectively, in ns; TNS is the total
-negative setup slack. Area is standard-cell area without macros. A dash means
+negative setup slack. Area is standard-cell area without macros. Slacks of runs 003 and 004 are read with extracted parasitics (003 by sign-off, 004 by the flow). A dash means
 the stage did not produce the figure.
 
 =====  ==========  ===============  ======  ======  ======  ========  =====  ============  ==========================
@@ -18,4 +18,6 @@ run    level       stage reached    WNS     TNS     hold    overflow  DRC    are
 001    xtc_top     synthesis        -2.32   -       -       -         -      444,581       001_first_synthesis.rst
 002    xtc_lane    legal placement  +0.53   0.00    -0.50   -         -      -             002_first_placement.rst
 002    xtc_top     global placement -       -       -       -         -      -             002_first_placement.rst
+003    xtc_lane    GDS, sign-off    +0.612  0.00    +0.027  none      0      398,558       003_lane_first_route.rst
+004    xtc_top     GDS (layout F)   +0.286  0.00    +0.080  none      0      699,083       004_top_first_route.rst
 =====  ==========  ===============  ======  ======  ======  ========  =====  ============  ==========================
