@@ -34,6 +34,11 @@ if {$outline_rule eq "utilisation"} {
   set core_width  [expr {floor(($die_width - 2 * $margin_x) / $site_width) * $site_width}]
   set core_height [expr {($cell_area + $macro_area) / $core_utilisation / $core_width}]
   set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+
+  # From RTL freeze on, the outline stays where the frozen netlist put it.
+  if {[info exists frozen_core_height]} {
+    set core_height $frozen_core_height
+  }
   set die_height  [expr {$core_height + 2 * $margin_y}]
 } else {
   # Die from the lane outline: lanes in a row along the north, 2:1 overall.

@@ -19,6 +19,10 @@ set dont_use_cells {sg13g2_lgcp_* sg13g2_slgcp_* sg13g2_sighold sg13g2_dfrbp_2 s
 # the height follows from the starting utilisation.
 set outline_rule     utilisation
 set core_utilisation 0.52
+
+# Outline fixed at RTL freeze: 1,299.84 x 1,905.12 um core from the frozen
+# netlist at 52%, the same for all four instances.
+set frozen_core_height 1905.12
 set die_width        1320.0
 set core_margin      10.0
 set macro_halo       20.0
