@@ -29,7 +29,7 @@ The outlines at freeze are given in the following table.
 =========  ========================  ==============  ==========================  ==============
 level      die (um)                  die (um2)       core (um)                   core (um2)
 =========  ========================  ==============  ==========================  ==============
-xtc_lane   1,320.00 x 1,927.80       2,544,696       1,299.84 x 1,905.12         2,476,352
+xtc_lane   1,320.00 x 1,927.80       2,544,696       1,299.84 x 1,905.12         2,476,351
 xtc_top    5,400.00 x 2,700.00       14,580,000      5,369.28 x 2,669.76         14,334,689
 =========  ========================  ==============  ==========================  ==============
 
