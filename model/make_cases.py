@@ -8,8 +8,8 @@ import os
 import random
 import sys
 
-from xtc_model import (MIN_TONE_DISTANCE, Canceller, ModelError, REG_BAND, REG_CONTROL, REG_ERR_DROPPED,
-                       REG_PORT_MAP, REG_SKEW, REG_SKIPPED, REG_STATUS, TONES, coef_address, pack)
+from xtc_model import (ACCESS_TIMEOUT, MIN_TONE_DISTANCE, Canceller, ModelError, REG_BAND, REG_CONTROL,
+                       REG_ERR_DROPPED, REG_PORT_MAP, REG_SKEW, REG_SKIPPED, REG_STATUS, TONES, coef_address, pack)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -374,7 +374,7 @@ def case_ring_traffic(case):
     case.config = [band(0, 2047, 4), (REG_CONTROL, 0xD)]
     case.add_symbol(tones[:1040] + [spare] + tones[1040:])
     with_late = tones[:1040] + [late] + tones[1040:]
-    for _ in range(6):
+    for _ in range(9):
         case.add_symbol(with_late)
 
     # The late tone first passes about 4,096 cycles after the first request
@@ -418,10 +418,24 @@ def case_ring_traffic(case):
     accesses.append((start, 0, coef_address(3, 3, read_back.tone), 0))
     done = done_estimate("read", start, read_back)
 
-    end = done + 200
+    # The missing tone never passes, so these two time out while tones pass at
+    # full rate and only every second cycle is free. Six extra cycles put the
+    # second timeout on the other phase of the beats, so one of the two expires
+    # in a read cycle and must take the next free one. Lane 0 adapts, so tones
+    # whose next pass falls near either timeout get no error return. A fresh
+    # update there would be dropped at a cycle that the free timing chooses.
+    timeouts = []
     start = done + RING_GAP
-    accesses.append((start, 1, coef_address(1, 1, missing), case.rng.getrandbits(32)))
+    accesses.append((start, 1, coef_address(0, 1, missing), case.rng.getrandbits(32)))
+    timeouts.append(start)
+    done = done_estimate("timeout", start)
 
+    start = done + RING_GAP + 6
+    accesses.append((start, 0, coef_address(0, 1, missing), 0))
+    timeouts.append(start)
+    done = done_estimate("timeout", start)
+
+    end = done + 200
     case.accesses = accesses
     case.beats = [beat for beat in case.beats if beat[0] < end]
     last_start = max(begin for begin in case.symbol_starts if begin < end)
@@ -429,10 +443,12 @@ def case_ring_traffic(case):
         raise ModelError("ring_traffic: last symbol too short")
     passes = case.passes()
     last = passes[-1].symbol.index
+    near_timeout = [(begin + ACCESS_TIMEOUT - 40, begin + ACCESS_TIMEOUT + 200) for begin in timeouts]
     case.returns = [(current.launch + 33, current.tone, case.random_sign())
-                    for current in passes if current.symbol.index < last]
-    case.after_reads = [coef_address(1, 1, missing), coef_address(1, 2, late),
-                        coef_address(3, 3, passed.tone), REG_ERR_DROPPED]
+                    for current in passes if current.symbol.index < last
+                    and not any(lower <= (current.next_launch or 0) <= upper for lower, upper in near_timeout)]
+    case.after_reads = [coef_address(1, 2, late), coef_address(3, 3, passed.tone), REG_ERR_DROPPED,
+                        REG_SKIPPED]
     case.summary.update(late=late, missing=missing, written=written.tone, read=read.tone,
                         passed=passed.tone, quiet=quiet.tone, read_back=read_back.tone)
 
