@@ -40,6 +40,26 @@ proc add_diode {block diode pin net x y} {
   incr ::diodes
 }
 
+# The abstract gives each lane input's gate area on the layer where the
+# lane's own wiring reaches the gate (Metal4), and the router then judges
+# only the layers from there up. The sign-off check counts that gate from the
+# pin's own layer, so the area is entered a second time without a layer, and
+# the router's repair and check then count it as sign-off does.
+set lane_master [[ord::get_db] findMaster xtc_lane]
+set gate_pins 0
+foreach mterm [$lane_master getMTerms] {
+  if {![$mterm hasDefaultAntennaModel]} {
+    continue
+  }
+  set model [$mterm getDefaultAntennaModel]
+  set areas [$model getGateArea]
+  if {[llength $areas] && [lsearch -index 1 -exact $areas NULL] < 0} {
+    $model addGateAreaEntry [tcl::mathfunc::max {*}[lmap area $areas {lindex $area 0}]]
+    incr gate_pins
+  }
+}
+puts "antennas: $gate_pins lane pins with a gate area on their own layer"
+
 # =============================================================================
 # Lane edges
 # =============================================================================
