@@ -20,4 +20,6 @@ run    level       stage reached    WNS     TNS     hold    overflow  DRC    are
 002    xtc_top     global placement -       -       -       -         -      -             002_first_placement.rst
 003    xtc_lane    GDS, sign-off    +0.612  0.00    +0.027  none      0      398,558       003_lane_first_route.rst
 004    xtc_top     GDS (layout F)   +0.286  0.00    +0.080  none      0      699,083       004_top_first_route.rst
+005    both        RTL freeze       -       -       -       -         -      -             005_rtl_freeze.rst
+006    xtc_top     GDS (antennas)   +0.286  0.00    +0.080  none      0      -             006_top_antenna_skew.rst
 =====  ==========  ===============  ======  ======  ======  ========  =====  ============  ==========================
