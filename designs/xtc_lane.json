@@ -74,7 +74,8 @@
   "spec": "doc/specification.rst",
   "model": "model/xtc_model.py",
   "macros": [
-    "RM_IHPSG13_1P_2048x64_c2_bm_bist"
+    "RM_IHPSG13_1P_2048x64_c2_bm_bist",
+    "RM_IHPSG13_1P_1024x16_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -37,7 +37,7 @@ lane_design = {
     "clocks": [clocks[0]],
     "reset": {"port": "core_rst_n", "active": "low", "sync": False},
     "bench": lane_bench, "spec": "doc/specification.rst", "model": "model/xtc_model.py",
-    "macros": macros[:1], "platform": "ihp-sg13g2",
+    "macros": macros[:2], "platform": "ihp-sg13g2",
     "flow": {"config": "Makefile", "sdc": ["constraints/xtc_lane.func.sdc"]},
     "goal": {"figure": "cells", "claimed": None},
     "lineage": {"kind": "own", "documents": []}}
