@@ -16,7 +16,8 @@ shown with a failing case, and the plan was changed before the RTL was
 written, except where the table gives the reason for no change. Test names are
 runs of the top-level testbench. R9, R10 and R12 are covered by synthesis and
 layout runs instead. The last column gives the state of that test or run. The
-testbench has run on the RTL only, not yet on the netlists.
+testbench has run on the RTL and, in gate-level simulation, on the synthesised and
+final netlists of both levels.
 
 The findings are listed in the following table.
 
@@ -38,7 +39,7 @@ The findings are listed in the following table.
      - Ordering is stated per store. The history store reads before it writes
        and never forwards.
      - history
-     - passes on the RTL
+     - passes on the RTL and the netlists
    * - R2
      - Counted from the reference port's first tone, symbol_cycles is
        4,094 + 2 x skew + L and misses the goal at a skew of 3 tones.
@@ -46,7 +47,7 @@ The findings are listed in the following table.
      - symbol_cycles counts from the capture of the last port's sample of the
        first tone, giving 4,094 + L at any skew.
      - skew
-     - passes on the RTL
+     - passes on the RTL and the netlists
    * - R3
      - A sign returned 4,090 cycles after its output reaches the store after
        the next pass has read it, so that pass uses the sign of the symbol
@@ -56,7 +57,7 @@ The findings are listed in the following table.
        formed after it with forwarding from the write buffer, the lanes hold
        the read row and the top delays the previous vector.
      - deadline
-     - passes on the RTL
+     - passes on the RTL and the netlists
    * - R4
      - At full rate both cycles of every slot are used, so a ring read never
        completes, ring writes are lost to updates in flight, and a clear riding
@@ -67,7 +68,7 @@ The findings are listed in the following table.
        skips that update (counted in SKIPPED). The clear stops updates and
        writes from its own counter in every cycle without a read.
      - ring_traffic, signs
-     - passes on the RTL
+     - passes on the RTL and the netlists
    * - R5
      - No reset reaches an SRAM, so the first symbol after power-on is
        corrected with unknown coefficients and out_data is X in four-state
@@ -76,7 +77,7 @@ The findings are listed in the following table.
      - The clear runs when the core reset ends, and the lanes use the identity
        row while it runs.
      - first_cycles, resets, four-state check
-     - passes on the RTL
+     - passes on the RTL and the netlists
    * - R6
      - The error word has no spare bit, so a missing sign reuses an old one
        and an unknown sign corrupts a coefficient.
@@ -86,7 +87,7 @@ The findings are listed in the following table.
        not updated, and the outcomes of repeated and missing returns are
        specified.
      - signs
-     - passes on the RTL
+     - passes on the RTL and the netlists
    * - R7
      - Clearing a lane's adaptation enable closes the update path's clock gate
        with 2 to 7 updates held, which later overwrite loaded coefficients or
@@ -95,7 +96,7 @@ The findings are listed in the following table.
      - The gate is enabled by the adaptation enable or any update stage still
        valid.
      - adapt_gate
-     - passes on the RTL
+     - passes on the RTL and the netlists
    * - R8
      - The sizing rule can choose M = 1, which cannot take a tone every second
        cycle.
@@ -104,7 +105,7 @@ The findings are listed in the following table.
        rate of one vector every fourth cycle. The throughput goal is
        normalised by M.
      - workload
-     - passes on the RTL
+     - passes on the RTL and the netlists
    * - R9
      - Metal1, Metal5 and TopMetal2 all run east-west, so the top grid joins
        none of the strip's rails, and feeds on the north and south edges reach
@@ -114,7 +115,8 @@ The findings are listed in the following table.
        whole top, fed at its west and east ends.
      - power-grid check of the top floorplan, grid and IR sign-off of the
        routed top
-     - not yet run
+     - runs 003 and 008: grid passes at both levels, static drop 0.026% in
+       the lane and 0.32% at the top, against 1.5% each
    * - R10
      - The locked cell figures are twice the estimates, so the size check
        would pass three times the planned size.
@@ -132,7 +134,7 @@ The findings are listed in the following table.
      - Every traffic run reports its worst latency and the goal bounds the
        worst over all runs. Reads are issued when the tone needs them.
      - spacing
-     - passes on the RTL
+     - passes on the RTL and the netlists
    * - R12
      - SRAM data and mask pins need 1.05 ns of hold at the slow corner, not
        0.85 ns, and the nearest lane's inputs need about one delay cell a bit.
@@ -140,7 +142,8 @@ The findings are listed in the following table.
      - Figures corrected. About 48,000 um2 of hold cells are planned, inside
        the limit of 10% of cell area.
      - flat hold at both corners, hold-buffer area of the routed design
-     - not yet run
+     - run 004: flat hold +0.004 ns at the fast corner, hold cells 3.16% of
+       the flat cell area
    * - S1
      - A coefficient write made while a clear runs is acknowledged, and the
        clear then overwrites it with the identity row.
@@ -148,7 +151,7 @@ The findings are listed in the following table.
      - Coefficient accesses are held until the clear ends, then performed and
        acknowledged.
      - signs
-     - passes on the RTL
+     - passes on the RTL and the netlists
    * - S2
      - A ring reset alone changes the request data under a pending core write,
        which then writes a corrupted value, and the next response is paired
@@ -158,7 +161,7 @@ The findings are listed in the following table.
        a synchronised level, and the slave waits for busy low before a new
        request.
      - resets
-     - passes on the RTL
+     - passes on the RTL and the netlists
    * - S3
      - A ring write that times out while an update of the same tone is already
        in flight is overwritten by that update's write-back.
@@ -166,7 +169,7 @@ The findings are listed in the following table.
      - An access whose tone is held in the row FIFO at the timeout waits for
        that write-back and is applied there.
      - ring_traffic
-     - passes on the RTL
+     - passes on the RTL and the netlists
    * - S4
      - Error returns in consecutive cycles overflow the two-entry write buffer
        and signs are lost without notice.
@@ -174,7 +177,7 @@ The findings are listed in the following table.
      - The return rate is stated as at most one every second cycle, and drops
        are counted in ERR_DROPPED.
      - map_change, resets
-     - passes on the RTL
+     - passes on the RTL and the netlists
    * - S5
      - A port-map change in traffic applies the new map to vectors already in
        flight, so their corrected samples leave on the wrong ports.
@@ -182,4 +185,4 @@ The findings are listed in the following table.
      - The map is applied at fft_first and carried with each vector, and the
        first symbol under a new map makes no update.
      - map_change
-     - passes on the RTL
+     - passes on the RTL and the netlists

@@ -27,7 +27,7 @@ produced it; the records are in `runs/`, with the run table in
 | skew over flops and SRAM clock pins | at most 0.7 ns | **0.737 ns, open** (0.575 ns in a trial ECO, not landed) | 004, 006 |
 | hold buffers | at most 10% of cell area | 3.16% flat (top 7.0% of its own cells) | 004 |
 | static IR drop, lane | 1.5% | 0.026% (20.9 mW, workload) | 003 |
-| static IR drop, top | 1.5% | not yet judged | |
+| static IR drop, top | 1.5% | 0.32% (fed at both ends of every TopMetal2 strap) | 008 |
 | latency | at most 14 cycles | 11 cycles in every bench run | CI |
 | symbol_cycles x M | at most 8,220 | 4,105 x 2 = 8,210 | CI |
 | lane multipliers M | 1 to 2 | 2 | 001 |
