@@ -22,4 +22,5 @@ run    level       stage reached    WNS     TNS     hold    overflow  DRC    are
 004    xtc_top     GDS (layout F)   +0.286  0.00    +0.080  none      0      699,083       004_top_first_route.rst
 005    both        RTL freeze       -       -       -       -         -      -             005_rtl_freeze.rst
 006    xtc_top     GDS (antennas)   +0.286  0.00    +0.080  none      0      -             006_top_antenna_skew.rst
+008    xtc_top     whole sign-off   pass    0.00    pass    none      0      -             008_top_signoff.rst
 =====  ==========  ===============  ======  ======  ======  ========  =====  ============  ==========================
