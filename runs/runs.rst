@@ -7,7 +7,7 @@ Runs
 =========
 
 Each row is one run of the flow that decided something. Setup and hold are the
-worst slacks at the slow and fast corner respectively, in ns; TNS is the total
+worst slacks at the slow and fast corner respectively, in ns (run 008 gives the flat figures across both levels); TNS is the total
 negative setup slack. Area is standard-cell area without macros. Slacks of runs 003 and 004 are read with extracted parasitics (003 by sign-off, 004 by the flow). A dash means
 the stage did not produce the figure.
 
@@ -22,5 +22,5 @@ run    level       stage reached    WNS     TNS     hold    overflow  DRC    are
 004    xtc_top     GDS (layout F)   +0.286  0.00    +0.080  none      0      699,083       004_top_first_route.rst
 005    both        RTL freeze       -       -       -       -         -      -             005_rtl_freeze.rst
 006    xtc_top     GDS (antennas)   +0.286  0.00    +0.080  none      0      -             006_top_antenna_skew.rst
-008    xtc_top     whole sign-off   pass    0.00    pass    none      0      -             008_top_signoff.rst
+008    both        flat, sign-off   +0.246  0.00    +0.004  none      0      -             008_top_signoff.rst
 =====  ==========  ===============  ======  ======  ======  ========  =====  ============  ==========================
