@@ -392,16 +392,14 @@ The design is not signed off. Every miss stands with its figure in
 figures against the targets. The open items that concern the hand-off are
 listed below.
 
-- ``make signoff`` does not yet run the whole flow, and stops with an error.
 - No abstract or timing view of ``xtc_top`` is built yet.
-- Flat insertion, skew, hold-buffer area and flat setup and hold with
-  extracted parasitics have not been measured over both levels. The clock
-  figures of section 4 are budgets.
-- The IR figures of section 3.3 are estimates. No IR check has run at either
-  level yet.
-- The testbench has run on the RTL only, not on the netlists.
-- Top-level timing reads the lane through its timing view, so its figures
-  are estimates until a flat run with both levels' parasitics.
+- The flat core-clock skew is 0.737 ns at the slow corner against 0.7 ns
+  (run 008). Insertion (3.609 ns), hold-buffer area (3.16%) and flat setup
+  and hold (+0.246 ns and +0.004 ns) meet their targets.
+- The top's LVS waits for a clean DRC and LVS run of the lane's current GDS,
+  and its levels check for a whole lane run that ends PASS or OPEN.
+- The testbench has run on the RTL and on the netlists of both levels in
+  gate-level simulation.
 
 The figures that recorded runs gave so far are given in the following table.
 
@@ -417,6 +415,10 @@ run      level     stage             figure
                                      +0.027 ns (fast) at sign-off, 179 hold
                                      buffers (0.44% of the cell area), router
                                      clean
+008      both      flat, sign-off    flat setup +0.246 ns (slow), hold
+                                     +0.004 ns (fast); insertion 3.609 ns,
+                                     skew 0.737 ns; IR 0.32% at the top and
+                                     0.026% in the lane (run 003)
 =======  ========  ================  ==========================================
 
 In run 003 the lane's sign-off passed timing, clocks, electrical, routing,
