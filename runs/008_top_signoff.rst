@@ -61,5 +61,14 @@ The skew misses by 37 ps, from lane 3's bank 0 clock pin (2.872 ns) to the
 latest alignment-row flip-flops (3.609 ns). A routed ECO that resized each
 lane's clock buffer, padded lane 3 and upsized 17 buffers above the latest
 leaves read 0.575 ns on the flow's own extraction (run 006), but it was not
-checked on sign-off's parasitics and is not in the flow. Not judged yet when
-this record was written: the top's DRC.
+checked on sign-off's parasitics and is not in the flow.
+
+The lane's DRC and LVS then ran on its current GDS
+(``signoff run signoff/xtc_lane.toml --only drc,lvs``)::
+
+  PASS  lvs          10 of 10 items passed, 1446 s
+  PASS  drc          3 of 3 items passed, 2046 s
+
+The top's LVS has not run again since. The top's DRC was still running when
+the session stopped at 03:15, 53 minutes after it began, so the top's DRC is
+not judged and this whole run gave no verdict.

@@ -35,8 +35,8 @@ produced it; the records are in `runs/`, with the run table in
 | top's own cells | planned 12,000, ceiling 24,000 | 16,840 | 001 |
 | lane starting utilisation | 52% | 52.00% (core 1,299.84 x 1,905.12 um) | 002, 005 |
 | top outline | 2:1, channels at most 30 um | 5,400 x 2,700 um, channels 29.76 um | 002, 005 |
-| DRC and LVS, lane | clean | clean (862 rules, extra rules included) | 003 |
-| DRC and LVS, top | clean | not yet judged | |
+| DRC and LVS, lane | clean | clean (862 rules, extra rules included), again on the current GDS | 003, 008 |
+| DRC and LVS, top | clean | LVS clean but for the lane's proof, to be run again; DRC not judged (run stopped) | 008 |
 | coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | pass; top 27 of 30 and 18 of 20, lane 26 of 30 and 20 of 20 | CI |
 
 The open items stand in `signoff/pending`.
