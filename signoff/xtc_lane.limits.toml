@@ -23,3 +23,10 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.34]
+
+# outline fixed at RTL freeze: 52% starting utilization of the frozen netlist,
+# die 1,320.00 x 1,927.80 um, the same for all four instances
+[[goal]]
+figure = "die_area_um2"
+min = 2544000
+max = 2545400

@@ -92,3 +92,10 @@ max = 14
 figure = "symbol_cycles_times_multipliers"
 value = "bench_symbol_cycles * bench_lane_multipliers"
 max = 8220
+
+# outline fixed at RTL freeze: 2:1, long edge south, four lanes with 29.76 um
+# channels and the south strip, die 5,400.00 x 2,700.00 um
+[[goal]]
+figure = "die_area_um2"
+min = 14579000
+max = 14581000
