@@ -34,7 +34,8 @@ if {![info exists ::env(XTC_CLOCK_CORNER)]} {
             incr misses
             continue
         }
-        foreach line [regexp -all -inline -line {^(?:latest|earliest) .*$} $output] { puts $line }
+        puts [format "group    %-16s %-40s %6s %8s %8s %8s %8s" corner group sinks min mean p99 max]
+        foreach line [regexp -all -inline -line {^(?:group|latest|earliest) .*$} $output] { puts $line }
         lappend rows [format "%-16s %7d %6d %8.3f %8.3f %8.3f %8.3f" $corner $flops $srams $low $mean $high $skew]
         if {$high > $max_latency || $skew > $max_skew} { incr misses }
     }
@@ -104,9 +105,10 @@ unset_timing_derate
 # Sinks
 # =============================================================================
 # Flip-flop clock pins at both levels. A clock gate is no sink, because its
-# output is a clock.
+# output is a clock; an SRAM's clock pin is counted with the SRAMs below.
 set flops {}
 foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+    if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
     set outputs [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "direction == output"]
     set gate 0
     foreach output $outputs {
@@ -116,8 +118,13 @@ foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
 }
 
 # SRAM clock pins at both levels
+# (The hierarchical search can return a pin twice; each is counted once.)
 set srams {}
+array set seen {}
 foreach pin [get_pins -quiet -hierarchical */A_CLK] {
+    set name [get_full_name $pin]
+    if {[info exists seen($name)]} continue
+    set seen($name) 1
     if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} { lappend srams $pin }
 }
 if {![llength $flops] || ![llength $srams]} { fail "$corner: [llength $flops] flip-flops and [llength $srams] SRAMs on core_clk" }
@@ -136,6 +143,32 @@ set low  [lindex $arrivals 0 0]
 set high [lindex $arrivals end 0]
 set sum 0.0
 foreach entry $arrivals { set sum [expr {$sum + [lindex $entry 0]}] }
+
+# Distribution by group: the top's flip-flops, each lane instance's
+# flip-flops, and each SRAM clock pin on its own.
+proc sink_group {name} {
+    set lane ""
+    regexp {^(u_lane\d+)/} $name -> lane
+    set cell [get_cells -of_objects [get_pins $name]]
+    if {[string match RM_IHPSG13_* [get_property $cell ref_name]]} {
+        return "sram [get_full_name $cell]"
+    }
+    if {$lane ne ""} { return "flops $lane" }
+    return "flops top"
+}
+array set group_arrivals {}
+foreach entry $arrivals {
+    lappend group_arrivals([sink_group [lindex $entry 1]]) [lindex $entry 0]
+}
+foreach group [lsort [array names group_arrivals]] {
+    set values $group_arrivals($group)
+    set count [llength $values]
+    set total 0.0
+    foreach value $values { set total [expr {$total + $value}] }
+    set p99 [lindex $values [expr {int(0.99 * ($count - 1))}]]
+    puts [format "group    %s %-40s %6d %8.3f %8.3f %8.3f %8.3f" $corner $group $count \
+        [lindex $values 0] [expr {$total / $count}] $p99 [lindex $values end]]
+}
 
 foreach entry [lrange $arrivals end-2 end] { puts [format "latest   %s %8.3f %s" $corner {*}$entry] }
 foreach entry [lrange $arrivals 0 2]       { puts [format "earliest %s %8.3f %s" $corner {*}$entry] }

@@ -24,6 +24,7 @@ proc fail {message} {
 if {![info exists ::env(XTC_FLAT_RUN)]} {
     set misses 0
     set rows {}
+    set worst_lines {}
     foreach mode $modes {
         foreach corner $corners {
             set ::env(XTC_FLAT_RUN) "$mode $corner"
@@ -36,9 +37,11 @@ if {![info exists ::env(XTC_FLAT_RUN)]} {
                 continue
             }
             lappend rows [format "%-6s %-16s %9.3f %10.3f %9.3f %10.3f" $mode $corner $wns $tns $hold_wns $hold_tns]
+            foreach line [regexp -all -inline -line {^HOLD WORST .*$} $output] { lappend worst_lines $line }
             if {$wns < 0 || $hold_wns < 0} { incr misses }
         }
     }
+    foreach line $worst_lines { puts $line }
     puts [format "%-6s %-16s %9s %10s %9s %10s" mode corner setup_wns setup_tns hold_wns hold_tns]
     foreach row $rows { puts $row }
     if {$misses} {
@@ -116,6 +119,53 @@ foreach line [split $annotation "\n"] {
     if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} { incr bare }
 }
 if {$bare} { fail "$mode $corner: $bare loaded nets without parasitics" }
+
+# The ten worst hold endpoints, each with its class: block port, SRAM data
+# input, top station to lane input, lane output to top station, inside a lane,
+# inside the top. A path into a scan data pin is marked as such.
+proc lane_of {name} {
+    if {[regexp {^(u_lane\d+)/} $name -> lane]} { return $lane }
+    return ""
+}
+proc path_class {path} {
+    set start [get_property $path startpoint]
+    set end   [get_property $path endpoint]
+    set start_name [get_full_name $start]
+    set end_name   [get_full_name $end]
+    if {[get_ports -quiet $start_name] ne "" || [get_ports -quiet $end_name] ne ""} { return "block port" }
+    set end_cell [get_cells -quiet -of_objects [get_pins $end_name]]
+    set class ""
+    if {[string match RM_IHPSG13_* [get_property $end_cell ref_name]]} {
+        set class "SRAM data input"
+    } else {
+        set from [lane_of $start_name]
+        set to   [lane_of $end_name]
+        if {$from eq "" && $to ne ""} {
+            set class "top station to lane input"
+        } elseif {$from ne "" && $to eq ""} {
+            set class "lane output to top station"
+        } elseif {$from ne "" && $from ne $to} {
+            set class "lane to lane"
+        } elseif {$from ne ""} {
+            set class "inside a lane"
+        } else {
+            set class "inside the top"
+        }
+    }
+    if {[regexp {/SCD$} $end_name]} { set class "scan data input, $class" }
+    return $class
+}
+set worst {}
+foreach path [find_timing_paths -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_by_slack] {
+    lappend worst [list [get_property $path slack] [path_class $path] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+set rank 0
+foreach entry [lrange [lsort -real -index 0 $worst] 0 9] {
+    incr rank
+    lassign $entry slack class start end
+    puts [format "HOLD WORST %s %s %2d %8.4f %-34s %s -> %s" $mode $corner $rank $slack $class $start $end]
+}
 
 # Results
 report_checks -path_delay max -group_path_count 5 -format end
