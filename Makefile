@@ -129,7 +129,7 @@ LANE_VIEW_CORNERS := slow typ fast
 # $(call lane_view_key,key,database)
 define lane_view_key
 $(BUILD)/xtc_lane/keys/$(1).key: $(2) FORCE
-	@$$(KEY) $$@ $$< flow/views.tcl flow/setup.tcl flow/xtc_lane.tcl $$(SDC_xtc_lane) constraints/xtc_lane.common.sdc
+	@$$(KEY) $$@ $$< flow/views.tcl flow/setup.tcl flow/report.tcl flow/xtc_lane.tcl $$(SDC_xtc_lane) constraints/xtc_lane.common.sdc
 endef
 
 # $(call lane_view_lib,folder,database,key,corner)
@@ -258,7 +258,8 @@ ROUTE_STAGES := \
   3_cts                repair               3_1_tree \
   4_1_global           route_global         3_cts \
   4_route              route_detail         4_1_global \
-  5_final              finish               4_route
+  4_2_eco              eco                  4_route \
+  5_final              finish               4_2_eco
 
 ROUTE_SCRIPTS := flow/setup.tcl flow/corners.tcl flow/report.tcl
 
@@ -309,17 +310,19 @@ views-lane: $(LANE)/xtc_lane.lef $(foreach corner,$(LANE_VIEW_CORNERS),$(LANE)/x
 # Lane sign-off
 # =============================================================================
 
-# A whole run takes four cores, and runs alone.
+# A whole run takes four cores, and runs alone. SIGNOFF_FLAGS=--record makes
+# it the run of record, which writes its row of runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff-lane: SIGNOFF_CORES := 4
 signoff-lane: gds-lane views-lane
-	$(call signoff_run,signoff/xtc_lane.toml,,$(BUILD)/signoff/xtc_lane)
+	$(call signoff_run,signoff/xtc_lane.toml,$(SIGNOFF_FLAGS),$(BUILD)/signoff/xtc_lane)
 
 # =============================================================================
 # Top: clock tree, routing and finish
 # =============================================================================
 
-# The top builds its own clock trunk, and puts diodes at the lanes' edges
-# ahead of global routing.
+# The top builds its own clock trunk, puts diodes at the lanes' edges ahead
+# of global routing, and balances its clock again on the routed wires.
 # name                 script               previous stage
 TOP_ROUTE_STAGES := \
   3_1_tree             clock_top            2_place \
@@ -327,7 +330,8 @@ TOP_ROUTE_STAGES := \
   3_2_antennas         antennas_top         3_cts \
   4_1_global           route_global         3_2_antennas \
   4_route              route_detail         4_1_global \
-  5_final              finish               4_route
+  4_2_eco              eco                  4_route \
+  5_final              finish               4_2_eco
 
 $(foreach i,$(shell seq 1 3 $(words $(TOP_ROUTE_STAGES))),\
   $(eval $(call route_stage_rules,xtc_top,$(word $(i),$(TOP_ROUTE_STAGES)),$(word $(shell expr $(i) + 1),$(TOP_ROUTE_STAGES)),$(word $(shell expr $(i) + 2),$(TOP_ROUTE_STAGES)))))
@@ -359,7 +363,7 @@ gds-top: $(TOP)/final.gds runs/xtc_top.png
 
 # The top's levels check reads the lane's own sign-off report.
 signoff-top: gds-top $(TOP)/final.v
-	$(call signoff_run,signoff/xtc_top.toml,,$(BUILD)/signoff/xtc_top)
+	$(call signoff_run,signoff/xtc_top.toml,$(SIGNOFF_FLAGS),$(BUILD)/signoff/xtc_top)
 
 clean-lane:
 	rm -rf $(BUILD)/xtc_lane

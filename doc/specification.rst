@@ -335,24 +335,50 @@ address:
 5.3 SRAM timing
 ---------------
 
-At the slow corner the 2048x64 gives its read data 9.0 to 9.3 ns after its
-clock pin, against a period of 11.428 ns. The read register therefore sits at
-the macro's output pins, and the SRAM clock pins are clocked 0.25 to 0.50 ns
-before the flip-flops' mean (section 7.1). The worst read path has the latest
-SRAM clock (0.25 ns early) against the earliest capturing flop (0.15 ns before
-the mean):
+The SRAM clock pins' lead over the flip-flops is derived from the two paths
+that it moves: the read path, from the clock pin through the macro to the read
+register, which a lead helps at the slow corner; and the data inputs' hold,
+which a lead helps at the fast corner. The figures below are sign-off's, on
+the extracted lane of run 009, with derates and uncertainty, for the worst
+path of each kind.
 
 .. code-block:: text
 
-   slack = 11.428 - 9.3 - 0.34 (uncertainty) + (0.25 - 0.15)
-         = 1.888 ns, before the register's setup time and the wire
+   read path, slow corner (lane, u_bank0 A_DOUT[3] to its read register)
+     clock to read data                     9.481 ns
+     wire and buffers to the register       0.570 ns
+     register setup                         0.331 ns
+     setup uncertainty                      0.340 ns
+     sum                                   10.722 ns of 11.428 ns
+     => 0.706 ns spare with the SRAM clocked with the register; the path
+        meets timing with the SRAM clocked up to about 0.6 ns after it,
+        so it needs no lead (slack +0.653 ns with the SRAM pin 0.10 ns
+        after this register's, derated)
 
-The SRAM inputs need 0.85 ns (address and enables) to 1.05 ns (data and bit
-mask) of hold at the slow corner, and about 0.34 ns at the fast one. The early
-SRAM clock gives at least 0.25 - 0.15 = 0.10 ns towards it, so a data pin
-still needs 1.05 + 0.05 - 0.10 = 1.00 ns of path from its launching flop at the
-slow corner. About one delay cell (sg13g2_dlygate4sd3_1, 16.33 um2) is planned
-on each SRAM input.
+   data-input hold, fast corner (lane, u_bank0 A_DIN[2])
+     macro hold time                        0.391 ns
+     hold uncertainty                       0.050 ns
+     launching register's clock to output   0.146 ns
+     => a data path needs 0.30 ns more than clock-to-output beyond the
+        SRAM's clock; a lead that covered it would be 0.3 ns at the fast
+        corner, about 0.7 ns at the slow one, and on its own would break
+        the flat skew of 0.65 ns (section 7.1). Hold repair puts the delay
+        on the data inputs instead (slack +0.108 ns after the routed repair)
+
+The lane therefore needs no lead, and keeps its SRAM clock pins at the early
+edge of its flip-flops' spread: the tree stage aims 0.10 ns before the
+flip-flops' mean, which the routed lane of run 009 gives as 0.13 to 0.15 ns at
+the slow corner and 0.03 ns at the fast one (flip-flops 1.388 to 1.549 ns
+behind the lane clock pin, SRAM pins 1.329 to 1.356 ns). They then widen the
+flat skew by 0.06 ns at most.
+
+At the top the history SRAMs (2048x64) sit at the strip's ends and their read
+registers at the centre, about 0.9 ns of wire and buffers away, so their read
+path needs a lead: with the SRAM clocked 0.42 ns before the top flip-flops'
+mean, sign-off read +0.305 ns on this path (run 008), so the path holds
++0.1 ns with about 0.2 ns of lead. The top aims at 0.30 ns at the tree stage,
+which routing turns into 0.10 to 0.19 ns (run 009). The error store's 1024x16
+has a short read path and rides on the same setting.
 
 6 Clocks, modes and resets
 ==========================
@@ -408,36 +434,46 @@ Crewel-XTC interface, section 12.
 The core clock enters at the middle of the south edge and is built as a
 designed tree. A trunk from the pin feeds a balanced tree to the four lane
 clock pins and to the top's own sinks, and each lane builds its own tree from
-its clock pin. The budgets at the slow corner, counted from ``core_clk``, are
-given in the following table.
+its clock pin. The budgets at the slow corner, counted from ``core_clk`` and
+measured flat without derates, are given in the following table.
 
 ==========================  ===============================================
 point                       arrival
 ==========================  ===============================================
-each lane clock pin         2.0 ns, the four within 0.05 ns
+each lane clock pin         2.0 ns, the four within 0.05 ns after routing
 lane and top flip-flops     3.5 ns +/- 0.15 ns (3.35 to 3.65 ns)
-SRAM clock pins, both       0.25 to 0.50 ns before the flip-flops' mean
-levels                      (3.00 to 3.25 ns)
+lane SRAM clock pins        at the early edge of the lane's flip-flops,
+                            0.10 ns before their mean at the tree stage
+top SRAM clock pins         0.30 ns before the flip-flops' mean at the
+                            tree stage, at least 0.15 ns once routed
+                            (section 5.3)
+every sink                  within 0.65 ns of every other
 ==========================  ===============================================
 
 The limits follow from the table:
 
 .. code-block:: text
 
-   insertion = latest flop             = 3.65 ns   (limit 5.1 ns, 1.45 ns spare)
-   skew      = 3.65 - 3.00             = 0.65 ns   (limit 0.7 ns, 0.05 ns spare)
+   insertion = latest flop                   = 3.65 ns  (limit 5.1 ns, 1.45 ns spare)
+   skew      = (3.5 + 0.15) - (3.5 - 0.30)   = 0.45 ns planned
+               (latest flip-flop less the earliest SRAM pin), with 0.20 ns
+               for routing drift and the lanes' offset against the top's
+               mean: at most 0.65 ns, so that one extraction difference
+               does not reopen the limit of 0.7 ns
 
 Both figures are measured flat, without derates, at each corner. The sinks are
 every rising-edge register clock pin of ``core_clk`` at both levels, clock gates
 excepted, and every SRAM clock pin. Insertion is the latest arrival and skew
-the latest minus the earliest.
+the latest minus the earliest. The project's clock report gives both at the
+slow and the fast corner, with the distribution of each group of sinks (the
+top's flip-flops, each lane's flip-flops, each SRAM clock pin).
 
 Each lane builds its tree from its clock pin with sg13g2_buf_4, buf_8 and
 buf_16 (buf_16 at the root) in clusters of 8, with the SRAM clock pins taken
 off the net first. Each SRAM then gets an sg13g2_buf_8 5 um from its clock
-pin, fed from the tree net that brings the pin nearest to 0.375 ns before the
-flip-flops' mean, the middle of its window. The lane's tree latency (about
-1.50 ns) sets the 2.0 ns target of the lane clock pins.
+pin, fed from the tree net that brings the pin nearest to 0.10 ns before the
+flip-flops' mean. The lane's tree latency (about 1.50 ns) sets the 2.0 ns
+target of the lane clock pins.
 
 The top's tree builder balances the top's flip-flops and clock gates, with
 the lane and SRAM clock pins taken off ``core_clk`` and a skew bound of
@@ -450,10 +486,27 @@ net:
   under each lane's clock pin, each lane padded to the latest and a common
   chain bringing the four to the flip-flops' mean less the lane's tree latency,
 - the SRAMs, through one buf_8 feed and a buf_8 5 um from each clock pin, with
-  delay chains bringing each pin to the flip-flops' mean less 0.375 ns.
+  delay chains bringing each pin to the flip-flops' mean less 0.30 ns.
 
 Every inserted clock cell is legalised before the next arrival is read, because
 stacked buffers moved by legalisation shift the arrivals by up to 0.2 ns.
+
+Routing moves the arrivals again: the lane clock pins drifted from 0.05 to
+0.10 ns apart, and a few top leaves behind the alignment rows' clock gates
+came out late (run 008). Part of that drift was the flow's own extraction,
+which read every via at 0.002 ohm: the platform's estimation settings
+overwrite the cut layers' resistance in the database, where the technology
+LEF gives 20 ohms (4 and 2.2 ohms on the top vias), and the lanes' branches
+climb through many vias. Every extraction of the flow now sets the
+technology LEF's cut resistances back first, as the sign-off extraction does
+(run 009). A stage on the routed database then reads the
+extracted wires with the kit's extraction rules (those of sign-off) and, at
+the top, sizes each lane's buffer (and pads it where sizing is not enough) to
+bring every lane clock pin within 0.02 ns of the latest, and upsizes the
+buffers between the latest top leaves and their clock gate while that brings
+a leaf under the top flip-flops' mean plus 0.13 ns. At both levels it then
+repairs slew and load with 20% in hand and hold at both corners, and routes
+the touched nets again.
 
 7.2 Lane budgets
 ----------------
@@ -468,8 +521,8 @@ item                   budget               derivation
 =====================  ===================  ====================================
 lane flip-flops        1.5 ns from the      3.5 - 2.0 ns
                        lane clock pin
-lane SRAM clock pins   1.0 to 1.25 ns from  3.00 to 3.25 - 2.0 ns
-                       the lane clock pin
+lane SRAM clock pins   about 1.4 ns from    the lane's flip-flops' early edge
+                       the lane clock pin   (section 5.3)
 bc\_ and lane_id       6.0 ns outside,      top needs about 2.5 ns, lane about
 inputs                 0.0 ns minimum       1.0 ns
 rt\_ outputs           6.0 ns outside,      top needs about 2.2 ns, lane about

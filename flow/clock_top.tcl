@@ -138,6 +138,18 @@ foreach iterm $lane_pins {
   lappend lane_buffers [get_name $buffer]
 }
 
+# The two western and the two eastern lanes share a buffer halfway between
+# their lane buffers, so that the four branches have the same length of
+# wire from the driver in the middle, and the wires' delay, whatever the
+# extraction and delay calculation make of it, is the same in all four.
+set by_x [lsort -real -index 1 [lmap buffer $lane_buffers iterm $lane_pins \
+  {list $buffer [lindex [pin_location $iterm] 0]}]]
+foreach {west east} $by_x side {west east} {
+  set x [expr {([lindex $west 1] + [lindex $east 1]) / 2.0}]
+  insert_buffer -load_pins [list [lindex $west 0]/A [lindex $east 0]/A] -buffer_cell $clock_root_buffer \
+    -location [list $x [expr {$strip_top - 15.0}]] -buffer_name clock_pair_$side -net_name clock_pair_$side
+}
+
 # SRAM branch: one feed in the middle, a buffer beside each clock pin.
 foreach iterm $sram_pins {
   $iterm connect $root_net
@@ -250,7 +262,7 @@ foreach pin $lane_pin_names {
 }
 
 # The designed cells keep their size and place through repair.
-set_dont_touch [get_cells {clock_root* clock_lanes* clock_u_lane* clock_sram* clock_delay*}]
+set_dont_touch [get_cells {clock_root* clock_lanes* clock_pair* clock_u_lane* clock_sram* clock_delay*}]
 
 # =============================================================================
 # Legal placement and results

@@ -27,8 +27,6 @@ write_def $::env(OUTPUT_DEF)
 write_verilog -remove_cells $fill_cells $build/final.v
 write_sdc $build/final.sdc
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final.spef
-read_spef $build/final.spef
+extract_wires $build/final.spef
 stage_figures final
 report_clock_skew

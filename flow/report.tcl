@@ -81,3 +81,40 @@ proc sram_clock_pins {} {
   }
   return $pins
 }
+
+# Extraction of the routed wires into SPEF, read back for timing. The
+# platform's RC script writes its estimation values over the cut layers'
+# resistance in the database (0.002 where the technology LEF gives 20 ohms),
+# and the extraction reads that field, so the technology LEF's values are set
+# back first. The wires then extract with the rules and via resistances of
+# the sign-off extraction.
+proc extract_wires {spef} {
+  set handle [open $::platform/lef/sg13g2_tech.lef]
+  set text [read $handle]
+  close $handle
+  set layer ""
+  set cut 0
+  set restored {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+      set layer $name
+      set cut 0
+    } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+      [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+      lappend restored $layer $ohms
+      set cut 0
+    } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
+      set layer ""
+      set cut 0
+    }
+  }
+  if {[llength $restored] < 12} {
+    error "extraction: only [expr {[llength $restored] / 2}] cut resistances read from the technology LEF"
+  }
+  puts "extraction: cut resistances $restored"
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+}

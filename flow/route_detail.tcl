@@ -29,9 +29,7 @@ write_db $::env(OUTPUT_DB)
 # Timing on extracted wires
 # =============================================================================
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/4_route.spef
-read_spef $build/4_route.spef
+extract_wires $build/4_route.spef
 stage_figures route
 report_checks -path_delay max -scenes slow -format full_clock_expanded -digits 3
 report_checks -path_delay min -scenes fast -format full_clock_expanded -digits 3

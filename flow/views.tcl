@@ -7,6 +7,7 @@
 proc set_driving_cell {args} {}
 
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/report.tcl
 
 set corner [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : "slow"}]
 
@@ -56,10 +57,7 @@ if {[llength [get_ports -quiet core_rst_n]]} {
 # =============================================================================
 
 if {$routed} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  set spef [file rootname $::env(OUTPUT_DB)].spef
-  write_spef $spef
-  read_spef $spef
+  extract_wires [file rootname $::env(OUTPUT_DB)].spef
 } else {
   estimate_parasitics -placement
 }

@@ -72,8 +72,11 @@ set scan_masters   {
 # Clock tree
 # =============================================================================
 
-# The lane's flip-flops sit 1.5 ns behind its clock pin, and the SRAM clock
-# pins lead their mean by 0.25 to 0.50 ns.
+# The lane's flip-flops sit 1.5 ns behind its clock pin. The SRAM clock pins
+# lead their mean by a small margin only: the read path meets the slow corner
+# without a lead, and the lead serves the SRAM data inputs' hold at the fast
+# corner, where hold repair covers the rest (the specification's clocking
+# section gives the derivation).
 set clock_port          core_clk
 set clock_root_buffer   sg13g2_buf_16
 set clock_buffers       {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
@@ -81,14 +84,20 @@ set clock_cluster_size  8
 set clock_flop_latency  1.50
 set clock_trunk_step    0.12
 set sram_clock_buffer   sg13g2_buf_8
-set sram_clock_lead     0.375
+set sram_clock_lead     0.10
 
 # =============================================================================
 # Timing repair
 # =============================================================================
 
-set setup_margin 0.10
-set hold_margin  0.10
+set setup_margin    0.10
+set hold_margin     0.10
+
+# Hold repaired again on the routed and extracted wires
+set eco_hold_margin 0.06
+
+# Percent of the slew and load limits kept in hand on the extracted wires
+set eco_rule_margin 20
 
 # =============================================================================
 # Routing

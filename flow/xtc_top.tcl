@@ -92,7 +92,13 @@ set clock_cluster_size  8
 set clock_max_skew      0.25
 set clock_flop_latency  3.50
 set sram_clock_buffer   sg13g2_buf_8
-set sram_clock_lead     0.375
+set sram_clock_lead     0.30
+
+# Routed balance: lane pins brought to within the window of the latest lane,
+# top leaves trimmed down to the ceiling above the top flip-flops' mean.
+set clock_pad_cells     {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
+set clock_lane_window   0.02
+set clock_flop_ceiling  0.13
 
 # =============================================================================
 # Timing repair
@@ -102,8 +108,14 @@ set sram_clock_lead     0.375
 # clock branch shares only the clock pin with the flip-flops, so hold is
 # repaired with 0.15 ns in hand. A margin of 0.08 ns left one SRAM input
 # 19 ps short after extraction.
-set setup_margin 0.10
-set hold_margin  0.15
+set setup_margin     0.10
+set hold_margin      0.15
+
+# Hold repaired again on the routed and extracted wires
+set eco_hold_margin  0.06
+
+# Percent of the slew and load limits kept in hand on the extracted wires
+set eco_rule_margin 20
 
 # Percent of the slew and load limits kept in hand before routing.
 set design_rule_margin 20
