@@ -12,6 +12,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
+# Shift mode bypasses the reset synchronisers, and the reset pin's bound
+# (Crewel-XTC specification, section 6) then spans the pin, the bypass and
+# the whole reset tree. Only the functional constraints are read here, so
+# test_mode is left free, and repair sees that path as well.
+unset_case_analysis [get_ports test_mode]
+
 # =============================================================================
 # Repair at both corners
 # =============================================================================
