@@ -2,16 +2,16 @@ name,figure,value
 xtc_lane,bench_lane_multipliers,2
 xtc_lane,bench_latency_cycles,11
 xtc_lane,bench_symbol_cycles,4105
-xtc_lane,cell_area_um2,398558
+xtc_lane,cell_area_um2,402075
 xtc_lane,core_area_um2,2.47635e+06
 xtc_lane,die_area_um2,2.5447e+06
 xtc_lane,excepted_endpoints,136
 xtc_lane,exceptions,6
-xtc_lane,hold_slack_ns,0.02657
+xtc_lane,hold_slack_ns,0.126862
 xtc_lane,max_delays_ns,6
 xtc_lane,period_ns,11.428
-xtc_lane,power_mw,20.8878
-xtc_lane,setup_slack_ns,0.611732
+xtc_lane,power_mw,20.9483
+xtc_lane,setup_slack_ns,0.628217
 xtc_lane,synth_cells,19578
 xtc_lane,timed_endpoints,12631
-xtc_lane,wire_length_um,1.32692e+06
+xtc_lane,wire_length_um,1.32615e+06
