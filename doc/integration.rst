@@ -184,16 +184,26 @@ point                           arrival from core_clk  limit
 each lane clock pin             2.0 ns, the four       none
                                 within 0.05 ns
 top and lane flip-flops         3.35 to 3.65 ns        insertion 5.1 ns
-SRAM clock pins, both levels    3.00 to 3.25 ns        insertion 5.1 ns
-every flip-flop and SRAM pin    3.00 to 3.65 ns        skew 0.7 ns
+top SRAM clock pins             at least 0.15 ns       insertion 5.1 ns
+                                ahead of the top's
+                                flip-flops' mean
+lane SRAM clock pins            at the early edge of   insertion 5.1 ns
+                                the lane's flip-flops
+every flip-flop and SRAM pin    within 0.65 ns         skew 0.7 ns
 ==============================  =====================  =====================
 
-The flat skew is then 3.65 - 3.00 = 0.65 ns, and the insertion 3.65 ns. The
-SRAM clock pins are clocked 0.25 to 0.50 ns ahead of the flip-flops' mean,
-each from its own buffer next to the pin. This is intentional, because the
-2048x64 macro gives its read data up to 9.3 ns after its clock and its data
-inputs need up to 1.05 ns of hold at the slow corner. The SRAM pins count in
-the flat skew, and the budget of 0.65 ns includes their lead.
+The SRAM clock pins are clocked a little ahead of the flip-flops, each from
+its own buffer next to the pin. The lead is derived in the specification
+(section 5.3): the lane's read path needs none, and the lane keeps its SRAM
+pins at the early edge of its flip-flops; the top's history SRAMs need about
+0.2 ns for a read path that crosses 0.9 ns of wire to the strip centre. The
+SRAM data inputs' hold is met by hold repair, not by the lead.
+
+Measured flat at the slow corner, without derates, in run 009 (the project's
+clock report on sign-off's extracted parasitics of both levels): top
+flip-flops 3.253 to 3.512 ns, lane flip-flops 3.393 to 3.574 ns, lane SRAM
+pins 3.362 to 3.394 ns, top SRAM pins 3.016 to 3.093 ns; insertion 3.574 ns
+and skew 0.557 ns (0.320 ns at the fast corner).
 
 4.2 Partition clock budget
 --------------------------
@@ -207,17 +217,20 @@ point                   arrival from the lane's     derivation
                         core_clk pin
 ======================  ==========================  ===========================
 lane flip-flops         1.50 ns mean                3.50 - 2.00 ns
-lane SRAM clock pins    1.00 to 1.25 ns             3.00 to 3.25 - 2.00 ns
+lane SRAM clock pins    about 1.4 ns, at the early  specification, section 5.3
+                        edge of the flip-flops
 ======================  ==========================  ===========================
 
-In run 003 the routed lane's flip-flops arrive 1.404 to 1.579 ns after its
-clock pin (mean 1.488 ns), and its two SRAM clock pins lead that mean by 0.339
-to 0.475 ns, at the slow corner with extracted parasitics.
+In run 009 the routed lane's flip-flops arrive 1.420 to 1.581 ns after its
+clock pin (mean 1.519 ns), and its two SRAM clock pins 1.376 to 1.392 ns, at
+the slow corner with the flow's extraction, derates included.
 
 The top reads the lane's tree latency from the lane's slow timing view and
 sets the four lane clock pins to the flip-flops' mean less that latency. A new
 lane view therefore moves the lane pins with it, and the top's tree must be
-rebuilt with the view.
+rebuilt with the view. The view's latency (1.433 ns in run 009) is shorter
+than the lane's flip-flop mean, so the lanes' flip-flops sit about 0.13 ns
+after the top's.
 
 4.3 Ring clock and shift
 ------------------------
