@@ -37,7 +37,7 @@ if {![info exists ::env(XTC_FLAT_RUN)]} {
                 continue
             }
             lappend rows [format "%-6s %-16s %9.3f %10.3f %9.3f %10.3f" $mode $corner $wns $tns $hold_wns $hold_tns]
-            foreach line [regexp -all -inline -line {^HOLD WORST .*$} $output] { lappend worst_lines $line }
+            foreach line [regexp -all -inline -line {^HOLD (?:WORST|CLASS) .*$} $output] { lappend worst_lines $line }
             if {$wns < 0 || $hold_wns < 0} { incr misses }
         }
     }
@@ -165,6 +165,22 @@ foreach entry [lrange [lsort -real -index 0 $worst] 0 9] {
     incr rank
     lassign $entry slack class start end
     puts [format "HOLD WORST %s %s %2d %8.4f %-34s %s -> %s" $mode $corner $rank $slack $class $start $end]
+}
+
+# The worst endpoint of each class, among the 500 worst of each path group,
+# since the four lane copies fill the ten worst with one class.
+array set class_worst {}
+foreach path [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -sort_by_slack] {
+    set class [path_class $path]
+    set slack [get_property $path slack]
+    if {![info exists class_worst($class)] || $slack < [lindex $class_worst($class) 0]} {
+        set class_worst($class) [list $slack [get_full_name [get_property $path startpoint]] \
+            [get_full_name [get_property $path endpoint]]]
+    }
+}
+foreach class [lsort [array names class_worst]] {
+    lassign $class_worst($class) slack start end
+    puts [format "HOLD CLASS %s %s %8.4f %-34s %s -> %s" $mode $corner $slack $class $start $end]
 }
 
 # Results
