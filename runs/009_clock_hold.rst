@@ -134,6 +134,20 @@ before the extraction fix, the worst of that class was +0.096 ns, from
 u_broadcast.bc_adapt[0] to u_lane0/adapt_e3). No class lies within
 10 ps of zero, so no budget was changed.
 
+The worst endpoint of each class at the fast corner, among the 500 worst of
+each path group (the same in both modes to the picosecond; flat timing with
+the class summary added after this run, on the same parasitics)::
+
+  class                              func/shift  endpoint
+  scan data input, inside a lane     +0.108 ns   u_lane0 row FIFO entry 6, bit 19
+  SRAM data input                    +0.109 ns   u_lane2/u_bank0 A_DIN[0]
+  inside a lane                      +0.117 ns   u_lane0 row FIFO entry 6, bit 137
+  scan data input, inside the top    +0.120 ns   u_align row 15, bit 46
+  block port                         +0.128 ns   scan_in[4] to the ring slave
+  inside the top                     +0.147 ns   ring slave req_data[28]
+  top station to lane input          not among the 500 worst of any group
+  lane output to top station         not among the 500 worst of any group
+
 4. Still open
 =============
 

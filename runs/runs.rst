@@ -7,8 +7,10 @@ Runs
 =========
 
 Each row is one run of the flow that decided something. Setup and hold are the
-worst slacks at the slow and fast corner respectively, in ns (run 008 gives the flat figures across both levels); TNS is the total
-negative setup slack. Area is standard-cell area without macros. Slacks of runs 003 and 004 are read with extracted parasitics (003 by sign-off, 004 by the flow). A dash means
+worst slacks at the slow and fast corner respectively, in ns (the rows "flat" give the figures across both levels); TNS is the total
+negative setup slack. Run 009's first two top rows failed sign-off's timing
+checks (electrical; then shift recovery, 24 endpoints short by 5.22 ns in
+all) and were mended in the flow. Area is standard-cell area without macros. Slacks of runs 003 and 004 are read with extracted parasitics (003 by sign-off, 004 by the flow). A dash means
 the stage did not produce the figure.
 
 =====  ==========  ===============  ======  ======  ======  ========  =====  ============  ==========================
@@ -23,4 +25,10 @@ run    level       stage reached    WNS     TNS     hold    overflow  DRC    are
 005    both        RTL freeze       -       -       -       -         -      -             005_rtl_freeze.rst
 006    xtc_top     GDS (antennas)   +0.286  0.00    +0.080  none      0      -             006_top_antenna_skew.rst
 008    both        flat, sign-off   +0.246  0.00    +0.004  none      0      -             008_top_signoff.rst
+009    xtc_top     timing (fail)    +0.988  0.00    +0.127  none      -      -             009_clock_hold.rst
+009    xtc_top     timing (fail)    -0.328  -5.22   -       none      -      -             009_clock_hold.rst
+009    xtc_lane    timing, sign-off +0.628  0.00    +0.127  none      -      402,075       009_clock_hold.rst
+009    xtc_top     timing, sign-off +1.250  0.00    +0.138  none      -      729,821       009_clock_hold.rst
+009    both        flat, sign-off   +0.664  0.00    +0.108  none      -      -             009_clock_hold.rst
+010    xtc_lane    whole, of record +0.628  0.00    +0.127  none      0      402,075       010_closing_signoff.rst
 =====  ==========  ===============  ======  ======  ======  ========  =====  ============  ==========================
