@@ -338,47 +338,53 @@ address:
 The SRAM clock pins' lead over the flip-flops is derived from the two paths
 that it moves: the read path, from the clock pin through the macro to the read
 register, which a lead helps at the slow corner; and the data inputs' hold,
-which a lead helps at the fast corner. The figures below are sign-off's, on
-the extracted lane of run 009, with derates and uncertainty, for the worst
-path of each kind.
+which a lead helps at the fast corner. The figures below are sign-off's
+parasitics of the lane signed off in run 010, timed with derates and
+uncertainty, for the worst path of each kind.
 
 .. code-block:: text
 
    read path, slow corner (lane, u_bank0 A_DOUT[3] to its read register)
-     clock to read data                     9.481 ns
-     wire and buffers to the register       0.570 ns
+     clock to read data                     9.480 ns
+     wire and buffers to the register       0.568 ns
      register setup                         0.331 ns
      setup uncertainty                      0.340 ns
-     sum                                   10.722 ns of 11.428 ns
-     => 0.706 ns spare with the SRAM clocked with the register; the path
+     sum                                   10.719 ns of 11.428 ns
+     => 0.709 ns spare with the SRAM clocked with the register; the path
         meets timing with the SRAM clocked up to about 0.6 ns after it,
-        so it needs no lead (slack +0.653 ns with the SRAM pin 0.10 ns
+        so it needs no lead (slack +0.664 ns with the SRAM pin 0.09 ns
         after this register's, derated)
 
-   data-input hold, fast corner (lane, u_bank0 A_DIN[2])
+   data-input hold, fast corner (lane, u_bank0 A_DIN[0])
      macro hold time                        0.391 ns
      hold uncertainty                       0.050 ns
-     launching register's clock to output   0.146 ns
+     launching register's clock to output   0.142 ns
      => a data path needs 0.30 ns more than clock-to-output beyond the
         SRAM's clock; a lead that covered it would be 0.3 ns at the fast
         corner, about 0.7 ns at the slow one, and on its own would break
         the flat skew of 0.65 ns (section 7.1). Hold repair puts the delay
-        on the data inputs instead (slack +0.108 ns after the routed repair)
+        on the data inputs instead (slack +0.109 ns after the routed repair)
 
 The lane therefore needs no lead, and keeps its SRAM clock pins at the early
 edge of its flip-flops' spread: the tree stage aims 0.10 ns before the
-flip-flops' mean, which the routed lane of run 009 gives as 0.13 to 0.15 ns at
-the slow corner and 0.03 ns at the fast one (flip-flops 1.388 to 1.549 ns
-behind the lane clock pin, SRAM pins 1.329 to 1.356 ns). They then widen the
-flat skew by 0.06 ns at most.
+flip-flops' mean, which the routed lane of run 010 gives as 0.13 to 0.14 ns at
+the slow corner and 0.02 to 0.03 ns at the fast one (flip-flops 1.418 to
+1.568 ns behind the lane clock pin, SRAM pins 1.378 to 1.382 ns, with the
+flow's extraction and derates). They then widen the flat skew by 0.04 ns at
+most.
 
-At the top the history SRAMs (2048x64) sit at the strip's ends and their read
-registers at the centre, about 0.9 ns of wire and buffers away, so their read
-path needs a lead: with the SRAM clocked 0.42 ns before the top flip-flops'
-mean, sign-off read +0.305 ns on this path (run 008), so the path holds
-+0.1 ns with about 0.2 ns of lead. The top aims at 0.30 ns at the tree stage,
-which routing turns into 0.10 to 0.19 ns (run 009). The error store's 1024x16
-has a short read path and rides on the same setting.
+At the top the history SRAMs (2048x64) sit at the strip's ends. In run 008
+their read registers stood at the strip centre, about 0.9 ns of wire and
+buffers away, and with the SRAM clocked 0.42 ns before the top flip-flops'
+mean sign-off read +0.305 ns on that path, so the path needed about 0.2 ns of
+lead to keep 0.1 ns. The top therefore aims at 0.30 ns at the tree stage. In
+run 009 the placer put the read registers beside the macros (0.12 ns of
+wire), and the path reads +1.190 ns with a lead of 0.29 to 0.36 ns (flat,
+without derates), so it would meet timing without a lead as well; since the
+placement does not hold the registers there, the top keeps its setting, and
+a smaller top lead is left open. The error store's 1024x16 has a short read
+path and rides on the same setting. The top's SRAM data inputs need hold
+repair as the lane's do (+0.16 ns at the fast corner in run 009).
 
 6 Clocks, modes and resets
 ==========================
