@@ -41,5 +41,28 @@ gate-level simulation      24 of 24
 2. Top
 ======
 
-The top's whole run had not ended when this record was first written; its
-result follows in section 3 once it has.
+``SIGNOFF PASS xtc_top: 30 passed; not applicable: frozen, rebuilt, faults,
+record`` after 64 minutes (``runs/xtc_top_signoff.txt`` holds the report).
+LVS (12 of 12) took the lane's proof from the lane's run above, and levels
+(1 of 1) found that run's PASS on the same GDS. The DRC runs the kit's main
+rules only: ``[decks] extra_rules = false``, as a release run of a design over
+10,000 cells does; the lane's DRC above includes the extra rules. The goals
+(4 of 4) include the die area, 14,580,000 um2.
+
+=========================  ==========================================
+figure                     value
+=========================  ==========================================
+setup slack, slow          +1.250 ns (the lanes timed by their views)
+hold slack, fast           +0.138 ns
+power, workload            113.94 mW, each lane at its own 20.95 mW
+static IR drop             0.42% (5.04 mV) at the top, 0.026% (0.31 mV)
+                           in the lane
+cell area                  729,821 um2 of the top's own cells
+die area                   14,580,000 um2 (5,400.00 x 2,700.00 um)
+symbol_cycles x M          4,105 x 2 = 8,210 (goal 8,220)
+gate-level simulation      24 of 24
+=========================  ==========================================
+
+The top's DRC took 16 minutes once its checked GDS was written, against more
+than an hour in a probe on an earlier layout of this run while the lane's
+run and the flow shared the machine with it; that probe was stopped.
