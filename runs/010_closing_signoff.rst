@@ -63,6 +63,8 @@ symbol_cycles x M          4,105 x 2 = 8,210 (goal 8,220)
 gate-level simulation      24 of 24
 =========================  ==========================================
 
-The top's DRC took 16 minutes once its checked GDS was written, against more
-than an hour in a probe on an earlier layout of this run while the lane's
-run and the flow shared the machine with it; that probe was stopped.
+The top's DRC took about 13 minutes once its checked GDS was written (the
+run's first 51 minutes went to the other checks and to that GDS). A probe of
+``--only drc,lvs -j 6`` on an earlier layout of run 009, beside the lane's
+run and the flows, had not ended its DRC after an hour and was stopped; the
+cause of the difference was not looked into.
