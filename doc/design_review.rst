@@ -142,8 +142,8 @@ The findings are listed in the following table.
      - Figures corrected. About 48,000 um2 of hold cells are planned, inside
        the limit of 10% of cell area.
      - flat hold at both corners, hold-buffer area of the routed design
-     - run 004: flat hold +0.004 ns at the fast corner, hold cells 3.16% of
-       the flat cell area
+     - run 010: flat hold +0.108 ns at the fast corner in both modes (SRAM
+       data inputs +0.109 ns), hold cells 4.11% of the flat cell area
    * - S1
      - A coefficient write made while a clear runs is acknowledged, and the
        clear then overwrites it with the identity row.

@@ -16,8 +16,9 @@ partition ``xtc_lane`` and 11 SRAM macros. The chip places and wires
 layout and timing are built on them and a chip-level flat timing run reads
 them.
 
-The block is not signed off yet. The hand-off views come from the best routed
-database of each level, and the items still open are listed in section 9. The
+Both levels are signed off (run 010). The hand-off views come from the signed-off
+routed database of each level, and the items still open are listed in
+section 9. The
 function, pipeline and floorplan are given in Crewel-XTC specification, and the
 behaviour at the ports and registers in Crewel-XTC interface.
 
@@ -397,24 +398,34 @@ signoff           every level from a clean checkout to GDS, sign-off and the
                   project's own checks
 ================  ===============================================================
 
-9.2 Open items
---------------
+9.2 Sign-off and open items
+---------------------------
 
-The design is not signed off. Every miss stands with its figure in
-``signoff/pending``, and the README's table of targets gives the measured
-figures against the targets. The open items that concern the hand-off are
-listed below.
+Both levels are signed off. Run 010, ``make -k signoff
+SIGNOFF_FLAGS=--record`` on a clean checkout of commit 5f73c9d, gave SIGNOFF
+PASS for ``xtc_lane`` (29 checks) and ``xtc_top`` (30 checks), and the
+project's own checks passed: flat timing in both modes at both corners,
+clock insertion and skew, hold-buffer area, floorplan and scan targets,
+four-state simulation and scan shift. Their rows are in ``runs/signoff.csv``,
+and ``signoff/pending`` is empty.
+
+The top's DRC runs the kit's main rules only, as a release run of a design
+over 10,000 cells does (``[decks] extra_rules = false``); the lane's DRC runs
+the main and the extra rules, so each lane instance has passed the extra
+rules on its own GDS. The top's DRC and LVS take the lane as a black box
+proved by the lane's own run on the same GDS.
+
+The items that stay open for the hand-off are listed below.
 
 - No abstract or timing view of ``xtc_top`` is built yet.
-- The flat core-clock skew is 0.737 ns at the slow corner against 0.7 ns
-  (run 008). Insertion (3.609 ns), hold-buffer area (3.16%) and flat setup
-  and hold (+0.246 ns and +0.004 ns) meet their targets.
-- The top's LVS waits for a clean DRC and LVS run of the lane's current GDS,
-  and its levels check for a whole lane run that ends PASS or OPEN.
-- The testbench has run on the RTL and on the netlists of both levels in
-  gate-level simulation.
+- The top's SRAM clock lead (0.30 ns at the tree stage) is wider than its
+  read path needs in run 009's placement (+1.190 ns of slack); the
+  specification, section 5.3, gives why it is kept.
+- The lanes' flip-flops sit about 0.13 ns after the top's, because the lane
+  view's tree latency (1.433 ns) is shorter than the lane's flip-flop mean.
+  The flat skew (0.557 ns) is within its aim of 0.65 ns.
 
-The figures that recorded runs gave so far are given in the following table.
+The figures of the recorded runs are given in the following table.
 
 =======  ========  ================  ==========================================
 run      level     stage             figure
@@ -423,19 +434,16 @@ run      level     stage             figure
 001      xtc_top   synthesis         16,840 cells of its own, 444,581 um2
 002      xtc_lane  legal placement   setup +0.53 ns at the slow corner, ideal
                                      clock
-002      xtc_top   global placement  stopped on 4 unconstrained lane reset pins
-003      xtc_lane  routed, sign-off  setup +0.612 ns (slow) and hold
-                                     +0.027 ns (fast) at sign-off, 179 hold
-                                     buffers (0.44% of the cell area), router
+003      xtc_lane  routed, sign-off  setup +0.612 ns, hold +0.027 ns, router
                                      clean
-008      both      flat, sign-off    flat setup +0.246 ns (slow), hold
-                                     +0.004 ns (fast); insertion 3.609 ns,
-                                     skew 0.737 ns; IR 0.32% at the top and
-                                     0.026% in the lane (run 003)
+008      both      flat, sign-off    flat setup +0.246 ns, hold +0.004 ns;
+                                     skew 0.737 ns (missed)
+009      both      flat, sign-off    flat setup +0.664 ns, hold +0.108 ns;
+                                     insertion 3.574 ns, skew 0.557 ns
+010      xtc_lane  whole, of record  SIGNOFF PASS; setup +0.628 ns, hold
+                                     +0.127 ns, 20.95 mW, IR 0.026%
+010      xtc_top   whole, of record  SIGNOFF PASS; setup +1.250 ns, hold
+                                     +0.138 ns, 113.94 mW, IR 0.42%
+010      both      own checks        all pass; hold buffers 4.11% of the
+                                     flat cell area
 =======  ========  ================  ==========================================
-
-In run 003 the lane's sign-off passed timing, clocks, electrical, routing,
-antennas, grid, macros, placement, equivalence, crossings, DRC and LVS. Its
-testbench, coverage, mutants, gate-level simulation, power and IR checks did
-not run, and its hold slack into the SRAM data pins is under the 0.1 ns margin
-that repair aims for.

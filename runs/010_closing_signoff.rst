@@ -68,3 +68,43 @@ run's first 51 minutes went to the other checks and to that GDS). A probe of
 ``--only drc,lvs -j 6`` on an earlier layout of run 009, beside the lane's
 run and the flows, had not ended its DRC after an hour and was stopped; the
 cause of the difference was not looked into.
+
+3. Own checks
+=============
+
+The same ``make -k signoff`` then ran the project's own checks on the two
+runs' parasitics and netlists, and ended with exit status 0 after 126 minutes
+in all::
+
+  mode   corner           setup_wns  setup_tns  hold_wns   hold_tns
+  func   slow_1p08V_125C      0.664      0.000     0.340      0.000
+  func   fast_1p32V_m40C      4.610      0.000     0.108      0.000
+  shift  slow_1p08V_125C      3.333      0.000     0.340      0.000
+  shift  fast_1p32V_m40C      7.299      0.000     0.108      0.000
+  FLAT PASS
+
+  corner             flops  srams      min     mean      max     skew
+  slow_1p08V_125C    18612     11    3.016    3.458    3.574    0.557
+  fast_1p32V_m40C    18612     11    1.267    1.507    1.587    0.320
+  CLOCK PASS
+
+  level           cells um2   hold um2 hold cells
+  xtc_lane         402112.7    10059.0        785
+  flat            2330404.0    95876.5       8294
+  hold-buffer share 4.11% against 10%
+  HOLD PASS
+
+  xtc_lane: floorplan and scan targets met
+  xtc_top: floorplan and scan targets met
+  XSIM PASS: 3 runs, no unknown control output after reset and no unknown data with out_valid
+  SCAN PASS: xtc_lane, 2 chains shift with their stitched lengths
+  SCAN PASS: xtc_top, 13 chains shift with their stitched lengths
+
+The layouts are those of run 009 (the same DEF at both levels), so the flat
+figures equal run 009's.
+
+4. Verdict
+==========
+
+Both levels end in SIGNOFF PASS from one ``make -k signoff`` on a clean
+checkout, and every own check passes. Nothing stands in ``signoff/pending``.

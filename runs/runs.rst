@@ -31,4 +31,6 @@ run    level       stage reached    WNS     TNS     hold    overflow  DRC    are
 009    xtc_top     timing, sign-off +1.250  0.00    +0.138  none      -      729,821       009_clock_hold.rst
 009    both        flat, sign-off   +0.664  0.00    +0.108  none      -      -             009_clock_hold.rst
 010    xtc_lane    whole, of record +0.628  0.00    +0.127  none      0      402,075       010_closing_signoff.rst
+010    xtc_top     whole, of record +1.250  0.00    +0.138  none      0      729,821       010_closing_signoff.rst
+010    both        flat, own checks +0.664  0.00    +0.108  none      0      -             010_closing_signoff.rst
 =====  ==========  ===============  ======  ======  ======  ========  =====  ============  ==========================

@@ -9,40 +9,39 @@ hardened lane partition `xtc_lane`, with 11 SRAM macros in all.
 
 ![top layout: four lanes along the north, the strip with the history SRAMs along the south](runs/xtc_top.png)
 
-**Status: not signed off yet.** The lane `xtc_lane` has its SIGNOFF PASS of
-record (run 010, a whole run from a clean checkout at commit 5f73c9d); the
-top `xtc_top` was still in its whole run of record when this was written, and
-the block is not signed off until it ends in SIGNOFF PASS. The open items
-stand in `signoff/pending` and in the table below.
+**Status: signed off.** `make -k signoff SIGNOFF_FLAGS=--record` on a clean
+checkout of commit 5f73c9d (run 010, 126 minutes) gave SIGNOFF PASS for the
+lane `xtc_lane` (29 checks) and for the top `xtc_top` (30 checks), and every
+one of the project's own checks passed. Nothing stands in `signoff/pending`.
 
 ## Targets and results
 
 The RTL is frozen at commit dfe2a59 (run 005). Each figure names the run that
 produced it; the records are in `runs/`, with the run table in
-`runs/runs.rst`. Runs 009 and 010 were made from commits f77fef6 and 5f73c9d,
-whose flows are the same.
+`runs/runs.rst`. Run 010 is the closing run of record (commit 5f73c9d); run
+009 (commit f77fef6) built the same layouts, byte for byte.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock 11.428 ns, lane | setup and hold met, extracted, both corners | setup +0.628 ns, hold +0.127 ns (sign-off, whole run) | 010 |
-| core clock 11.428 ns, top | setup and hold met, extracted, both corners | setup +1.250 ns, hold +0.138 ns (sign-off, timing checks) | 009 |
-| flat setup and hold, both levels | met at both corners, both modes | func setup +0.664 ns, hold +0.108 ns; shift setup +3.333 ns, hold +0.108 ns (own script) | 009 |
-| flat core-clock insertion | at most 5.1 ns | 3.574 ns slow, 1.587 ns fast | 009 |
-| skew over flops and SRAM clock pins | at most 0.7 ns (aim 0.65 ns) | 0.557 ns slow, 0.320 ns fast | 009 |
-| hold buffers | at most 10% of cell area | 3.16% flat (top 7.0% of its own cells) | 008 |
-| static IR drop, lane | 1.5% | pass (sign-off ir, 2 of 2); 20.95 mW on the workload | 010 |
-| static IR drop, top | 1.5% | 0.32% (fed at both ends of every TopMetal2 strap) | 008 |
+| core clock 11.428 ns, lane | setup and hold met, extracted, both corners | setup +0.628 ns, hold +0.127 ns (sign-off) | 010 |
+| core clock 11.428 ns, top | setup and hold met, extracted, both corners | setup +1.250 ns, hold +0.138 ns (sign-off, lanes by their views) | 010 |
+| flat setup and hold, both levels | met at both corners, both modes | func setup +0.664 ns, hold +0.108 ns; shift setup +3.333 ns, hold +0.108 ns (own script) | 010 |
+| flat core-clock insertion | at most 5.1 ns | 3.574 ns slow, 1.587 ns fast | 010 |
+| skew over flops and SRAM clock pins | at most 0.7 ns (aim 0.65 ns) | 0.557 ns slow, 0.320 ns fast | 010 |
+| hold buffers | at most 10% of cell area | 4.11% flat (95,877 of 2,330,404 um2) | 010 |
+| static IR drop, lane | 1.5% | 0.026% (20.95 mW on the workload) | 010 |
+| static IR drop, top | 1.5% | 0.42% (113.94 mW on the workload) | 010 |
 | latency | at most 14 cycles | 11 cycles in every bench run | 010 |
 | symbol_cycles x M | at most 8,220 | 4,105 x 2 = 8,210 | 010 |
 | lane multipliers M | 1 to 2 | 2 | 001, 010 |
 | lane cells | planned 16,000, ceiling 32,000 | 18,809 (19,578 as sign-off counts them) | 001, 010 |
-| top's own cells | planned 12,000, ceiling 24,000 | 16,840 | 001 |
-| lane starting utilisation | 52% | 52.00% (core 1,299.84 x 1,905.12 um) | 002, 005 |
+| top's own cells | planned 12,000, ceiling 24,000 | 16,840 (18,428 as sign-off counts them) | 001, 010 |
+| lane starting utilisation | 52% | 52.10% at the floorplan (core 1,299.84 x 1,905.12 um) | 010 |
 | lane die area | 2,544,000 to 2,545,400 um2 | 2,544,696 um2 (1,320.00 x 1,927.80 um) | 010 |
-| top outline | 2:1, channels at most 30 um | 5,400 x 2,700 um, channels 29.76 um | 002, 005 |
+| top die area | 14,579,000 to 14,581,000 um2 | 14,580,000 um2 (5,400.00 x 2,700.00 um, 2:1, channels 29.76 um) | 010 |
 | DRC and LVS, lane | clean | clean, with the kit's extra rules | 010 |
-| DRC and LVS, top | clean | not judged yet; the top's DRC leaves out the kit's extra rules, as a release run over 10,000 cells does | - |
-| coverage, mutants, gate level | 90% lines and branches; 26 of 30, 14 of 20 | lane pass, 24 of 24 gate-level runs; top 27 of 30 and 18 of 20 | 010, 008 |
+| DRC and LVS, top | clean | clean; the top's DRC leaves out the kit's extra rules, as a release run over 10,000 cells does | 010 |
+| coverage, mutants, gate level | 90% lines and branches; 26 of 30, 14 of 20 | pass at both levels; 24 of 24 gate-level runs at each level | 010 |
 
 The top's DRC runs the kit's main rules only (`[decks] extra_rules = false`
 in `signoff/xtc_top.toml`), as a release run of a design over 10,000 cells
