@@ -150,22 +150,21 @@ edge (x = 5 and 5,395 um). A strap fed at one end only has four times the
 drop at its far end.
 
 The static drop limit of 3% a rail is shared between the levels, because their
-drops add. The shares and the present figures are given in the following
-table.
+drops add. The shares and the figures of the run of record are given in the
+following table.
 
-======  =====  ===================================================  ===========
-level   share  figure                                               source
-======  =====  ===================================================  ===========
-top     1.5%   0.5% along a TopMetal2 strap at 200 mW for the       estimate
-               block, the rest of the share left for the vias and
-               TopMetal1
-lane    1.5%   0.02 mV along a Metal1 rail at 40 mW a lane, the     estimate
-               share set by the vias and TopMetal1
-======  =====  ===================================================  ===========
+======  =====  ============================================  =================
+level   share  static drop, workload power                   source
+======  =====  ============================================  =================
+top     1.5%   0.42% (5.04 mV) at 113.94 mW for the block,   sign-off, run 010
+               fed at the 52 VDD and 54 VSS strap ends
+lane    1.5%   0.026% (0.31 mV) at 20.95 mW a lane, fed at   sign-off, run 010
+               its 39 TopMetal1 pins of each net
+======  =====  ============================================  =================
 
 Both shares count from the strap ends, so the chip's own drop up to those
-points comes on top of them. The power figures are estimates until the
-workload run gives the activity.
+points comes on top of them. The power comes from the testbench's workload run
+without cell delays, so glitch power is left out.
 
 4 Clocks
 ========
