@@ -67,7 +67,7 @@ STAGES_xtc_top  := \
 DEF_STAGES := 1_floorplan 2_2_chains 2_place
 
 .PHONY: all synth-lane place-lane synth-top place-top ci ci-function ci-flow ci-early early-defs \
-        route-lane route-top gds-lane gds-top views-lane signoff-lane signoff-top signoff own-checks flat-timing clock-report hold-area floorplan-checks own-check-faults pin-orders clean-lane clean-top FORCE
+        route-lane route-top gds-lane gds-top views-lane signoff-lane signoff-top signoff own-checks flat-timing clock-report hold-area floorplan-checks own-check-faults pin-orders handoff clean-lane clean-top FORCE
 
 all: place-lane place-top
 
@@ -364,6 +364,91 @@ gds-top: $(TOP)/final.gds runs/xtc_top.png
 # The top's levels check reads the lane's own sign-off report.
 signoff-top: gds-top $(TOP)/final.v
 	$(call signoff_run,signoff/xtc_top.toml,$(SIGNOFF_FLAGS),$(BUILD)/signoff/xtc_top)
+
+# =============================================================================
+# Hand-off
+# =============================================================================
+
+# Every view of both levels from the routed databases, and a manifest of
+# their hashes, the commit and the run that the databases come from.
+HANDOFF        := $(BUILD)/handoff
+HANDOFF_RUN    ?= 010
+HANDOFF_LEVELS := xtc_lane xtc_top
+HANDOFF_MODES  := func shift
+
+# Sign-off's own extraction, one file a corner
+SPEF_CORNER_slow := slow_1p08V_125C
+SPEF_CORNER_typ  := typ_1p20V_25C
+SPEF_CORNER_fast := fast_1p32V_m40C
+
+handoff_files = $(1).gds $(1).lef $(1).v \
+  $(foreach corner,$(LANE_VIEW_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(1).$(mode).sdc) $(1)_pin_order.csv
+HANDOFF_VIEWS := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF)/$(level)/,$(call handoff_files,$(level))))
+
+# $(call handoff_copy,view,source)
+define handoff_copy
+$(1): $(2)
+	@mkdir -p $$(@D)
+	cp $$< $$@ || { rm -f $$@; exit 1; }
+endef
+
+# The top's sessions read the routed lane's abstract and its Liberty of the
+# same corner.
+HANDOFF_BLOCKS_xtc_lane :=
+HANDOFF_BLOCKS_xtc_top  := $(LANE)/xtc_lane.lef $(foreach corner,$(LANE_VIEW_CORNERS),$(LANE)/xtc_lane_$(corner).lib)
+
+define handoff_key
+$(HANDOFF)/keys/$(1).key: $(BUILD)/$(1)/5_final.odb $$(HANDOFF_BLOCKS_$(1)) FORCE
+	@$$(KEY) $$@ $$< flow/handoff.tcl flow/report.tcl flow/$(1).tcl $(foreach mode,$(HANDOFF_MODES),constraints/$(1).$(mode).sdc) \
+	  constraints/$(1).common.sdc $$(HANDOFF_BLOCKS_$(1))
+endef
+
+# One view a session. The session runs in a subshell, so that a failed one
+# also removes its view.
+# $(call handoff_session,level,view file,view,corner,constraints,session)
+define handoff_session
+$(HANDOFF)/$(1)/$(2): export HANDOFF_VIEW := $(3)
+$(HANDOFF)/$(1)/$(2): export HANDOFF_FILE := $(HANDOFF)/$(1)/$(2)
+$(HANDOFF)/$(1)/$(2): export HANDOFF_CORNER := $(4)
+$(HANDOFF)/$(1)/$(2): export HANDOFF_CONSTRAINTS := $(5)
+$(HANDOFF)/$(1)/$(2): export LANE_VIEWS := $(LANE)
+$(HANDOFF)/$(1)/$(2): $(HANDOFF)/keys/$(1).key
+	@mkdir -p $$(@D) $(HANDOFF)/sessions/$(1)
+	( $$(call layout,$(1),flow/handoff.tcl,$(BUILD)/$(1)/5_final.odb,$(HANDOFF)/sessions/$(1)/handoff_$(6).odb) ) \
+	  || { rm -f $$@; exit 1; }
+endef
+
+define handoff_pin_order
+$(HANDOFF)/$(1)/$(1)_pin_order.csv: $(BUILD)/$(1)/final.def scripts/pin_order.py
+	@mkdir -p $$(@D)
+	$(PYTHON) scripts/pin_order.py $$< > $$@ || { rm -f $$@; exit 1; }
+endef
+
+# Both levels
+$(foreach level,$(HANDOFF_LEVELS),\
+  $(eval $(call handoff_copy,$(HANDOFF)/$(level)/$(level).gds,$(BUILD)/$(level)/final.gds))\
+  $(eval $(call handoff_copy,$(HANDOFF)/$(level)/$(level).v,$(BUILD)/$(level)/final.v))\
+  $(foreach corner,$(LANE_VIEW_CORNERS),\
+    $(eval $(call handoff_copy,$(HANDOFF)/$(level)/$(level)_$(corner).spef,$(BUILD)/signoff/$(level)/parasitics/$(SPEF_CORNER_$(corner)).spef)))\
+  $(eval $(call handoff_key,$(level)))\
+  $(foreach mode,$(HANDOFF_MODES),\
+    $(eval $(call handoff_session,$(level),$(level).$(mode).sdc,sdc,slow,constraints/$(level).$(mode).sdc,$(mode))))\
+  $(eval $(call handoff_pin_order,$(level))))
+
+# The lane's abstract and Liberty are its views for the top.
+$(eval $(call handoff_copy,$(HANDOFF)/xtc_lane/xtc_lane.lef,$(LANE)/xtc_lane.lef))
+$(foreach corner,$(LANE_VIEW_CORNERS),\
+  $(eval $(call handoff_copy,$(HANDOFF)/xtc_lane/xtc_lane_$(corner).lib,$(LANE)/xtc_lane_$(corner).lib)))
+
+# The top's abstract and Liberty are written from its functional constraints.
+$(eval $(call handoff_session,xtc_top,xtc_top.lef,lef,slow,$(SDC_xtc_top),abstract))
+$(foreach corner,$(LANE_VIEW_CORNERS),\
+  $(eval $(call handoff_session,xtc_top,xtc_top_$(corner).lib,lib,$(corner),$(SDC_xtc_top),$(corner))))
+
+handoff: $(HANDOFF_VIEWS) scripts/handoff_manifest.py
+	$(PYTHON) scripts/handoff_manifest.py --run $(HANDOFF_RUN) --out $(HANDOFF)/manifest.txt \
+	  --database xtc_lane=$(LANE)/5_final.odb --database xtc_top=$(TOP)/5_final.odb $(HANDOFF_VIEWS)
 
 clean-lane:
 	rm -rf $(BUILD)/xtc_lane
