@@ -28,40 +28,39 @@ behaviour at the ports and registers in Crewel-XTC interface.
 2.1 Files
 ---------
 
-Every view is written by make into ``build/`` and is never committed. The
-views of both levels and the targets that build them are given in the
-following table.
+The hand-off set is written by ``make handoff`` from the routed, signed-off
+databases of both levels into ``build/handoff/xtc_top/`` and
+``build/handoff/xtc_lane/``, and is never committed. Its files are given in
+the following table, with ``L`` standing for the level's name.
 
-=====================  =================================  =================================  ====================
-view                   xtc_top                            xtc_lane                           make target
-=====================  =================================  =================================  ====================
-synthesised netlist    build/xtc_top/synth.v              build/xtc_lane/synth.v             synth-top, synth-lane
-routed netlist         build/xtc_top/final.v              build/xtc_lane/final.v             route-top, route-lane
-layout (DEF)           build/xtc_top/final.def            build/xtc_lane/final.def           route-top, route-lane
-parasitics (SPEF)      build/xtc_top/final.spef           build/xtc_lane/final.spef          route-top, route-lane
-written SDC            build/xtc_top/final.sdc            build/xtc_lane/final.sdc           route-top, route-lane
-source SDC             constraints/xtc_top.func.sdc,      constraints/xtc_lane.func.sdc,     none
-                       constraints/xtc_top.shift.sdc      constraints/xtc_lane.shift.sdc
-GDS                    build/xtc_top/final.gds            build/xtc_lane/final.gds           gds-top, gds-lane
-abstract (LEF)         not built yet                      build/xtc_lane/xtc_lane.lef        views-lane
-timing (Liberty)       not built yet                      build/xtc_lane/xtc_lane_slow.lib,  views-lane
-                                                          xtc_lane_typ.lib and
-                                                          xtc_lane_fast.lib
-pin order              build/xtc_top/final.def            build/xtc_lane/xtc_lane.lef        route-top, views-lane
-picture                runs/xtc_top.png                   runs/xtc_lane.png                  gds-top, gds-lane
-=====================  =================================  =================================  ====================
+=====================  ==============================  =========================================
+view                   file                            content
+=====================  ==============================  =========================================
+layout                 L.gds                           the top with the lanes' and the kit's SRAM
+                                                       layouts merged, the lane with its SRAMs
+abstract               L.lef                           signal pins, obstructions on Metal1 to
+                                                       TopMetal2 (top) or TopMetal1 (lane),
+                                                       supply pins
+timing                 L_slow.lib, L_typ.lib,          one cell, one corner a file
+                       L_fast.lib
+routed netlist         L.v                             fill cells left out
+parasitics             L_slow.spef, L_typ.spef,        sign-off's extraction with the kit's
+                       L_fast.spef                     rules (nominal, the same at each corner)
+constraints            L.func.sdc, L.shift.sdc         each mode on its own, sourcing nothing
+pin order              L_pin_order.csv                 every signal pin with its edge, layer and
+                                                       place
+manifest               manifest.txt                    each file's SHA-256 and size, the commit,
+                                                       the run and the databases' hashes
+=====================  ==============================  =========================================
 
-The top's GDS contains the lane's GDS and the kit's SRAM layouts, so it is
-complete. The routed netlist leaves out fill cells. The SPEF of ``final.spef``
-is one extraction with the kit's rules, and sign-off extracts its own
-parasitics for each corner, which the project's flat timing reads.
-
-The source SDC of each mode sources a common part (``xtc_top.common.sdc``,
-``xtc_lane.common.sdc``) and the sign-off command's helper for the mean clock
-arrival at the registers. The written ``final.sdc`` holds the functional mode
-with those arrivals resolved, each port delay taken from the register clock pin
-nearest the mean (``-reference_pin``), so another timer can read it without
-the helper.
+The sign-off timing of both levels scales the extracted capacitance by 1.12 at
+the slow corner and 0.88 at the fast one. The SPEF files carry the nominal
+extraction, so a chip timing run that reads them should apply the same
+scaling. The written constraints keep each port delay on the register clock
+pin nearest the mean clock arrival (``-reference_pin``), chosen at the slow
+corner, so another timer can read them without the sign-off command's
+helper. The flow's own files (``build/L/final.v``, ``final.def``,
+``final.spef`` and ``final.sdc``) stay where the flow writes them.
 
 2.2 Corners
 -----------
@@ -76,10 +75,12 @@ typ     1.20 V, 25 C           1.20 V, 25 C         lane view only
 fast    1.32 V, -40 C          1.32 V, -55 C        hold
 ======  =====================  ===================  =======================
 
-Each lane Liberty file is written in a session with one corner loaded and
-without the ports' driving cells. The lane's ``core_rst_n`` carries the
-recovery and removal checks of its synchroniser. The lane abstract allows
-mirroring (``SYMMETRY X Y``), because lanes 2 and 3 stand in MY.
+Each Liberty file is written in a session with one corner loaded and without
+the ports' driving cells, and the top's session reads the lane's view of the
+same corner. The reset pins (``core_rst_n`` of both levels, ``ring_rst_n`` of
+the top) carry the recovery and removal checks of their synchronisers. The
+lane abstract allows mirroring (``SYMMETRY X Y``), because lanes 2 and 3
+stand in MY; the top's abstract does not, because the block is placed in R0.
 
 3 Placement in the chip
 =======================
@@ -142,7 +143,9 @@ the whole die, 10 um wide, one of each net every 100 um. VSS straps lie at
 y = 40.12 + 100k um (k = 0 to 26) and VDD straps at y = 90.12 + 100k um
 (k = 0 to 25). Below them, TopMetal1 straps run north-south at the same width
 and pitch, and the lanes' own TopMetal1 straps are joined to the top's
-TopMetal2.
+TopMetal2. The top's abstract also lists the TopMetal1 straps' ends at the
+north and south die edges (10 x 1.64 um each) as supply pins, because the
+routed database carries them so; the chip connects on TopMetal2.
 
 The chip must feed every TopMetal2 strap at both its west and its east end,
 because the static IR analysis takes its sources there, 5 um inside the die
@@ -416,7 +419,8 @@ proved by the lane's own run on the same GDS.
 
 The items that stay open for the hand-off are listed below.
 
-- No abstract or timing view of ``xtc_top`` is built yet.
+- The top's abstract and Liberty views (``make handoff``) were checked only
+  by the project's own parsers when written; no design has read them back.
 - The top's SRAM clock lead (0.30 ns at the tree stage) is wider than its
   read path needs in run 009's placement (+1.190 ns of slack); the
   specification, section 5.3, gives why it is kept.
