@@ -7,6 +7,9 @@
 set corners      {slow_1p08V_125C fast_1p32V_m40C}
 set max_latency  5.1
 set max_skew     0.7
+set report_dir   build/clock_report
+
+package require csv
 
 proc setting {name default} {
     if {[info exists ::env($name)]} { return $::env($name) }
@@ -18,10 +21,30 @@ proc fail {message} {
     exit 1
 }
 
+# Summary groups: the top's flip-flops, each lane's flip-flops, each SRAM
+# clock pin and each lane clock pin.
+proc arrival_group {level instance pin} {
+    if {$pin eq "A_CLK"} { return "sram $instance" }
+    if {$pin eq "core_clk"} { return "lane pin $instance/$pin" }
+    if {[regexp {^(u_lane\d+)/} $instance -> lane]} { return "flops $lane" }
+    return "flops top"
+}
+
+proc compare_groups {a b} {
+    set order {flops lane sram}
+    set rank [expr {[lsearch $order [lindex $a 0]] - [lsearch $order [lindex $b 0]]}]
+    if {$rank} { return $rank }
+    if {$a eq "flops top"} { return -1 }
+    if {$b eq "flops top"} { return 1 }
+    return [string compare $a $b]
+}
+
 # =============================================================================
 # Every corner
 # =============================================================================
 if {![info exists ::env(XTC_CLOCK_CORNER)]} {
+    file mkdir $report_dir
+    foreach corner $corners { file delete $report_dir/arrivals.$corner.csv }
     set misses 0
     set rows {}
     foreach corner $corners {
@@ -39,11 +62,80 @@ if {![info exists ::env(XTC_CLOCK_CORNER)]} {
         lappend rows [format "%-16s %7d %6d %8.3f %8.3f %8.3f %8.3f" $corner $flops $srams $low $mean $high $skew]
         if {$high > $max_latency || $skew > $max_skew} { incr misses }
     }
-    puts [format "%-16s %7s %6s %8s %8s %8s %8s" corner flops srams min mean max skew]
-    foreach row $rows { puts $row }
-    puts "limits: insertion $max_latency ns, skew $max_skew ns"
+
+    # Join the corners' arrivals
+    array set joined {}
+    set complete 1
+    foreach corner $corners {
+        if {[catch {open $report_dir/arrivals.$corner.csv} part]} {
+            puts "CLOCK FAIL $corner: no arrivals written"
+            set complete 0
+            continue
+        }
+        gets $part
+        while {[gets $part line] >= 0} {
+            lassign [::csv::split $line] level instance pin arrival
+            dict set joined([list $level $instance $pin]) $corner $arrival
+        }
+        close $part
+    }
+    set gaps 0
+    foreach key [array names joined] {
+        foreach corner $corners {
+            if {![dict exists $joined($key) $corner]} {
+                if {$gaps < 10} { puts "CLOCK FAIL no arrival at $corner for [join [lrange $key 1 2] /]" }
+                incr gaps
+            }
+        }
+    }
+    if {$gaps} {
+        puts "CLOCK FAIL $gaps pins missing at a corner"
+        set complete 0
+    }
+    if {$complete} {
+        set csv [open $report_dir/arrivals.csv w]
+        puts $csv [::csv::join [list level instance pin {*}[lmap corner $corners { format "arrival_%s_ns" [lindex [split $corner _] 0] }]]]
+        array set group_values {}
+        foreach key [lsort [array names joined]] {
+            set values [lmap corner $corners { dict get $joined($key) $corner }]
+            puts $csv [::csv::join [concat $key $values]]
+            lappend group_values([arrival_group {*}$key]) $values
+        }
+        close $csv
+
+        # Summary by group, then the sinks' insertion and skew
+        set summary {}
+        set header [format "%-44s %6s" group count]
+        foreach corner $corners {
+            set name [lindex [split $corner _] 0]
+            append header [format " %9s %9s %9s" ${name}_min ${name}_mean ${name}_max]
+        }
+        lappend summary $header
+        foreach group [lsort -command compare_groups [array names group_values]] {
+            set entries $group_values($group)
+            set line [format "%-44s %6d" $group [llength $entries]]
+            foreach index [lsearch -all $corners *] {
+                set values [lmap entry $entries { lindex $entry $index }]
+                append line [format " %9.3f %9.3f %9.3f" [tcl::mathfunc::min {*}$values] \
+                    [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::max {*}$values]]
+            }
+            lappend summary $line
+        }
+        lappend summary ""
+    }
+    lappend summary [format "%-16s %7s %6s %8s %8s %8s %8s" corner flops srams min mean max skew]
+    foreach row $rows { lappend summary $row }
+    lappend summary "limits: insertion $max_latency ns, skew $max_skew ns"
+    foreach line $summary { puts $line }
+    set file [open $report_dir/summary.txt w]
+    puts $file [join $summary "\n"]
+    close $file
     if {$misses} {
         puts "CLOCK FAIL $misses of [llength $corners] corners missed or did not finish"
+        exit 1
+    }
+    if {!$complete} {
+        puts "CLOCK FAIL arrivals incomplete, $report_dir/arrivals.csv not written"
         exit 1
     }
     puts "CLOCK PASS"
@@ -169,6 +261,34 @@ foreach group [lsort [array names group_arrivals]] {
     puts [format "group    %s %-40s %6d %8.3f %8.3f %8.3f %8.3f" $corner $group $count \
         [lindex $values 0] [expr {$total / $count}] $p99 [lindex $values end]]
 }
+
+# =============================================================================
+# Arrivals for the report
+# =============================================================================
+# A lane clock pin is read at the lane's own loads on its net, since the
+# timer keeps no arrival at a hierarchical pin. The earliest load bounds it.
+set pin_arrivals {}
+foreach lane $lanes {
+    set path [get_full_name $lane]
+    set loads [get_pins -quiet -of_objects [get_nets -quiet $path/core_clk] -filter "direction == input"]
+    set times {}
+    foreach load $loads {
+        set arrival [get_property $load arrival_max_rise]
+        if {[string is double -strict $arrival] && abs($arrival) < 1e6} { lappend times $arrival }
+    }
+    if {![llength $times]} { fail "$corner: no clock arrival at the loads of $path/core_clk" }
+    lappend pin_arrivals [list [tcl::mathfunc::min {*}$times] $path/core_clk]
+}
+
+set part [open $report_dir/arrivals.$corner.csv w]
+puts $part [::csv::join {level instance pin arrival_ns}]
+foreach entry [concat $arrivals $pin_arrivals] {
+    lassign $entry arrival name
+    regexp {^(.*)/([^/]+)$} $name -> instance pin
+    set level [expr {[regexp {^u_lane\d+/} $instance] ? "xtc_lane" : "xtc_top"}]
+    puts $part [::csv::join [list $level $instance $pin [format %.4f $arrival]]]
+}
+close $part
 
 foreach entry [lrange $arrivals end-2 end] { puts [format "latest   %s %8.3f %s" $corner {*}$entry] }
 foreach entry [lrange $arrivals 0 2]       { puts [format "earliest %s %8.3f %s" $corner {*}$entry] }
