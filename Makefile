@@ -67,7 +67,7 @@ STAGES_xtc_top  := \
 DEF_STAGES := 1_floorplan 2_2_chains 2_place
 
 .PHONY: all synth-lane place-lane synth-top place-top ci ci-function ci-flow ci-early early-defs \
-        route-lane route-top gds-lane gds-top views-lane signoff-lane signoff-top signoff own-checks flat-timing clock-report hold-area floorplan-checks own-check-faults pin-orders handoff clean-lane clean-top FORCE
+        route-lane route-top gds-lane gds-top views-lane signoff-lane signoff-top signoff own-checks flat-timing clock-report budgets hold-area floorplan-checks own-check-faults pin-orders handoff clean-lane clean-top FORCE
 
 all: place-lane place-top
 
@@ -222,13 +222,15 @@ TIMER ?= sta
 
 signoff: signoff-lane signoff-top own-checks
 
-own-checks: flat-timing clock-report hold-area floorplan-checks xsim scan-sim
+own-checks: flat-timing clock-report budgets hold-area floorplan-checks xsim scan-sim
 
-flat-timing clock-report: signoff-lane signoff-top
+flat-timing clock-report budgets: signoff-lane signoff-top
 flat-timing:
 	$(TIMER) -no_init -exit scripts/flat_timing.tcl
 clock-report:
 	$(TIMER) -no_init -exit scripts/clock_report.tcl
+budgets:
+	$(TIMER) -no_init -exit scripts/check_budgets.tcl
 
 hold-area: $(BUILD)/xtc_lane/final.v $(BUILD)/xtc_top/final.v
 	$(PYTHON) scripts/hold_buffer_area.py --top $(BUILD)/xtc_top/final.v --lane $(BUILD)/xtc_lane/final.v
@@ -247,6 +249,7 @@ $(BUILD)/%/pin_order.csv: $(BUILD)/%/final.def scripts/pin_order.py
 own-check-faults: xsim-bad scan-sim-cut
 	$(MAKE) -C tests/cases/bad_timing_inputs TIMER=$(TIMER)
 	$(MAKE) -C tests/cases/bad_floorplan
+	$(MAKE) -C tests/cases/bad_budgets TIMER=$(TIMER)
 
 # =============================================================================
 # Clock tree, routing and finish

@@ -419,6 +419,13 @@ proved by the lane's own run on the same GDS.
 
 The items that stay open for the hand-off are listed below.
 
+- The lane's input budget is missed at two instances (run 011): the top's
+  ``bc_valid`` reaches lanes 0 and 3 6.332 and 6.540 ns after the lane's
+  mean clock, against 6.0 ns. Flat setup holds +3.32 ns on that path, so
+  the block meets timing, but the budget that every lane instance was signed
+  off against is broken there until the top bounds its own part. Every other
+  port and clock budget holds at every instance.
+
 - The top's abstract and Liberty views (``make handoff``) were checked only
   by the project's own parsers when written; no design has read them back.
 - The top's SRAM clock lead (0.30 ns at the tree stage) is wider than its

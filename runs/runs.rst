@@ -33,4 +33,5 @@ run    level       stage reached    WNS     TNS     hold    overflow  DRC    are
 010    xtc_lane    whole, of record +0.628  0.00    +0.127  none      0      402,075       010_closing_signoff.rst
 010    xtc_top     whole, of record +1.250  0.00    +0.138  none      0      729,821       010_closing_signoff.rst
 010    both        flat, own checks +0.664  0.00    +0.108  none      0      -             010_closing_signoff.rst
+011    both        budgets (fail)   -       -       -       -         -      -             011_budgets.rst
 =====  ==========  ===============  ======  ======  ======  ========  =====  ============  ==========================

@@ -9,10 +9,15 @@ hardened lane partition `xtc_lane`, with 11 SRAM macros in all.
 
 ![top layout: four lanes along the north, the strip with the history SRAMs along the south](runs/xtc_top.png)
 
-**Status: signed off.** `make -k signoff SIGNOFF_FLAGS=--record` on a clean
-checkout of commit 5f73c9d (run 010, 126 minutes) gave SIGNOFF PASS for the
-lane `xtc_lane` (29 checks) and for the top `xtc_top` (30 checks), and every
-one of the project's own checks passed. Nothing stands in `signoff/pending`.
+**Status: SIGNOFF PASS at both levels, one own check open.**
+`make -k signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit 5f73c9d
+(run 010, 126 minutes) gave SIGNOFF PASS for the lane `xtc_lane` (29 checks)
+and for the top `xtc_top` (30 checks), and every own check of that commit
+passed. The lane budget check added since (`make budgets`, run 011) fails on
+the same layouts: the top's `bc_valid` reaches lanes 0 and 3 6.332 and 6.540 ns after
+the lane's mean clock, against the lane's input budget of 6.0 ns, although
+flat setup on that path holds +3.32 ns. It stands in `signoff/pending`, so the
+block is not released yet.
 
 ## Targets and results
 
@@ -25,6 +30,7 @@ produced it; the records are in `runs/`, with the run table in
 |---|---|---|---|
 | core clock 11.428 ns, lane | setup and hold met, extracted, both corners | setup +0.628 ns, hold +0.127 ns (sign-off) | 010 |
 | core clock 11.428 ns, top | setup and hold met, extracted, both corners | setup +1.250 ns, hold +0.138 ns (sign-off, lanes by their views) | 010 |
+| lane port and clock budgets, each instance | inputs at most 6.0 ns after the lane mean, returns within 6.0 ns, clock pins 2.0 ns within 0.05 ns | **input missed at u_lane0 and u_lane3** (bc_valid 6.332 and 6.540 ns); returns, clock pins (2.065 to 2.084 ns) and latencies met | 011 |
 | flat setup and hold, both levels | met at both corners, both modes | func setup +0.664 ns, hold +0.108 ns; shift setup +3.333 ns, hold +0.108 ns (own script) | 010 |
 | flat core-clock insertion | at most 5.1 ns | 3.574 ns slow, 1.587 ns fast | 010 |
 | skew over flops and SRAM clock pins | at most 0.7 ns (aim 0.65 ns) | 0.557 ns slow, 0.320 ns fast | 010 |
@@ -61,6 +67,8 @@ sign-off command `signoff` is also required.
 | `make place-lane`, `make place-top` | floorplan, macros, pins, grid, scan, placement |
 | `make -k signoff` | every level from a clean checkout to GDS, then sign-off and the project's own checks; `SIGNOFF_FLAGS=--record` makes the sign-off runs those of record, which write `runs/signoff.csv` |
 | `make pin-orders` | the signal pin order of each level for the hand-off |
+| `make handoff` | every hand-off view of both levels from the routed databases into `build/handoff/`, with a manifest |
+| `make budgets`, `make clock-report` | the lane's port and clock budgets at each instance, and the flat clock arrivals by group |
 | `make xsim`, `make scan-sim` | four-state run with the SRAMs unknown, and a scan shift through all 13 chains |
 
 `build/` holds every result and is never committed.
