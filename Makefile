@@ -102,11 +102,14 @@ $(eval $(call synth_rules,xtc_top))
 # Layout
 # =============================================================================
 
-# The key of a stage holds its input database, its scripts, the level's
-# settings and constraints, and the block views that it reads.
+# The key of a stage holds its input database, its scripts and those that
+# every stage may source, the level's settings and constraints, and the block
+# views that it reads.
+FLOW_SHARED := flow/setup.tcl flow/corners.tcl flow/report.tcl flow/checks.tcl flow/lane_budgets.tcl
+
 define stage_rules
 $(BUILD)/$(1)/keys/$(2).key: $(BUILD)/$(1)/$(4).$(if $(filter synth,$(4)),v,odb) $$(VIEWS_$(1)) FORCE
-	@$(KEY) $$@ $$< flow/$(3).tcl $$(wildcard flow/$(3)_$(1).tcl) flow/setup.tcl flow/$(1).tcl \
+	@$(KEY) $$@ $$< flow/$(3).tcl $$(wildcard flow/$(3)_$(1).tcl) $(FLOW_SHARED) flow/$(1).tcl \
 	  $$(SDC_$(1)) $$(wildcard constraints/$(1).common.sdc) $$(VIEWS_$(1)) tools/tools.mk
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/keys/$(2).key

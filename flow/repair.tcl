@@ -28,6 +28,13 @@ buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 
+# The top bounds its own part of every lane input to the lane's budget.
+if {[info exists lane_input_budget]} {
+  source [file dirname [info script]]/lane_budgets.tcl
+  bound_lane_inputs
+  report_lane_inputs cts_bounds
+}
+
 # SRAM inputs ask for more hold than the flip-flops' own checks show, so hold
 # is repaired with a margin at both corners.
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
@@ -43,6 +50,9 @@ global_connect
 
 estimate_parasitics -placement
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+if {[info exists lane_input_budget]} {
+  report_lane_inputs cts
+}
 report_checks -path_delay max -scenes slow -format full_clock_expanded -digits 3
 report_checks -path_delay min -scenes fast -format full_clock_expanded -digits 3
 stage_figures cts

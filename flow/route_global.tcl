@@ -45,6 +45,13 @@ check_antennas -report_file $build/logs/4_1_antennas.rpt
 # =============================================================================
 
 estimate_parasitics -global_routing
+
+# The top bounds its own part of every lane input to the lane's budget.
+if {[info exists lane_input_budget]} {
+  source [file dirname [info script]]/lane_budgets.tcl
+  bound_lane_inputs
+  report_lane_inputs global
+}
 stage_figures global
 
 # A miss here is repaired on the global routes, and the touched nets are
@@ -58,6 +65,9 @@ if {[worst_slack -max -scene slow] < 0 || [worst_slack -min -scene slow] < 0 || 
   global_connect
   estimate_parasitics -global_routing
   stage_figures global_repaired
+  if {[info exists lane_input_budget]} {
+    report_lane_inputs global_repaired
+  }
 }
 
 report_checks -path_delay max -scenes slow -format full_clock_expanded -digits 3

@@ -111,6 +111,13 @@ set clock_flop_ceiling  0.13
 set setup_margin     0.10
 set hold_margin      0.15
 
+# The top's own part of each lane input (Crewel-XTC specification, section
+# 7.2): the input budget after the lane's flip-flops, which the top places at
+# the lane clock pin plus the lower edge of the lane's tree latency budget
+# (1.50 - 0.15 ns). Repair before routing works to these bounds.
+set lane_input_budget 6.0
+set lane_tree_floor   1.35
+
 # Hold repaired again on the routed and extracted wires
 set eco_hold_margin  0.06
 
