@@ -45,7 +45,8 @@ timing                 L_slow.lib, L_typ.lib,          one cell, one corner a fi
                        L_fast.lib
 routed netlist         L.v                             fill cells left out
 parasitics             L_slow.spef, L_typ.spef,        sign-off's extraction with the kit's
-                       L_fast.spef                     rules (nominal, the same at each corner)
+                       L_fast.spef                     rules, the corner's capacitance scale
+                                                       in the header's C_UNIT
 constraints            L.func.sdc, L.shift.sdc         each mode on its own, sourcing nothing
 pin order              L_pin_order.csv                 every signal pin with its edge, layer and
                                                        place
@@ -54,12 +55,19 @@ manifest               manifest.txt                    each file's SHA-256 and s
 =====================  ==============================  =========================================
 
 The sign-off timing of both levels scales the extracted capacitance by 1.12 at
-the slow corner and 0.88 at the fast one. The SPEF files carry the nominal
-extraction, so a chip timing run that reads them should apply the same
-scaling. The written constraints keep each port delay on the register clock
-pin nearest the mean clock arrival (``-reference_pin``), chosen at the slow
-corner, so another timer can read them without the sign-off command's
-helper. The flow's own files (``build/L/final.v``, ``final.def``,
+the slow corner and 0.88 at the fast one. The SPEF files carry the same
+nominal values at each corner and that scale as their capacitance unit
+(``*C_UNIT 1.12 PF`` at slow, ``1 PF`` at typical, ``0.88 PF`` at fast), so a
+timer that honours the header's unit, as OpenSTA does, times them as sign-off
+does; one that ignores it must apply the scale itself. The project's flat
+checks read these files as they are.
+
+The written constraints keep each port delay on the register clock pin
+nearest the mean clock arrival (``-reference_pin``), chosen at the slow
+corner, so another timer can read them without the sign-off command's helper.
+The project's flat timing, clock report and budget check time both levels
+from this set: the two routed netlists, the SPEF files and the top's
+stand-alone constraints of each mode (``scripts/flat_inputs.tcl``). The flow's own files (``build/L/final.v``, ``final.def``,
 ``final.spef`` and ``final.sdc``) stay where the flow writes them.
 
 2.2 Corners

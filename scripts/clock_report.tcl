@@ -148,17 +148,15 @@ if {![info exists ::env(XTC_CLOCK_CORNER)]} {
 set corner $::env(XTC_CLOCK_CORNER)
 
 set kit          $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set top_netlist  [setting XTC_TOP_NETLIST  build/xtc_top/final.v]
-set lane_netlist [setting XTC_LANE_NETLIST build/xtc_lane/final.v]
-set top_spef     [setting XTC_TOP_PARASITICS  build/signoff/xtc_top/parasitics]/$corner.spef
-set lane_spef    [setting XTC_LANE_PARASITICS build/signoff/xtc_lane/parasitics]/$corner.spef
+set mode func
+source [file join [file dirname [info script]] flat_inputs.tcl]
 set sram_corner  [string map {m40C m55C} $corner]
 
 set libraries [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib]
 foreach sram {RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_1024x16_c2_bm_bist} {
     lappend libraries $kit/sg13g2_sram/lib/${sram}_$sram_corner.lib
 }
-foreach file [concat $libraries $top_netlist $lane_netlist $top_spef $lane_spef] {
+foreach file [concat $libraries $top_netlist $lane_netlist $top_spef $lane_spef $top_sdc] {
     if {![file readable $file]} { fail "$corner: missing $file" }
 }
 
@@ -189,7 +187,7 @@ foreach lane $lanes {
 # Functional constraints after the clock tree. Derates are removed because
 # insertion and skew are the tree's own figures at each corner.
 set ::clock_tree_built 1
-source constraints/xtc_top.func.sdc
+if {[catch {source $top_sdc} message]} { fail "$corner: $top_sdc: $message" }
 set_propagated_clock [all_clocks]
 unset_timing_derate
 

@@ -58,17 +58,14 @@ if {![info exists ::env(XTC_FLAT_RUN)]} {
 lassign $::env(XTC_FLAT_RUN) mode corner
 
 set kit          $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set top_netlist  [setting XTC_TOP_NETLIST  build/xtc_top/final.v]
-set lane_netlist [setting XTC_LANE_NETLIST build/xtc_lane/final.v]
-set top_spef     [setting XTC_TOP_PARASITICS  build/signoff/xtc_top/parasitics]/$corner.spef
-set lane_spef    [setting XTC_LANE_PARASITICS build/signoff/xtc_lane/parasitics]/$corner.spef
+source [file join [file dirname [info script]] flat_inputs.tcl]
 set sram_corner  [string map {m40C m55C} $corner]
 
 set libraries [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib]
 foreach sram {RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_1024x16_c2_bm_bist} {
     lappend libraries $kit/sg13g2_sram/lib/${sram}_$sram_corner.lib
 }
-foreach file [concat $libraries $top_netlist $lane_netlist $top_spef $lane_spef] {
+foreach file [concat $libraries $top_netlist $lane_netlist $top_spef $lane_spef $top_sdc] {
     if {![file readable $file]} { fail "$mode $corner: missing $file" }
 }
 
@@ -99,7 +96,7 @@ foreach lane $lanes {
 
 # Constraints after the clock tree
 set ::clock_tree_built 1
-source constraints/xtc_top.$mode.sdc
+if {[catch {source $top_sdc} message]} { fail "$mode $corner: $top_sdc: $message" }
 set_propagated_clock [all_clocks]
 
 # Every loaded net must carry parasitics.

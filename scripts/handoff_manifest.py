@@ -36,6 +36,17 @@ def git(*arguments):
 # Contents by kind of view
 # =============================================================================
 
+def describe_spef(path):
+    """The capacitance unit of a SPEF header, which carries the corner's scale."""
+    with open(path, encoding="utf-8", errors="replace") as handle:
+        for number, line in enumerate(handle):
+            if line.startswith("*C_UNIT"):
+                return "capacitance unit " + " ".join(line.split()[1:])
+            if number > 200 or line.startswith("*D_NET"):
+                break
+    sys.exit(f"handoff_manifest.py: {path}: no *C_UNIT in the header")
+
+
 def describe_lef(text):
     obstructions = []
     supplies = {}
@@ -86,7 +97,7 @@ def describe(path, level):
         return describe_lib(path.read_text())
     if suffix == ".spef":
         corner = path.stem[len(level) + 1:]
-        return f"sign-off's extraction at {EXTRACTION_CORNERS[corner]}, the kit's rules, nominal"
+        return f"sign-off's extraction at {EXTRACTION_CORNERS[corner]}, the kit's rules, {describe_spef(path)}"
     if suffix == ".sdc":
         lines = [line for line in path.read_text().splitlines() if line and not line.startswith("#")]
         return f"{path.stem.split('.')[-1]} mode constraints, {len(lines)} commands, stand alone"
@@ -140,9 +151,10 @@ def main():
 
     lines += [
         "",
-        "The SPEF files are sign-off's own extraction of each corner with the kit's",
-        "rules at nominal values. Sign-off's timing scales their capacitance by 1.12",
-        "at the slow corner and by 0.88 at the fast corner.",
+        "The SPEF files are sign-off's own extraction with the kit's rules, the same",
+        "nominal values at each corner, and the corner's capacitance scale in the",
+        "header's C_UNIT (1.12 PF at slow, 1 at typical, 0.88 at fast), so a reader",
+        "that honours the unit times them as sign-off does.",
         "",
     ]
 
