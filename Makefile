@@ -67,7 +67,7 @@ STAGES_xtc_top  := \
 DEF_STAGES := 1_floorplan 2_2_chains 2_place
 
 .PHONY: all synth-lane place-lane synth-top place-top ci ci-function ci-flow ci-early early-defs \
-        route-lane route-top gds-lane gds-top views-lane signoff-lane signoff-top signoff own-checks flat-timing clock-report budgets hold-area floorplan-checks own-check-faults pin-orders handoff clean-lane clean-top FORCE
+        route-lane route-top gds-lane gds-top views-lane signoff-lane signoff-top signoff own-checks flat-timing clock-report budgets views-check hold-area floorplan-checks own-check-faults pin-orders handoff clean-lane clean-top FORCE
 
 all: place-lane place-top
 
@@ -225,15 +225,22 @@ TIMER ?= sta
 
 signoff: signoff-lane signoff-top own-checks
 
-own-checks: flat-timing clock-report budgets hold-area floorplan-checks xsim scan-sim
+own-checks: flat-timing clock-report budgets views-check hold-area floorplan-checks xsim scan-sim
 
-flat-timing clock-report budgets: signoff-lane signoff-top
+# The flat checks time the hand-off set: both routed netlists, sign-off's
+# parasitics and the top's stand-alone constraints (scripts/flat_inputs.tcl).
+flat-timing clock-report budgets: signoff-lane signoff-top handoff
 flat-timing:
 	$(TIMER) -no_init -exit scripts/flat_timing.tcl
 clock-report:
 	$(TIMER) -no_init -exit scripts/clock_report.tcl
 budgets:
 	$(TIMER) -no_init -exit scripts/check_budgets.tcl
+
+# The hand-off views of each level agree on their pins, each timing view is of
+# its own corner, and each reads back into the timer under a one-cell wrapper.
+views-check: handoff
+	$(PYTHON) scripts/check_views.py $(HANDOFF) --timer $(TIMER) --work $(BUILD)/views_check
 
 hold-area: $(BUILD)/xtc_lane/final.v $(BUILD)/xtc_top/final.v
 	$(PYTHON) scripts/hold_buffer_area.py --top $(BUILD)/xtc_top/final.v --lane $(BUILD)/xtc_lane/final.v
@@ -253,6 +260,7 @@ own-check-faults: xsim-bad scan-sim-cut
 	$(MAKE) -C tests/cases/bad_timing_inputs TIMER=$(TIMER)
 	$(MAKE) -C tests/cases/bad_floorplan
 	$(MAKE) -C tests/cases/bad_budgets TIMER=$(TIMER)
+	$(MAKE) -C tests/cases/bad_views TIMER=$(TIMER)
 
 # =============================================================================
 # Clock tree, routing and finish
