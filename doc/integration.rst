@@ -427,15 +427,19 @@ proved by the lane's own run on the same GDS.
 
 The items that stay open for the hand-off are listed below.
 
-- The lane's input budget is missed at two instances (run 011): the top's
-  ``bc_valid`` reaches lanes 0 and 3 6.332 and 6.540 ns after the lane's
-  mean clock, against 6.0 ns. Flat setup holds +3.32 ns on that path, so
-  the block meets timing, but the budget that every lane instance was signed
-  off against is broken there until the top bounds its own part. Every other
-  port and clock budget holds at every instance.
+- The lane's input budget was missed at two instances on the run 010
+  layouts (run 011): ``bc_valid`` reached lanes 0 and 3 6.332 and 6.540 ns
+  after the lane's mean clock, against 6.0 ns. The top's flow now bounds its
+  own part of every lane input (``flow/lane_budgets.tcl``); on the rebuilt
+  top every budget holds at every instance (run 012: inputs at most
+  4.899 ns, input minimum +0.078 ns, returns at most 3.534 ns), but that
+  layout has had sign-off's timing only, not a whole sign-off run.
 
-- The top's abstract and Liberty views (``make handoff``) were checked only
-  by the project's own parsers when written; no design has read them back.
+- The hand-off views are checked by ``make views-check``: pins of LEF,
+  Liberty, netlist and pin order agree, each Liberty is of its own corner
+  with clock-to-output fast < typical < slow, and each is read back and timed
+  under a one-cell wrapper (passed on the run 010 set). No chip-level design
+  has read the top's abstract into a floorplan.
 - The top's SRAM clock lead (0.30 ns at the tree stage) is wider than its
   read path needs in run 009's placement (+1.190 ns of slack); the
   specification, section 5.3, gives why it is kept.

@@ -34,4 +34,6 @@ run    level       stage reached    WNS     TNS     hold    overflow  DRC    are
 010    xtc_top     whole, of record +1.250  0.00    +0.138  none      0      729,821       010_closing_signoff.rst
 010    both        flat, own checks +0.664  0.00    +0.108  none      0      -             010_closing_signoff.rst
 011    both        budgets (fail)   -       -       -       -         -      -             011_budgets.rst
+012    xtc_top     timing, sign-off +1.252  0.00    +0.132  none      -      730,320       012_lane_input_bounds.rst
+012    both        flat, budgets    +0.664  0.00    +0.108  none      -      -             012_lane_input_bounds.rst
 =====  ==========  ===============  ======  ======  ======  ========  =====  ============  ==========================

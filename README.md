@@ -9,15 +9,18 @@ hardened lane partition `xtc_lane`, with 11 SRAM macros in all.
 
 ![top layout: four lanes along the north, the strip with the history SRAMs along the south](runs/xtc_top.png)
 
-**Status: SIGNOFF PASS at both levels, one own check open.**
+**Status: SIGNOFF PASS at both levels (run 010); not released.**
 `make -k signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit 5f73c9d
 (run 010, 126 minutes) gave SIGNOFF PASS for the lane `xtc_lane` (29 checks)
 and for the top `xtc_top` (30 checks), and every own check of that commit
-passed. The lane budget check added since (`make budgets`, run 011) fails on
-the same layouts: the top's `bc_valid` reaches lanes 0 and 3 6.332 and 6.540 ns after
-the lane's mean clock, against the lane's input budget of 6.0 ns, although
-flat setup on that path holds +3.32 ns. It stands in `signoff/pending`, so the
-block is not released yet.
+passed. The lane budget check added since (run 011) found the top's
+`bc_valid` 6.332 and 6.540 ns after the lanes' mean clock at lanes 0 and 3,
+against 6.0 ns. The top's flow now bounds its own part of every lane input
+(commit d8c9345); on the rebuilt top (run 012) the budget check passes 33 of
+33 (worst input 4.899 ns), flat timing and the clock report pass, and
+sign-off's timing of the top passes (setup +1.252, hold +0.132 ns), but that
+layout has no whole sign-off run yet. Release 1.0 (a whole sign-off and the
+hand-off from a clean checkout) has not been run.
 
 ## Targets and results
 
@@ -30,7 +33,7 @@ produced it; the records are in `runs/`, with the run table in
 |---|---|---|---|
 | core clock 11.428 ns, lane | setup and hold met, extracted, both corners | setup +0.628 ns, hold +0.127 ns (sign-off) | 010 |
 | core clock 11.428 ns, top | setup and hold met, extracted, both corners | setup +1.250 ns, hold +0.138 ns (sign-off, lanes by their views) | 010 |
-| lane port and clock budgets, each instance | inputs at most 6.0 ns after the lane mean, returns within 6.0 ns, clock pins 2.0 ns within 0.05 ns | **input missed at u_lane0 and u_lane3** (bc_valid 6.332 and 6.540 ns); returns, clock pins (2.065 to 2.084 ns) and latencies met | 011 |
+| lane port and clock budgets, each instance | inputs at most 6.0 ns after the lane mean, returns within 6.0 ns, clock pins 2.0 ns within 0.05 ns | met at every instance on the rebuilt top: inputs at most 4.899 ns, input minimum +0.078 ns, returns at most 3.534 ns, clock pins 2.082 to 2.098 ns (within 0.016 ns); run 011 on the run 010 layouts missed bc_valid at u_lane0 and u_lane3 (6.332, 6.540 ns) | 012 |
 | flat setup and hold, both levels | met at both corners, both modes | func setup +0.664 ns, hold +0.108 ns; shift setup +3.333 ns, hold +0.108 ns (own script) | 010 |
 | flat core-clock insertion | at most 5.1 ns | 3.574 ns slow, 1.587 ns fast | 010 |
 | skew over flops and SRAM clock pins | at most 0.7 ns (aim 0.65 ns) | 0.557 ns slow, 0.320 ns fast | 010 |
@@ -69,6 +72,7 @@ sign-off command `signoff` is also required.
 | `make pin-orders` | the signal pin order of each level for the hand-off |
 | `make handoff` | every hand-off view of both levels from the routed databases into `build/handoff/`, with a manifest |
 | `make budgets`, `make clock-report` | the lane's port and clock budgets at each instance, and the flat clock arrivals by group |
+| `make views-check` | the hand-off views of each level agree on their pins, each timing view is of its own corner, and each reads back into the timer |
 | `make xsim`, `make scan-sim` | four-state run with the SRAMs unknown, and a scan shift through all 13 chains |
 
 `build/` holds every result and is never committed.
