@@ -67,7 +67,7 @@ STAGES_xtc_top  := \
 DEF_STAGES := 1_floorplan 2_2_chains 2_place
 
 .PHONY: all synth-lane place-lane synth-top place-top ci ci-function ci-flow ci-early early-defs \
-        route-lane route-top gds-lane gds-top views-lane signoff-lane signoff-top signoff own-checks flat-timing clock-report budgets views-check hold-area floorplan-checks own-check-faults pin-orders handoff clean-lane clean-top FORCE
+        route-lane route-top gds-lane gds-top views-lane signoff-lane signoff-top signoff release-check own-checks flat-timing clock-report budgets views-check hold-area floorplan-checks own-check-faults pin-orders handoff clean-lane clean-top FORCE
 
 all: place-lane place-top
 
@@ -227,6 +227,9 @@ signoff: signoff-lane signoff-top own-checks
 
 own-checks: flat-timing clock-report budgets views-check hold-area floorplan-checks xsim scan-sim
 
+release-check:
+	$(MAKE) signoff-lane signoff-top SIGNOFF_FLAGS=--release
+
 # The flat checks time the hand-off set: both routed netlists, sign-off's
 # parasitics and the top's stand-alone constraints (scripts/flat_inputs.tcl).
 flat-timing clock-report budgets: signoff-lane signoff-top handoff
@@ -325,7 +328,11 @@ views-lane: $(LANE)/xtc_lane.lef $(foreach corner,$(LANE_VIEW_CORNERS),$(LANE)/x
 # =============================================================================
 
 # A whole run takes four cores, and runs alone. SIGNOFF_FLAGS=--record makes
-# it the run of record, which writes its row of runs/signoff.csv.
+# it the run of record, which writes its row of runs/signoff.csv. A release
+# is two steps on one build: 'make -k signoff SIGNOFF_FLAGS=--record', then
+# 'make release-check', which runs both levels again under the release bars
+# (--release), comparing each figure with that record; the sign-off command
+# refuses the two flags in one run.
 SIGNOFF_FLAGS ?=
 signoff-lane: SIGNOFF_CORES := 4
 signoff-lane: gds-lane views-lane
