@@ -16,10 +16,10 @@ partition ``xtc_lane`` and 11 SRAM macros. The chip places and wires
 layout and timing are built on them and a chip-level flat timing run reads
 them.
 
-Both levels are signed off (run 010). The hand-off views come from the signed-off
-routed database of each level, and the items still open are listed in
-section 9. The
-function, pipeline and floorplan are given in Crewel-XTC specification, and the
+This is Release 1.0 (run 013, commit 8cf9a25): both levels are signed off,
+and the hand-off views come from the routed database of each level that the
+release run's sign-off passed. The items still open are listed in section 9.
+The function, pipeline and floorplan are given in Crewel-XTC specification, and the
 behaviour at the ports and registers in Crewel-XTC interface.
 
 2 Views
@@ -167,10 +167,12 @@ following table.
 ======  =====  ============================================  =================
 level   share  static drop, workload power                   source
 ======  =====  ============================================  =================
-top     1.5%   0.42% (5.04 mV) at 113.94 mW for the block,   sign-off, run 010
-               fed at the 52 VDD and 54 VSS strap ends
-lane    1.5%   0.026% (0.31 mV) at 20.95 mW a lane, fed at   sign-off, run 010
-               its 39 TopMetal1 pins of each net
+top     1.5%   0.38% (4.55 mV) on VDD, 0.33% (3.94 mV) on    sign-off, run 013
+               VSS, at 113.96 mW for the block, fed at the
+               52 VDD and 54 VSS strap ends
+lane    1.5%   0.026% (0.31 mV) on VSS, 0.021% on VDD, at    sign-off, run 013
+               20.95 mW a lane, fed at its 39 TopMetal1
+               pins of each net
 ======  =====  ============================================  =================
 
 Both shares count from the strap ends, so the chip's own drop up to those
@@ -210,11 +212,29 @@ pins at the early edge of its flip-flops; the top's history SRAMs need about
 0.2 ns for a read path that crosses 0.9 ns of wire to the strip centre. The
 SRAM data inputs' hold is met by hold repair, not by the lead.
 
-Measured flat at the slow corner, without derates, in run 009 (the project's
-clock report on sign-off's extracted parasitics of both levels): top
-flip-flops 3.253 to 3.512 ns, lane flip-flops 3.393 to 3.574 ns, lane SRAM
-pins 3.362 to 3.394 ns, top SRAM pins 3.016 to 3.093 ns; insertion 3.574 ns
-and skew 0.557 ns (0.320 ns at the fast corner).
+The flat arrivals of the release run are given in the following table
+(run 013: ``make clock-report``, the project's clock report on the hand-off
+netlists and sign-off's extracted parasitics of both levels, without
+derates; ns from ``core_clk``).
+
+====================  =====  ====================  ====================
+group                 sinks  slow min, mean, max   fast min, mean, max
+====================  =====  ====================  ====================
+top flip-flops        6,788  3.240, 3.364, 3.491   1.381, 1.443, 1.542
+u_lane0 flip-flops    2,956  3.441, 3.540, 3.600   1.503, 1.550, 1.573
+u_lane1 flip-flops    2,956  3.423, 3.521, 3.581   1.524, 1.571, 1.594
+u_lane2 flip-flops    2,956  3.428, 3.527, 3.587   1.499, 1.546, 1.569
+u_lane3 flip-flops    2,956  3.416, 3.514, 3.574   1.486, 1.532, 1.555
+lane clock pins       4      2.082 to 2.098        0.920 to 0.959
+lane SRAM clock pins  8      3.385 to 3.420        1.484 to 1.538
+top SRAM clock pins   3      3.022 to 3.095        1.270 to 1.276
+all 18,623 sinks      -      insertion 3.600,      insertion 1.594,
+                             skew 0.578            skew 0.324
+====================  =====  ====================  ====================
+
+The whole table, with every sink, is written to
+``build/clock_report/arrivals.csv``; ``runs/013_release_1_0.rst`` holds
+the summary.
 
 4.2 Partition clock budget
 --------------------------
@@ -234,14 +254,20 @@ lane SRAM clock pins    about 1.4 ns, at the early  specification, section 5.3
 
 In run 009 the routed lane's flip-flops arrive 1.420 to 1.581 ns after its
 clock pin (mean 1.519 ns), and its two SRAM clock pins 1.376 to 1.392 ns, at
-the slow corner with the flow's extraction, derates included.
+the slow corner with the flow's extraction, derates included; the lane's
+layout is the same in runs 009 to 013. Flat, in the release run (run 013,
+``make budgets``, sign-off's parasitics without derates), each instance's
+flip-flop mean is 1.423 to 1.445 ns behind its clock pin, within the budget
+of 1.35 to 1.65 ns, and its SRAM clock pins 1.294 to 1.315 ns, within 0.15 ns
+ahead of that mean, at all four instances.
 
 The top reads the lane's tree latency from the lane's slow timing view and
 sets the four lane clock pins to the flip-flops' mean less that latency. A new
 lane view therefore moves the lane pins with it, and the top's tree must be
 rebuilt with the view. The view's latency (1.433 ns in run 009) is shorter
-than the lane's flip-flop mean, so the lanes' flip-flops sit about 0.13 ns
-after the top's.
+than the lane's flip-flop mean, so the lanes' flip-flops sit after the
+top's: their flat means are 0.15 to 0.18 ns after the top flip-flops' mean
+in run 013 (3.514 to 3.540 ns against 3.364 ns).
 
 4.3 Ring clock and shift
 ------------------------
@@ -301,6 +327,24 @@ core_rst_n              in     6.0       none      maximum delay from the pin,
 every port, shift       both   20.0      0.0       the top's 10 ns and up to
                                                    10 ns of its wire
 ======================  =====  ========  ========  ===============================
+
+The project's budget check (``make budgets``) times the flat design of the
+release run, at the slow corner for the maxima and the fast corner for the
+minima, from the lanes' mean register clock, and checks every lane input and
+return path at each instance. Its worst figures in the release run (run 013,
+``BUDGET PASS``, 33 of 33 budgets) are given in the following table.
+
+========  =====================  =======================  =================  =================
+instance  input max (6.0)        input min (0.0)          return max (6.0)   return min (0.0)
+========  =====================  =======================  =================  =================
+u_lane0   4.899 bc_upd_data[96]  0.078 bc_coef_wdata[27]  1.751 rt_coef_ack  0.182 rt_data[16]
+u_lane1   3.957 bc_upd_data[75]  0.112 bc_upd_sign[0]     1.654 rt_coef_ack  0.209 rt_data[11]
+u_lane2   3.973 bc_coef_tone[5]  0.145 bc_upd_sign[0]     2.333 rt_skip      0.194 rt_data[15]
+u_lane3   4.756 bc_coef_tone[5]  0.221 bc_upd_data[106]   3.534 rt_skip      0.211 rt_data[15]
+========  =====================  =======================  =================  =================
+
+Figures are in ns, with the worst pin of each. The lane clock pins arrive
+within 0.016 ns of each other (limit 0.05 ns).
 
 6 Resets
 ========
@@ -402,50 +446,76 @@ gds-top           top GDS, with the lane and SRAM layouts merged, and picture
 signoff-top       sign-off of the top
 ci                testbench, coverage and mutants, the lane through placement
                   with equivalence and floorplan check, early sign-off runs
+pin-orders        the signal pin order of each level
+handoff           every hand-off view of both levels into ``build/handoff/``,
+                  with the manifest
+flat-timing       flat setup and hold of both levels in both modes at both
+                  corners, from the hand-off set
+clock-report      the arrival at every core-domain flip-flop and SRAM clock
+                  pin, with a summary by group
+budgets           the lane's port and clock budgets at each of the four
+                  instances
+views-check       the hand-off views of each level agree on their pins, each
+                  timing view is of its own corner and reads back into a timer
+hold-area         hold-buffer share of the flat cell area
 xsim              four-state runs of the top's testbench with the SRAMs unknown
 scan-sim          shift through all 13 chains of both levels' stitched netlists
 signoff           every level from a clean checkout to GDS, sign-off and the
                   project's own checks
+release-check     both sign-offs again under the release bars, against the
+                  record that ``make -k signoff SIGNOFF_FLAGS=--record`` wrote
 ================  ===============================================================
 
 9.2 Sign-off and open items
 ---------------------------
 
-Both levels are signed off. Run 010, ``make -k signoff
-SIGNOFF_FLAGS=--record`` on a clean checkout of commit 5f73c9d, gave SIGNOFF
-PASS for ``xtc_lane`` (29 checks) and ``xtc_top`` (30 checks), and the
-project's own checks passed: flat timing in both modes at both corners,
-clock insertion and skew, hold-buffer area, floorplan and scan targets,
-four-state simulation and scan shift. Their rows are in ``runs/signoff.csv``,
-and ``signoff/pending`` is empty.
+Release 1.0 is run 013, from a clean checkout of commit 8cf9a25 with an
+empty build folder, in two steps, each level run one at a time:
+
+1. ``make -k signoff SIGNOFF_FLAGS=--record`` built both levels from their
+   sources to GDS, gave SIGNOFF PASS for ``xtc_lane`` (29 checks) and
+   ``xtc_top`` (30 checks) with each level's figures written to
+   ``runs/signoff.csv``, and passed every own check: flat timing in both
+   modes at both corners, the clock report, the lane budgets at each
+   instance, the hand-off views, hold-buffer area, floorplan and scan
+   targets, four-state simulation and scan shift. ``make handoff`` then
+   wrote the hand-off set (24 views and the manifest).
+2. ``make -k signoff-lane signoff-top SIGNOFF_FLAGS=--release`` (what
+   ``make release-check`` runs) ran both sign-offs again on the same
+   databases under the release bars, which compare each figure with the
+   record of step 1 and allow no open item.
+
+``signoff/pending`` is empty. The verdict lines, the own checks and the
+manifest's summary are in ``runs/013_release_1_0.rst``.
 
 The top's DRC runs the kit's main rules only, as a release run of a design
 over 10,000 cells does (``[decks] extra_rules = false``); the lane's DRC runs
 the main and the extra rules, so each lane instance has passed the extra
 rules on its own GDS. The top's DRC and LVS take the lane as a black box
-proved by the lane's own run on the same GDS.
+proved by the lane's own run on the same GDS. The merged GDS of the top was
+also read by a stricter form of the kit's antenna deck, in which a diode
+protects a gate only where the wiring up to the layer being judged reaches
+it; it found no marker (run 013, run by hand, not part of ``make signoff``).
 
 The items that stay open for the hand-off are listed below.
 
-- The lane's input budget was missed at two instances on the run 010
-  layouts (run 011): ``bc_valid`` reached lanes 0 and 3 6.332 and 6.540 ns
-  after the lane's mean clock, against 6.0 ns. The top's flow now bounds its
-  own part of every lane input (``flow/lane_budgets.tcl``); on the rebuilt
-  top every budget holds at every instance (run 012: inputs at most
-  4.899 ns, input minimum +0.078 ns, returns at most 3.534 ns), but that
-  layout has had sign-off's timing only, not a whole sign-off run.
-
-- The hand-off views are checked by ``make views-check``: pins of LEF,
-  Liberty, netlist and pin order agree, each Liberty is of its own corner
-  with clock-to-output fast < typical < slow, and each is read back and timed
-  under a one-cell wrapper (passed on the run 010 set). No chip-level design
-  has read the top's abstract into a floorplan.
+- No chip-level design has read the top's abstract into a floorplan. The
+  views are checked by ``make views-check`` only: the pins of LEF, Liberty,
+  netlist and pin order agree, each Liberty is of its own corner with
+  clock-to-output fast < typical < slow, and each is read back and timed
+  under a one-cell wrapper (run 013: lane 382 pins, top 349 pins).
+- The top's timing views time ``scan_out`` against the functional clock:
+  the slowest, ``scan_out[9]``, has a clock-to-output of 10.228 ns at the
+  slow corner. In shift the clock is 25 MHz and the budget 10.0 ns of
+  40 ns; in functional mode the chains carry no data.
 - The top's SRAM clock lead (0.30 ns at the tree stage) is wider than its
   read path needs in run 009's placement (+1.190 ns of slack); the
   specification, section 5.3, gives why it is kept.
-- The lanes' flip-flops sit about 0.13 ns after the top's, because the lane
-  view's tree latency (1.433 ns) is shorter than the lane's flip-flop mean.
-  The flat skew (0.557 ns) is within its aim of 0.65 ns.
+- The lanes' flip-flops sit 0.15 to 0.18 ns after the top's (flat means
+  3.514 to 3.540 ns against 3.364 ns in run 013), because the lane view's
+  tree latency (1.433 ns) is shorter than the lane's flip-flop mean. The
+  flat skew (0.578 ns) is within its aim of 0.65 ns.
+- Capture timing in test mode is not constrained (section 7).
 
 The figures of the recorded runs are given in the following table.
 
@@ -468,4 +538,16 @@ run      level     stage             figure
                                      +0.138 ns, 113.94 mW, IR 0.42%
 010      both      own checks        all pass; hold buffers 4.11% of the
                                      flat cell area
+011      both      budgets           BUDGET FAIL: bc_valid 6.332 and 6.540 ns
+                                     at u_lane0 and u_lane3
+012      xtc_top   timing, budgets   top rebuilt with the lane input bounds;
+                                     setup +1.252 ns, hold +0.132 ns; BUDGET
+                                     PASS, worst input 4.899 ns
+013      xtc_lane  release 1.0       SIGNOFF PASS; setup +0.628 ns, hold
+                                     +0.127 ns, 20.95 mW, IR 0.026%
+013      xtc_top   release 1.0       SIGNOFF PASS; setup +1.252 ns, hold
+                                     +0.132 ns, 113.96 mW, IR 0.38%
+013      both      own checks        all pass; flat setup +0.664 ns, hold
+                                     +0.108 ns; insertion 3.600 ns, skew
+                                     0.578 ns; hold buffers 4.12%
 =======  ========  ================  ==========================================

@@ -13,27 +13,30 @@ checks (electrical; then shift recovery, 24 endpoints short by 5.22 ns in
 all) and were mended in the flow. Area is standard-cell area without macros. Slacks of runs 003 and 004 are read with extracted parasitics (003 by sign-off, 004 by the flow). A dash means
 the stage did not produce the figure.
 
-=====  ==========  ===============  ======  ======  ======  ========  =====  ============  ==========================
-run    level       stage reached    WNS     TNS     hold    overflow  DRC    area (um2)    record
-=====  ==========  ===============  ======  ======  ======  ========  =====  ============  ==========================
-001    xtc_lane    synthesis        -1.52   -       -       -         -      296,784       001_first_synthesis.rst
-001    xtc_top     synthesis        -2.32   -       -       -         -      444,581       001_first_synthesis.rst
-002    xtc_lane    legal placement  +0.53   0.00    -0.50   -         -      -             002_first_placement.rst
-002    xtc_top     global placement -       -       -       -         -      -             002_first_placement.rst
-003    xtc_lane    GDS, sign-off    +0.612  0.00    +0.027  none      0      398,558       003_lane_first_route.rst
-004    xtc_top     GDS (layout F)   +0.286  0.00    +0.080  none      0      699,083       004_top_first_route.rst
-005    both        RTL freeze       -       -       -       -         -      -             005_rtl_freeze.rst
-006    xtc_top     GDS (antennas)   +0.286  0.00    +0.080  none      0      -             006_top_antenna_skew.rst
-008    both        flat, sign-off   +0.246  0.00    +0.004  none      0      -             008_top_signoff.rst
-009    xtc_top     timing (fail)    +0.988  0.00    +0.127  none      -      -             009_clock_hold.rst
-009    xtc_top     timing (fail)    -0.328  -5.22   -       none      -      -             009_clock_hold.rst
-009    xtc_lane    timing, sign-off +0.628  0.00    +0.127  none      -      402,075       009_clock_hold.rst
-009    xtc_top     timing, sign-off +1.250  0.00    +0.138  none      -      729,821       009_clock_hold.rst
-009    both        flat, sign-off   +0.664  0.00    +0.108  none      -      -             009_clock_hold.rst
-010    xtc_lane    whole, of record +0.628  0.00    +0.127  none      0      402,075       010_closing_signoff.rst
-010    xtc_top     whole, of record +1.250  0.00    +0.138  none      0      729,821       010_closing_signoff.rst
-010    both        flat, own checks +0.664  0.00    +0.108  none      0      -             010_closing_signoff.rst
-011    both        budgets (fail)   -       -       -       -         -      -             011_budgets.rst
-012    xtc_top     timing, sign-off +1.252  0.00    +0.132  none      -      730,320       012_lane_input_bounds.rst
-012    both        flat, budgets    +0.664  0.00    +0.108  none      -      -             012_lane_input_bounds.rst
-=====  ==========  ===============  ======  ======  ======  ========  =====  ============  ==========================
+===  ========  ================  ======  =====  ======  ========  ===  ==========  =========================
+run  level     stage reached     WNS     TNS    hold    overflow  DRC  area (um2)  record
+===  ========  ================  ======  =====  ======  ========  ===  ==========  =========================
+001  xtc_lane  synthesis         -1.52   -      -       -         -    296,784     001_first_synthesis.rst
+001  xtc_top   synthesis         -2.32   -      -       -         -    444,581     001_first_synthesis.rst
+002  xtc_lane  legal placement   +0.53   0.00   -0.50   -         -    -           002_first_placement.rst
+002  xtc_top   global placement  -       -      -       -         -    -           002_first_placement.rst
+003  xtc_lane  GDS, sign-off     +0.612  0.00   +0.027  none      0    398,558     003_lane_first_route.rst
+004  xtc_top   GDS (layout F)    +0.286  0.00   +0.080  none      0    699,083     004_top_first_route.rst
+005  both      RTL freeze        -       -      -       -         -    -           005_rtl_freeze.rst
+006  xtc_top   GDS (antennas)    +0.286  0.00   +0.080  none      0    -           006_top_antenna_skew.rst
+008  both      flat, sign-off    +0.246  0.00   +0.004  none      0    -           008_top_signoff.rst
+009  xtc_top   timing (fail)     +0.988  0.00   +0.127  none      -    -           009_clock_hold.rst
+009  xtc_top   timing (fail)     -0.328  -5.22  -       none      -    -           009_clock_hold.rst
+009  xtc_lane  timing, sign-off  +0.628  0.00   +0.127  none      -    402,075     009_clock_hold.rst
+009  xtc_top   timing, sign-off  +1.250  0.00   +0.138  none      -    729,821     009_clock_hold.rst
+009  both      flat, sign-off    +0.664  0.00   +0.108  none      -    -           009_clock_hold.rst
+010  xtc_lane  whole, of record  +0.628  0.00   +0.127  none      0    402,075     010_closing_signoff.rst
+010  xtc_top   whole, of record  +1.250  0.00   +0.138  none      0    729,821     010_closing_signoff.rst
+010  both      flat, own checks  +0.664  0.00   +0.108  none      0    -           010_closing_signoff.rst
+011  both      budgets (fail)    -       -      -       -         -    -           011_budgets.rst
+012  xtc_top   timing, sign-off  +1.252  0.00   +0.132  none      -    730,320     012_lane_input_bounds.rst
+012  both      flat, budgets     +0.664  0.00   +0.108  none      -    -           012_lane_input_bounds.rst
+013  xtc_lane  release 1.0       +0.628  0.00   +0.127  none      0    402,075     013_release_1_0.rst
+013  xtc_top   release 1.0       +1.252  0.00   +0.132  none      0    730,320     013_release_1_0.rst
+013  both      flat, own checks  +0.664  0.00   +0.108  none      0    -           013_release_1_0.rst
+===  ========  ================  ======  =====  ======  ========  ===  ==========  =========================

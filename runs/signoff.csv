@@ -18,17 +18,17 @@ xtc_lane,wire_length_um,1.32615e+06
 xtc_top,bench_lane_multipliers,2
 xtc_top,bench_latency_cycles,11
 xtc_top,bench_symbol_cycles,4105
-xtc_top,cell_area_um2,729821
+xtc_top,cell_area_um2,730320
 xtc_top,core_area_um2,3.89681e+06
 xtc_top,die_area_um2,1.458e+07
 xtc_top,excepted_endpoints,5352
 xtc_top,exceptions,10
-xtc_top,hold_slack_ns,0.137662
+xtc_top,hold_slack_ns,0.132242
 xtc_top,max_delays_ns,21.428
 xtc_top,period_ns,11.428
-xtc_top,power_mw,113.943
-xtc_top,setup_slack_ns,1.25048
+xtc_top,power_mw,113.959
+xtc_top,setup_slack_ns,1.25216
 xtc_top,symbol_cycles_times_multipliers,8210
 xtc_top,synth_cells,18428
 xtc_top,timed_endpoints,36400
-xtc_top,wire_length_um,4.40275e+06
+xtc_top,wire_length_um,4.41874e+06
