@@ -516,6 +516,15 @@ The items that stay open for the hand-off are listed below.
   tree latency (1.433 ns) is shorter than the lane's flip-flop mean. The
   flat skew (0.578 ns) is within its aim of 0.65 ns.
 - Capture timing in test mode is not constrained (section 7).
+- Sign-off's comparison of the lane's RTL with its netlist is not a full
+  proof: 288 of its 9,509 compare points (the multiplier's pair sums,
+  ``u_mac.pair_sum_i``) rest on 20,000 random cycles (run 013). Both levels'
+  netlist comparisons hold ``scan_en`` at 0, so the scan outputs are not
+  compared; the scan shift simulation (``make scan-sim``) shifts data
+  through all 13 chains of the stitched netlists instead.
+- Nine mutants survive the bench (top 14, 19, 26, 102, 107; lane 7, 11, 24,
+  27), the same as in run 007, whose record gives for each why no test at
+  the ports shows it; both levels still meet the mutant bars.
 
 The figures of the recorded runs are given in the following table.
 

@@ -212,5 +212,9 @@ of ``make signoff``, and it was not seen failing on a bad input in this run.
   project's view check only.
 - The top's DRC ran the kit's main rules only (``extra_rules = false``).
 - Capture timing in test mode is not constrained, so it was not checked.
+- The lane's RTL-to-netlist comparison is not a full proof: 288 of 9,509
+  compare points rest on 20,000 random cycles (sign-off's note, both steps).
+- The mutant survivors are those of run 007 (top 14, 19, 26, 102, 107; lane
+  7, 11, 24, 27); no new test was written for them in this run.
 - The lane's own GDS was not read by the stricter antenna deck (only the
   top's merged GDS, which holds the four lanes).
