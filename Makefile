@@ -12,6 +12,7 @@ KEY       := $(PYTHON) scripts/stage_key.py
 export PDK_ROOT
 
 include tools/tools.mk
+include tools/eco.mk
 
 # =============================================================================
 # Sources and constraints
@@ -66,6 +67,7 @@ STAGES_xtc_top  := \
 # Stage outputs that other tools read as DEF.
 DEF_STAGES := 1_floorplan 2_2_chains 2_place
 
+.PHONY: eco1-src eco1-synth eco1 signoff-eco1 handoff-eco1
 .PHONY: all synth-lane place-lane synth-top place-top ci ci-function ci-flow ci-early early-defs \
         route-lane route-top gds-lane gds-top views-lane signoff-lane signoff-top signoff release-check own-checks flat-timing clock-report budgets views-check hold-area floorplan-checks own-check-faults pin-orders handoff clean-lane clean-top FORCE
 
@@ -470,6 +472,86 @@ $(foreach corner,$(LANE_VIEW_CORNERS),\
 handoff: $(HANDOFF_VIEWS) scripts/handoff_manifest.py
 	$(PYTHON) scripts/handoff_manifest.py --run $(HANDOFF_RUN) --out $(HANDOFF)/manifest.txt \
 	  --database xtc_lane=$(LANE)/5_final.odb --database xtc_top=$(TOP)/5_final.odb $(HANDOFF_VIEWS)
+
+# =============================================================================
+# ECO 1 on release 1.0: counter writes and the version field
+# =============================================================================
+
+# Release 1.0 rebuilds as above. The change is eco/eco1.patch, applied to a
+# copy of the tracked tree, and layout stages that start from the released
+# routed top with its lanes as released.
+ECO1       := $(BUILD)/eco1
+ECO1_SRC   := $(ECO1)/src
+ECO1_TOP   := $(ECO1)/xtc_top
+ECO1_INPUT := $(shell git ls-files rtl tb model tests/cases scripts/design_json.py design.json 2>/dev/null)
+
+$(ECO1)/keys/src.key: FORCE
+	@$(KEY) $@ eco/eco1.patch scripts/eco_design_json.py $(ECO1_INPUT)
+
+$(ECO1)/design.json: $(ECO1)/keys/src.key
+	rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
+	git ls-files -z rtl tb model tests/cases scripts design.json designs doc | tar --null -T - -cf - | tar -xf - -C $(ECO1_SRC)
+	patch -s -p1 -d $(ECO1_SRC) < eco/eco1.patch
+	$(PYTHON) scripts/eco_design_json.py $(ECO1_SRC) > $@ || { rm -f $@; exit 1; }
+
+RTL_eco1 = $(patsubst %,$(ECO1_SRC)/%,$(RTL_xtc_top))
+
+$(ECO1_TOP)/keys/synth.key: $(ECO1)/design.json $(VIEWS_xtc_top) FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(RTL_eco1) > $(ECO1_TOP)/rtl.f
+	@$(KEY) $@ $(RTL_eco1) $(SDC_xtc_top) constraints/xtc_top.common.sdc $(VIEWS_xtc_top) tools/synth.tcl tools/tools.mk
+
+$(ECO1_TOP)/synth.v: $(ECO1_TOP)/keys/synth.key
+	$(call synthesize,xtc_top,$(ECO1_TOP),$(ECO1_TOP)/rtl.f,$(SDC_xtc_top),$(BLACKBOXES_xtc_top),$(filter %_slow.lib,$(VIEWS_xtc_top)))
+
+eco1-src: $(ECO1)/design.json
+eco1-synth: $(ECO1_TOP)/synth.v
+
+# Registers whose next state the patch changes: both event counters, the
+# error flag of a register access and the two ID bits of the read data.
+ECO1_REGISTERS := u_regs.skipped_count*/D u_regs.dropped_count*/D u_regs.host_error$$*/D \
+  u_regs.host_rdata[[]0]*/D u_regs.host_rdata[[]1]*/D
+ECO1_LEFS := $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lef/,sg13g2_stdcell.lef \
+  RM_IHPSG13_1P_2048x64_c2_bm_bist.lef RM_IHPSG13_1P_1024x16_c2_bm_bist.lef) $(LANE_VIEWS)/xtc_lane.lef
+
+$(ECO1_TOP)/cones.tcl: $(ECO1_TOP)/synth.v scripts/eco_cones.py
+	$(PYTHON) scripts/eco_cones.py --netlist $< $(foreach register,$(ECO1_REGISTERS),--register '$(register)') \
+	  $(addprefix --lef ,$(ECO1_LEFS)) --tcl $@ --report $(ECO1_TOP)/cones.rpt || { rm -f $@; exit 1; }
+
+# Settings and views that every ECO stage reads
+ECO1_STAGES_SCRIPTS := flow/setup.tcl flow/corners.tcl flow/report.tcl flow/xtc_top.tcl \
+  $(SDC_xtc_top) constraints/xtc_top.common.sdc $(VIEWS_xtc_top) tools/tools.mk tools/eco.mk
+
+$(ECO1_TOP)/keys/6_1_eco.key: $(TOP)/5_final.odb $(ECO1_TOP)/cones.tcl FORCE
+	@$(KEY) $@ $< $(ECO1_TOP)/cones.tcl flow/eco1.tcl $(ECO1_STAGES_SCRIPTS)
+
+$(ECO1_TOP)/6_1_eco.odb: export ECO_DIR := $(ECO1_TOP)
+$(ECO1_TOP)/6_1_eco.odb: export ECO_EDITS := $(ECO1_TOP)/cones.tcl
+$(ECO1_TOP)/6_1_eco.odb: $(ECO1_TOP)/keys/6_1_eco.key
+	$(call layout_at,xtc_top,$(ECO1_TOP),flow/eco1.tcl,$(TOP)/5_final.odb,$@)
+
+$(ECO1_TOP)/keys/6_final.key: $(ECO1_TOP)/6_1_eco.odb FORCE
+	@$(KEY) $@ $< flow/finish.tcl $(ECO1_STAGES_SCRIPTS)
+
+$(ECO1_TOP)/6_final.odb: $(ECO1_TOP)/keys/6_final.key
+	$(call layout_at,xtc_top,$(ECO1_TOP),flow/finish.tcl,$(ECO1_TOP)/6_1_eco.odb,$@,$(ECO1_TOP)/final.def)
+
+$(ECO1_TOP)/final.def $(ECO1_TOP)/final.v: $(ECO1_TOP)/6_final.odb
+
+$(ECO1_TOP)/final.gds: $(ECO1_TOP)/final.def $(LANE)/final.gds scripts/merge_gds.py
+	klayout -zz -r scripts/merge_gds.py -rd input_def=$< -rd output_gds=$@ \
+	  -rd macros="$(TOP_MACRO_GDS)" -rd lefs="$(abspath $(LANE_VIEWS)/xtc_lane.lef)" \
+	  > $(ECO1_TOP)/logs/gds.log 2>&1 || { tail -20 $(ECO1_TOP)/logs/gds.log; rm -f $@; exit 1; }
+
+runs/xtc_top_eco1.png: $(ECO1_TOP)/final.def scripts/layout_image.tcl
+	DEF=$< IMAGE=$@ LEFS="$(TOP_MACRO_LEFS)" QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_image.tcl \
+	  > $(ECO1_TOP)/logs/image.log 2>&1 || { tail -20 $(ECO1_TOP)/logs/image.log; exit 1; }
+
+eco1: $(ECO1)/design.json $(ECO1_TOP)/final.gds $(ECO1_TOP)/final.v runs/xtc_top_eco1.png
+
+# The ECO's levels check reads the lane's own sign-off report of this build.
+signoff-eco1: eco1
+	$(call signoff_run,signoff/xtc_top_eco1.toml,$(SIGNOFF_FLAGS),$(BUILD)/signoff/xtc_top_eco1)
 
 clean-lane:
 	rm -rf $(BUILD)/xtc_lane
