@@ -56,18 +56,26 @@ except = [
   "rebuffer9341",
 ]
 
-# Bounds of the change, from the patch (Crewel-XTC ECO 1 run record)
+# Bounds of the change, from the patch. The patched synthesis gives the 35
+# changed register inputs cones of 451 cells over 575 nets, 124 of them
+# leaves that stay. Repair may add one buffer to each leaf net and a quarter
+# of the cone again for setup and hold (451 + 124 + 113 = 688). The
+# release's synthesis gave the same inputs cones of 282 cells, and only
+# those that feed nothing else can go, with the few buffers that the
+# release's repair put into them. A rerouted net is a cone net, two nets of
+# each repair cell or three nets of each removed cell
+# (575 + 2 x 237 + 3 x 300 = 1,949).
 [[goal]]
 figure = "cells_added"
-max    = 1000
+max    = 700
 
 [[goal]]
 figure = "cells_removed"
-max    = 1000
+max    = 300
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 5000
+max    = 2000
 
 # =============================================================================
 # Modes
