@@ -68,7 +68,7 @@ STAGES_xtc_top  := \
 DEF_STAGES := 1_floorplan 2_2_chains 2_place
 
 .PHONY: eco1-src eco1-synth eco1 signoff-eco1 handoff-eco1
-.PHONY: all synth-lane place-lane synth-top place-top ci ci-function ci-flow ci-early early-defs \
+.PHONY: all synth-lane place-lane synth-top place-top ci ci-eco1 ci-function ci-flow ci-early early-defs \
         route-lane route-top gds-lane gds-top views-lane signoff-lane signoff-top signoff release-check own-checks flat-timing clock-report budgets views-check hold-area floorplan-checks own-check-faults pin-orders handoff clean-lane clean-top FORCE
 
 all: place-lane place-top
@@ -181,12 +181,18 @@ signoff_run = signoff run $(1) $(2) -j $(SIGNOFF_CORES) --out $(3)
 CI_TOP_CHECKS  := --only lock,design,bench,coverage,mutants
 CI_LANE_CHECKS := --only lock,design
 
-ci: ci-function ci-flow ci-early
-	@echo "ci: 3 passed, 0 failed"
+ci: ci-function ci-flow ci-early ci-eco1
+	@echo "ci: 4 passed, 0 failed"
 
 ci-function:
 	$(call signoff_run,signoff/xtc_top.toml,$(CI_TOP_CHECKS),$(CI_SIGNOFF)/ci_top)
 	$(call signoff_run,signoff/xtc_lane.toml,$(CI_LANE_CHECKS),$(CI_SIGNOFF)/ci_lane)
+
+# The ECO's bench and design description, on the patched copy
+CI_ECO1_CHECKS := --only lock,design,bench
+
+ci-eco1: $(BUILD)/eco1/design.json
+	$(call signoff_run,signoff/xtc_top_eco1.toml,$(CI_ECO1_CHECKS),$(CI_SIGNOFF)/ci_eco1)
 
 ci-early: $(BUILD)/xtc_lane/2_place.def $(BUILD)/xtc_top/synth.v views-lane
 	$(call signoff_run,signoff/xtc_lane.toml,--early $(BUILD)/xtc_lane/2_place.def,$(CI_SIGNOFF)/xtc_lane.early)
@@ -221,16 +227,17 @@ scan-sim-cut: $(BUILD)/xtc_lane/2_2_chains.odb
 # =============================================================================
 
 # Every level from its sources to GDS and its sign-off, then the project's own
-# checks across both levels. Run it as 'make -k signoff' so that every check
-# reports even when an earlier one fails.
+# checks across both levels, then the same for ECO 1 on the released top. Run
+# it as 'make -k signoff' so that every check reports even when an earlier one
+# fails.
 TIMER ?= sta
 
-signoff: signoff-lane signoff-top own-checks
+signoff: signoff-lane signoff-top own-checks signoff-eco1 own-checks-eco1
 
 own-checks: flat-timing clock-report budgets views-check hold-area floorplan-checks xsim scan-sim
 
 release-check:
-	$(MAKE) signoff-lane signoff-top SIGNOFF_FLAGS=--release
+	$(MAKE) signoff-lane signoff-top signoff-eco1 SIGNOFF_FLAGS=--release
 
 # The flat checks time the hand-off set: both routed netlists, sign-off's
 # parasitics and the top's stand-alone constraints (scripts/flat_inputs.tcl).
@@ -552,6 +559,106 @@ eco1: $(ECO1)/design.json $(ECO1_TOP)/final.gds $(ECO1_TOP)/final.v runs/xtc_top
 # The ECO's levels check reads the lane's own sign-off report of this build.
 signoff-eco1: eco1
 	$(call signoff_run,signoff/xtc_top_eco1.toml,$(SIGNOFF_FLAGS),$(BUILD)/signoff/xtc_top_eco1)
+
+# =============================================================================
+# ECO 1 hand-off
+# =============================================================================
+
+# The release's twelve views of the top, written from the ECO's routed
+# database and its own sign-off parasitics. The released lane's views are
+# copied beside them, so that the flat checks read one set.
+HANDOFF_ECO1     := $(BUILD)/handoff_eco1
+HANDOFF_ECO1_RUN ?= 014
+ECO1_SIGNOFF     ?= $(BUILD)/signoff/xtc_top_eco1
+ECO1_SESSIONS    := $(HANDOFF_ECO1)/sessions/xtc_top
+
+HANDOFF_ECO1_VIEWS := $(addprefix $(HANDOFF_ECO1)/xtc_lane/,$(call handoff_files,xtc_lane)) \
+  $(addprefix $(HANDOFF_ECO1)/xtc_top/,$(call handoff_files,xtc_top))
+
+# Released lane
+$(foreach file,$(call handoff_files,xtc_lane),\
+  $(eval $(call handoff_copy,$(HANDOFF_ECO1)/xtc_lane/$(file),$(HANDOFF)/xtc_lane/$(file))))
+
+# Layout, netlist and parasitics of the ECO top
+$(eval $(call handoff_copy,$(HANDOFF_ECO1)/xtc_top/xtc_top.gds,$(ECO1_TOP)/final.gds))
+$(eval $(call handoff_copy,$(HANDOFF_ECO1)/xtc_top/xtc_top.v,$(ECO1_TOP)/final.v))
+$(foreach corner,$(LANE_VIEW_CORNERS),\
+  $(eval $(call handoff_copy,$(HANDOFF_ECO1)/xtc_top/xtc_top_$(corner).spef,$(ECO1_SIGNOFF)/parasitics/$(SPEF_CORNER_$(corner)).spef)))
+
+$(HANDOFF_ECO1)/xtc_top/xtc_top_pin_order.csv: $(ECO1_TOP)/final.def scripts/pin_order.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/pin_order.py $< > $@ || { rm -f $@; exit 1; }
+
+# Timing views and abstract, one session each as in the release's hand-off
+$(HANDOFF_ECO1)/keys/xtc_top.key: $(ECO1_TOP)/6_final.odb $(HANDOFF_BLOCKS_xtc_top) FORCE
+	@$(KEY) $@ $< flow/handoff.tcl flow/report.tcl flow/xtc_top.tcl $(foreach mode,$(HANDOFF_MODES),constraints/xtc_top.$(mode).sdc) \
+	  constraints/xtc_top.common.sdc $(HANDOFF_BLOCKS_xtc_top)
+
+# $(call handoff_eco1_session,view file,view,corner,constraints,session)
+define handoff_eco1_session
+$(HANDOFF_ECO1)/xtc_top/$(1): export HANDOFF_VIEW := $(2)
+$(HANDOFF_ECO1)/xtc_top/$(1): export HANDOFF_FILE := $(HANDOFF_ECO1)/xtc_top/$(1)
+$(HANDOFF_ECO1)/xtc_top/$(1): export HANDOFF_CORNER := $(3)
+$(HANDOFF_ECO1)/xtc_top/$(1): export HANDOFF_CONSTRAINTS := $(4)
+$(HANDOFF_ECO1)/xtc_top/$(1): export LANE_VIEWS := $(LANE)
+$(HANDOFF_ECO1)/xtc_top/$(1): $(HANDOFF_ECO1)/keys/xtc_top.key
+	@mkdir -p $$(@D)
+	( $$(call layout_at,xtc_top,$(ECO1_SESSIONS),flow/handoff.tcl,$(ECO1_TOP)/6_final.odb,$(ECO1_SESSIONS)/handoff_$(5).odb) ) \
+	  || { rm -f $$@; exit 1; }
+endef
+
+$(foreach mode,$(HANDOFF_MODES),\
+  $(eval $(call handoff_eco1_session,xtc_top.$(mode).sdc,sdc,slow,constraints/xtc_top.$(mode).sdc,$(mode))))
+$(eval $(call handoff_eco1_session,xtc_top.lef,lef,slow,$(SDC_xtc_top),abstract))
+$(foreach corner,$(LANE_VIEW_CORNERS),\
+  $(eval $(call handoff_eco1_session,xtc_top_$(corner).lib,lib,$(corner),$(SDC_xtc_top),$(corner))))
+
+handoff-eco1: $(HANDOFF_ECO1_VIEWS) scripts/handoff_manifest.py
+	$(PYTHON) scripts/handoff_manifest.py --run $(HANDOFF_ECO1_RUN) --out $(HANDOFF_ECO1)/manifest.txt \
+	  --database xtc_lane=$(LANE)/5_final.odb --database xtc_top=$(ECO1_TOP)/6_final.odb \
+	  --released xtc_lane=$(HANDOFF_RUN) $(HANDOFF_ECO1_VIEWS)
+
+# =============================================================================
+# ECO 1 own checks
+# =============================================================================
+
+.PHONY: own-checks-eco1 flat-timing-eco1 clock-report-eco1 budgets-eco1 views-check-eco1 hold-area-eco1 \
+        floorplan-checks-eco1 xsim-eco1 scan-sim-eco1
+
+own-checks-eco1: flat-timing-eco1 clock-report-eco1 budgets-eco1 views-check-eco1 hold-area-eco1 \
+  floorplan-checks-eco1 xsim-eco1 scan-sim-eco1
+
+# Flat checks on the ECO's hand-off set, with the released lanes
+flat-timing-eco1 clock-report-eco1 budgets-eco1: signoff-lane signoff-eco1 handoff-eco1
+flat-timing-eco1:
+	XTC_HANDOFF=$(HANDOFF_ECO1) $(TIMER) -no_init -exit scripts/flat_timing.tcl
+clock-report-eco1:
+	XTC_HANDOFF=$(HANDOFF_ECO1) XTC_CLOCK_REPORT=$(BUILD)/clock_report_eco1 $(TIMER) -no_init -exit scripts/clock_report.tcl
+budgets-eco1:
+	XTC_HANDOFF=$(HANDOFF_ECO1) $(TIMER) -no_init -exit scripts/check_budgets.tcl
+
+views-check-eco1: handoff-eco1
+	$(PYTHON) scripts/check_views.py $(HANDOFF_ECO1) --timer $(TIMER) --work $(BUILD)/views_check_eco1
+
+hold-area-eco1: $(LANE)/final.v $(ECO1_TOP)/final.v
+	$(PYTHON) scripts/hold_buffer_area.py --top $(ECO1_TOP)/final.v --lane $(LANE)/final.v
+
+# The ECO keeps the release's floorplan and places its cells into the routed
+# top, so the outline is read from the release's floorplan and the rest from
+# the ECO's final layout. Utilisation is a target of the lane's floorplan
+# alone, which is released.
+floorplan-checks-eco1: $(TOP)/1_floorplan.def $(ECO1_TOP)/final.def
+	$(PYTHON) scripts/check_floorplan.py xtc_top $(TOP)/1_floorplan.def $(ECO1_TOP)/final.def
+
+# Four-state runs of the patched copy's bench and RTL
+xsim-eco1: $(ECO1)/design.json
+	$(PYTHON) scripts/xsim.py --simulator "$(XSIM_SIMULATOR)" --out $(BUILD)/xsim_eco1 --design $(ECO1)/design.json
+
+# The final netlist is shifted, because the ECO's repair may put cells on a
+# chain link. No flip-flop changes, so the release's chain lengths hold.
+scan-sim-eco1: $(LANE)/2_2_chains.odb $(TOP)/2_2_chains.odb $(LANE)/final.v $(ECO1_TOP)/final.v
+	$(PYTHON) scripts/scan_shift.py --simulator "$(SCAN_SIMULATOR)" --level xtc_top --stage final \
+	  --netlist $(ECO1_TOP)/final.v --out $(BUILD)/scan_shift/xtc_top_eco1
 
 clean-lane:
 	rm -rf $(BUILD)/xtc_lane

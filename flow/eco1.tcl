@@ -279,21 +279,43 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The new logic is sized on placement estimates before it is routed, so it
-# gets a larger setup margin than the release's repair.
-set eco1_setup_margin 0.30
-
 estimate_parasitics -placement
 repair_design -slew_margin $eco_rule_margin -cap_margin $eco_rule_margin
+
+# The leaf nets take their new loads with buffers above. Timing repair then
+# keeps to the new cones' own nets, because it would also rebuild a leaf net
+# with inverter pairs and put release loads, such as a scan link, behind
+# new cells.
+set released_held_nets {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    lappend released_held_nets [$net getName]
+  } elseif {![string match eco1_net* [$net getName]]} {
+    $net setDoNotTouch 1
+  }
+}
+
+# The new logic is sized on placement estimates before it is routed, so it
+# gets a larger setup margin than the release's repair. Hold keeps a small
+# margin: the release's own margin of 0.15 ns would pad scan paths that
+# sign-off passed at +0.13 ns, far from the change.
+set eco1_setup_margin 0.30
+set eco1_hold_margin  0.05
+
 # The router's repair would also move cells off sagging rails and along
 # late paths, start cells too, so cell moves are left out.
 repair_timing -setup -setup_margin $eco1_setup_margin -skip_last_gasp -skip_cell_moves -skip_placing_again
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5 -skip_cell_moves -skip_placing_again
+repair_timing -hold -hold_margin $eco1_hold_margin -max_buffer_percent 5 -skip_cell_moves -skip_placing_again
 detailed_placement
 
 foreach inst [$block getInsts] {
   if {[dict exists $start_insts [$inst getName]] && [lsearch -exact $released_held [$inst getName]] < 0} {
     $inst setDoNotTouch 0
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch] && [lsearch -exact $released_held_nets [$net getName]] < 0} {
+    $net setDoNotTouch 0
   }
 }
 check_placement -verbose

@@ -126,12 +126,15 @@ def read_def(path):
         for found in re.finditer(r"- PLACEMENT.*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", section.group(1)):
             design["blockages"].append(tuple(int(value) for value in found.groups()))
 
+    # A routed net's wires follow its connections, after the first option,
+    # and their points would read as connections.
     section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
     for statement in section.group(1).split(";"):
         found = re.match(r"\s*- (\S+)", statement)
         if not found:
             continue
-        design["nets"][found.group(1)] = re.findall(r"\( (\S+) (\S+) \)", statement)
+        connections = re.split(r"\s\+\s", statement, maxsplit=1)[0]
+        design["nets"][found.group(1)] = re.findall(r"\( (\S+) (\S+) \)", connections)
     return design
 
 

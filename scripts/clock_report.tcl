@@ -2,19 +2,20 @@
 # clock_report.tcl : flat core clock insertion and skew
 # -----------------------------------------------------------------------------
 # Run from the project root in the router's timer. Without XTC_CLOCK_CORNER
-# the script starts one session of its own for each corner.
-
-set corners      {slow_1p08V_125C fast_1p32V_m40C}
-set max_latency  5.1
-set max_skew     0.7
-set report_dir   build/clock_report
-
-package require csv
+# the script starts one session of its own for each corner. XTC_CLOCK_REPORT
+# names another folder for the tables.
 
 proc setting {name default} {
     if {[info exists ::env($name)]} { return $::env($name) }
     return $default
 }
+
+set corners      {slow_1p08V_125C fast_1p32V_m40C}
+set max_latency  5.1
+set max_skew     0.7
+set report_dir   [setting XTC_CLOCK_REPORT build/clock_report]
+
+package require csv
 
 proc fail {message} {
     puts "CLOCK FAIL $message"

@@ -116,6 +116,8 @@ def main():
     parser.add_argument("--run", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--database", action="append", default=[], help="LEVEL=PATH")
+    parser.add_argument("--released", action="append", default=[],
+                        help="LEVEL=RUN: the level's views are copies of that run's hand-off")
     parser.add_argument("views", nargs="+")
     options = parser.parse_args()
 
@@ -134,6 +136,9 @@ def main():
         if not os.path.isfile(database):
             sys.exit(f"handoff_manifest.py: missing database {database}")
         lines.append(f"database   {level:<9} {digest(database)}  {database}")
+    released = dict(item.split("=", 1) for item in options.released)
+    for level, run in released.items():
+        lines.append(f"released   {level:<9} every {level} view is a copy of run {run}'s hand-off")
     lines.append("")
 
     rows = []
@@ -142,7 +147,10 @@ def main():
         if not path.is_file() or path.stat().st_size == 0:
             sys.exit(f"handoff_manifest.py: missing or empty view {view}")
         level = path.parent.name
-        rows.append((digest(path), path.stat().st_size, view, describe(path, level)))
+        content = describe(path, level)
+        if level in released:
+            content += f", as released in run {released[level]}"
+        rows.append((digest(path), path.stat().st_size, view, content))
 
     width = max(len(row[2]) for row in rows)
     lines.append(f"{'sha256':<64}  {'bytes':>10}  {'file':<{width}}  content")

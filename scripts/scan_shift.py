@@ -169,6 +169,7 @@ def main():
     parser.add_argument("--simulator", required=True, help="command with {files} where the file list goes")
     parser.add_argument("--level", required=True, choices=("xtc_lane", "xtc_top"))
     parser.add_argument("--stage", default="2_2_chains", help="stage whose netlist is shifted")
+    parser.add_argument("--netlist", help="the level's netlist, in place of the stage's (the lane's stays the stage's)")
     parser.add_argument("--cut", type=int, help="cut one link of this chain in a copy of the netlist")
     parser.add_argument("--out", help="work folder (default build/scan_shift/LEVEL)")
     arguments = parser.parse_args()
@@ -179,7 +180,7 @@ def main():
 
     # Netlists and chains
     lane_netlist = os.path.join("build", "xtc_lane", arguments.stage + ".v")
-    netlist = os.path.join("build", arguments.level, arguments.stage + ".v")
+    netlist = arguments.netlist or os.path.join("build", arguments.level, arguments.stage + ".v")
     for path in {lane_netlist, netlist}:
         if not os.path.isfile(path):
             print("SCAN FAIL: netlist %s is missing" % path)

@@ -4,6 +4,7 @@
 # -----------------------------------------------------------------------------
 import argparse
 import glob
+import json
 import os
 import shlex
 import subprocess
@@ -30,17 +31,35 @@ def main():
     parser.add_argument("--simulator", required=True, help="command with {files} where the file list goes")
     parser.add_argument("--defines", help="lines added to the file list (a bad case)")
     parser.add_argument("--out", default="build/xsim", help="folder for the file list and logs")
+    parser.add_argument("--design", help="design description whose bench and RTL files are run (a patched copy)")
     parser.add_argument("runs", nargs="*", default=RUNS)
     arguments = parser.parse_args()
+
+    # Sources of a patched copy, whose bench finds its cases by a plusarg
+    run_arguments = {}
+    if arguments.design:
+        try:
+            with open(arguments.design) as handle:
+                design = json.load(handle)
+            sources = design["bench"]["files"] + design["files"]
+            includes = design["bench"]["inc"] + design["inc"]
+            for entry in design["bench"]["plusargs"]:
+                words = entry.split()
+                run_arguments[words[0][len("+test="):]] = [word for word in words[1:] if word.startswith("+cases=")]
+        except (OSError, ValueError, KeyError, IndexError) as error:
+            print("XSIM FAIL: design description %s: %s" % (arguments.design, error))
+            return 1
     os.chdir(ROOT)
     os.makedirs(arguments.out, exist_ok=True)
 
     # File list
     # The SRAM models hold X until written, and FUNCTIONAL selects their
     # behavioural core without timing checks.
-    sources = ["tb/xtc_tb.sv"]
-    for folder in ("rtl/common", "rtl/lane", "rtl/top"):
-        sources += sorted(glob.glob(os.path.join(folder, "*.sv")))
+    if not arguments.design:
+        sources = ["tb/xtc_tb.sv"]
+        for folder in ("rtl/common", "rtl/lane", "rtl/top"):
+            sources += sorted(glob.glob(os.path.join(folder, "*.sv")))
+        includes = []
     models = kit_models()
     missing = [path for path in sources + models if not os.path.isfile(path)]
     if missing:
@@ -49,6 +68,7 @@ def main():
     file_list = os.path.join(arguments.out, "files.f")
     with open(file_list, "w") as handle:
         handle.write("+define+FUNCTIONAL\n+define+UNIT_DELAY=\n")
+        handle.write("".join("+incdir+%s\n" % folder for folder in includes))
         handle.write("\n".join(sources + models) + "\n")
         if arguments.defines:
             handle.write(open(arguments.defines).read())
@@ -58,7 +78,7 @@ def main():
     for run in arguments.runs:
         log = os.path.join(arguments.out, run + ".log")
         command = [word.replace("{files}", file_list) for word in shlex.split(arguments.simulator)]
-        command += ["+test=" + run, "+period_ns=%g" % PERIOD_NS]
+        command += ["+test=" + run, "+period_ns=%g" % PERIOD_NS] + run_arguments.get(run, [])
         with open(log, "w") as handle:
             try:
                 status = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=600).returncode
