@@ -10,14 +10,18 @@ Crewel-XTC design review
 ==========
 
 The plan was reviewed before design work, with only the requirements and the
-plan as input, by working concrete cases through it. The first review found R1 to R12, and a
-second review of the revised plan found S1 to S5. Every finding below was
-shown with a failing case, and the plan was changed before the RTL was
-written, except where the table gives the reason for no change. Test names are
-runs of the top-level testbench. R9, R10 and R12 are covered by synthesis and
-layout runs instead. The last column gives the state of that test or run. The
-testbench has run on the RTL and, in gate-level simulation, on the synthesised and
-final netlists of both levels.
+plan as input, by working concrete cases through it. The first review found R1
+to R12, and a second review of the revised plan found S1 to S5. For these the
+plan was changed before the RTL was written, except where the table gives the
+reason for no change. The change of release 1.1 (writable event counters and a
+new ID version, made as an ECO on the released top) got the same review, which
+found E1 to E4, and each fix below is part of that change. Every finding was
+shown with a failing case. Test names are runs of the top-level testbench, on
+the ECO's patched RTL for E2 to E4. R9, R10 and R12 are covered by synthesis
+and layout runs instead, and E1 by the ECO's layout run. The last column gives
+the state of that test or run. For release 1.0 the testbench has run on the
+RTL and, in gate-level simulation, on the synthesised and final netlists of
+both levels.
 
 The findings are listed in the following table.
 
@@ -186,3 +190,49 @@ The findings are listed in the following table.
        first symbol under a new map makes no update.
      - map_change
      - passes on the RTL and the netlists
+   * - E1
+     - Sweeping the old ID, error and counter cones removes start cells of the
+       released top, so the frozen placement check fails unless they are
+       excepted. An exception that names only the new cells matches nothing
+       and fails too.
+     - high
+     - The ECO's sign-off configuration excepts the removed and moved start
+       cells by the names that the check prints, each group with its reason.
+       New cells are not start cells and need no exception.
+     - frozen placement check of the ECO's sign-off, run 014
+     - passes in run 014: 151 removed start cells excepted in two groups,
+       none moved or resized, 0 exceptions that match nothing
+   * - E2
+     - A plain clearing write loses every ERR_DROPPED event between the read
+       and the write (about 84 core cycles), and returns faster than the stated
+       rate can be dropped every second core cycle.
+     - medium
+     - A write subtracts its data from the count in the edge that adds that
+       edge's events, floored at 0 and saturated at 0xFFFF. Firmware writes
+       back the value read and keeps the events in between.
+     - ``ring_traffic,counters``
+     - passes on the patched RTL, increments seen before, in and after the
+       write's edge, and on the synthesised and final netlists (run 014)
+   * - E3
+     - No port sequence makes a SKIPPED increment meet a register write, so no
+       case can show that outcome and a mutant there cannot be killed.
+     - medium
+     - The meeting is specified as unreachable, with its reason. SKIPPED is
+       written right after a timed-out access's DONE instead, the testbench
+       fails if SKIPPED changes with no coefficient access or core reset
+       between two reads, and an assertion in the register file fails if a
+       skip meets a SKIPPED write. Two hand-made mutants of that meeting
+       survive, as stated.
+     - ``ring_traffic,counters``
+     - passes on the patched RTL and on the synthesised and final netlists
+       (run 014)
+   * - E4
+     - first_cycles, resets and ring_traffic check the old ID value, so they
+       fail on the new one. A case that expects a counter write to end with OK
+       never passes, because the ring returns DONE.
+     - medium
+     - The ECO's patch changes the ID constant of the testbench and of the
+       reference model, and outcomes are written as DONE.
+     - first_cycles, resets, ``ring_traffic,counters``
+     - passes on the patched RTL and on the synthesised and final netlists
+       (run 014)

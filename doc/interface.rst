@@ -21,6 +21,9 @@ All rules below count core clock rising edges, unless a ring clock is named. An
 edge "captures" an input when the input pin register takes it, and "launches"
 an output when the output pin register changes.
 
+This document describes release 1.1, whose ID register reads 0x5854_4302.
+Release 1.0 differs only in the ID value and the event counters (section 7.4).
+
 2 Ports of xtc_top
 ==================
 
@@ -71,10 +74,12 @@ every port, shift mode   both, 40 ns  10 ns          scan shift at 25 MHz
 3 Ports of xtc_lane
 ===================
 
-The lane ports are listed in the following table. Every input and output is
-registered at the lane edge. The top decodes the lane of a coefficient access
-and raises ``bc_coef_req`` only at that lane. ``bc_upd_fresh``,
-``bc_upd_sign``, ``bc_adapt`` and ``bc_coef_req`` are driven for each lane, and
+The lane ports are listed in the following table. Every ``bc_`` input is
+captured by a flip-flop at the lane edge, and every ``rt_`` output is launched
+by one. The inputs that are not registered at the edge are given after the
+table. The top decodes the lane of a coefficient access and raises
+``bc_coef_req`` only at that lane. ``bc_upd_fresh``, ``bc_upd_sign``,
+``bc_adapt`` and ``bc_coef_req`` are driven for each lane, and
 every other ``bc_`` input is shared by the four lanes.
 
 ==============  ===  =====  ======================================================
@@ -133,6 +138,37 @@ read or clear write. ``rt_coef_ack`` follows 2 cycles after the serving pass's
 read register for a read, and with the bank write for a write, one cycle later
 where it would meet ``rt_valid``. While ``bc_clear`` = 1 the lane drops every
 update, even with ``bc_upd_fresh`` = 1.
+
+The lane inputs that reach logic before their first flip-flop are given in the
+following table. Budgets count from the mean clock arrival at the lane's
+registers and apply in functional mode (Crewel-XTC specification, section
+7.2). In shift mode ``lane_id`` has 20 ns, as every ``bc_`` input, and
+``core_rst_n`` keeps 6.0 ns.
+
+==========  ============  =========================================  ===================
+port        kind          logic before the first flip-flop           budget
+==========  ============  =========================================  ===================
+lane_id     static strap  identity-row select, into the multipliers  input 6.0 ns,
+                          of u_mac, the MAC's upper-row register,    minimum 0.0 ns
+                          the bank write data of a clear, the
+                          update's row register and the access
+                          read register
+core_rst_n  reset         asynchronous clear of the reset            6.0 ns from the
+                          synchroniser, and of every flip-flop with  pin, no hold check
+                          test_mode = 1
+test_mode   mode pin      select of the reset synchroniser bypass    none, constant in
+                                                                     each mode
+scan_en     mode pin      scan select of every scan flip-flop and    none, constant in
+                          test enable of every clock gate            each mode
+==========  ============  =========================================  ===================
+
+``lane_id`` is a static strap. The top ties it to v at instance u_lane\ *v*
+with tie cells, and it never changes in operation, so it has no timed path in
+the flat design. The lane alone is still signed off with the 6.0 ns input
+budget on this pin, and its worst setup path in release 1.0 starts here
+(lane_id[1] to u_mac.product_ii[0][30], +0.628 ns at the slow corner, run
+013). ``scan_in`` and ``scan_out`` connect straight to the first and last
+flip-flop of each chain. The lane is the same in both releases.
 
 4 FFT input
 ===========
@@ -252,47 +288,50 @@ following table.
 ==============  ===========  ======  ============  ==============================
 address         name         access  reset         content
 ==============  ===========  ======  ============  ==============================
-0x0000          ID           RO      0x5854_4301   design and version
+0x0000          ID           RO      0x5854_4302   design and version
 0x0004          CONTROL      RW      0x0000_0000   adaptation enables, clear
 0x0008          STATUS       RO      0x0000_0001   clear and change status
 0x000C          PORT_MAP     RW      0x0000_00E4   line to port map
 0x0010          SKEW         RW      0x0000_0000   per-port skew
 0x0020 + 4b     BAND_b       RW      0x0008_07FF   band b = 0 to 7, edge and shift
-0x0040          SKIPPED      RO      0x0000_0000   skipped updates
-0x0044          ERR_DROPPED  RO      0x0000_0000   dropped error returns
+0x0040          SKIPPED      RW      0x0000_0000   skipped updates, a write
+                                                   subtracts
+0x0044          ERR_DROPPED  RW      0x0000_0000   dropped error returns, a write
+                                                   subtracts
 0x8000-0xFFFF   COEF         RW      none          coefficient c_vj(t)
 ==============  ===========  ======  ============  ==============================
 
 An access to any other address (0x0001, 0x0014 or 0x0048, for example), and a
-write to a read-only register, ends with ERROR and changes nothing. Bits not
-listed below read as 0, and a write ignores them and is accepted.
-STATUS reads 0x0000_0001 after a core reset because the clear runs then.
+write to ID or STATUS, ends with ERROR and changes nothing. Bits not listed
+below read as 0, and a write ignores them and is accepted. STATUS reads
+0x0000_0001 after a core reset because the clear runs then.
 
 7.2 Fields
 ----------
 
 The fields of the registers are given in the following table.
 
-==============  =========  ======  =======================================================
-register        bits       reset   field
-==============  =========  ======  =======================================================
-CONTROL         [3:0]      0       adapt: adaptation enable of lines 0 to 3
-CONTROL         [8]        0       clear: writing 1 starts a clear, reads 0, ignored
-                                   while a clear runs
-STATUS          [0]        1       clear_busy: a clear is running
-STATUS          [1]        0       map_pending: a written PORT_MAP waits for fft_first
-STATUS          [2]        0       skew_pending: a written SKEW waits for fft_first
-PORT_MAP        [2v+1:2v]  v       port that line v takes, v = 0 to 3
-SKEW            [5p+4:5p]  0       skew of port p in tones, 0 to 16
-BAND_b          [10:0]     2047    E_b, upper tone edge of band b, inclusive
-BAND_b          [19:16]    8       K_b, step shift of band b
-SKIPPED         [15:0]     0       updates skipped for timed-out coefficient accesses,
-                                   every lane's skip counted, saturating at 0xFFFF
-ERR_DROPPED     [15:0]     0       error returns dropped with the write buffer full,
-                                   saturating at 0xFFFF
-COEF            [31:16]    none    I part of c_vj(t), Q2.14
-COEF            [15:0]     none    Q part of c_vj(t), Q2.14
-==============  =========  ======  =======================================================
+==============  =========  ========  =====================================================
+register        bits       reset     field
+==============  =========  ========  =====================================================
+ID              [31:8]     0x585443  design code, "XTC" in ASCII
+ID              [7:0]      2         version
+CONTROL         [3:0]      0         adapt: adaptation enable of lines 0 to 3
+CONTROL         [8]        0         clear: writing 1 starts a clear, reads 0, ignored
+                                     while a clear runs
+STATUS          [0]        1         clear_busy: a clear is running
+STATUS          [1]        0         map_pending: a written PORT_MAP waits for fft_first
+STATUS          [2]        0         skew_pending: a written SKEW waits for fft_first
+PORT_MAP        [2v+1:2v]  v         port that line v takes, v = 0 to 3
+SKEW            [5p+4:5p]  0         skew of port p in tones, 0 to 16
+BAND_b          [10:0]     2047      E_b, upper tone edge of band b, inclusive
+BAND_b          [19:16]    8         K_b, step shift of band b
+SKIPPED         [15:0]     0         updates skipped for timed-out coefficient accesses,
+                                     every lane's skip counted
+ERR_DROPPED     [15:0]     0         error returns dropped with the write buffer full
+COEF            [31:16]    none      I part of c_vj(t), Q2.14
+COEF            [15:0]     none      Q part of c_vj(t), Q2.14
+==============  =========  ========  =====================================================
 
 A PORT_MAP value that is not a permutation of the four ports ends with ERROR
 and leaves the register unchanged. A SKEW value with any field over 16 ends
@@ -302,11 +341,81 @@ value last written, which may still be pending.
 A COEF address holds the lane v in bits [14:13], the column j in bits [12:11]
 and the tone t in bits [10:0]. For example, 0xA805 is c_11 of tone 5 (lane 1,
 column 1). The outcome of a COEF access against traffic is given in section 9.
-The two counters are reset only by the core reset.
 
 A write to CONTROL.adapt or a BAND register applies to updates formed after
 it. The step shift of a pass is taken when its update is formed, at the launch
 edge of its output.
+
+7.3 Event counters
+------------------
+
+SKIPPED and ERR_DROPPED count events at core clock edges. SKIPPED adds the
+skips of all four lanes (section 9), and ERR_DROPPED adds each dropped error
+return (section 6.1). A counter that reaches 0xFFFF stays there until a write
+lowers it, and events counted meanwhile are lost. The core reset sets both
+counters to 0, and a clear leaves them as they are.
+
+A ring write of data D to SKIPPED or ERR_DROPPED ends with DONE and subtracts
+D[15:0] from that counter at the core clock edge that takes the write,
+together with the events of that edge. The other counter is not changed. After
+the write the counter counts on from its new value and saturates at 0xFFFF
+again.
+
+The value that a counter takes at a core clock edge is given in the following
+table. C is its value before the edge, N the number of its events counted at
+the edge, and D the data of a write to it taken at the edge.
+
+==============  ===============================================================
+edge            new value
+==============  ===============================================================
+without write   C + N, saturated at 0xFFFF
+with write      C + N - D, floored at 0 and saturated at 0xFFFF
+==============  ===============================================================
+
+The floor and the saturation apply to the whole sum, as the examples in the
+following table show.
+
+==========  ===  ==========  ==========
+C           N    D           new value
+==========  ===  ==========  ==========
+0x0010      1    0x0010      0x0001
+0x0005      0    0x0009      0x0000
+0xFFFF      1    0xFFFF      0x0001
+0xFFFF      1    0x0000      0xFFFF
+==========  ===  ==========  ==========
+
+Whether a write can meet an event of the same counter in one edge is given in
+the following table.
+
+=============  ===========  ===================================================
+counter        meeting      reason
+=============  ===========  ===================================================
+ERR_DROPPED    possible     A drop can be counted at any core clock edge.
+                            Returns faster than the stated rate can be dropped
+                            as often as every second core cycle, also while
+                            the write crosses the ring.
+SKIPPED        unreachable  A skip comes only from the one outstanding
+                            coefficient access when it times out, and it is
+                            counted at least one core clock edge before that
+                            access's result leaves the register file. The core
+                            takes the next register access only after that
+                            access has ended.
+=============  ===========  ===================================================
+
+To count the events since its last look, firmware reads a counter and writes
+the value read back to it. The value read is the count before the edge that
+takes the read, so the counter keeps every event counted from that edge up to
+and including the edge of the write (about 84 core cycles later with frames
+sent back to back). None of them is lost, unless the counter reached 0xFFFF
+in between.
+
+7.4 Release 1.0
+---------------
+
+Release 1.0 reads 0x5854_4301 in ID, with version 1. Its SKIPPED and
+ERR_DROPPED are read-only, a write to either ends with ERROR and changes
+neither counter, and only the core reset clears them. Everything else in this
+document applies to both releases.
 
 8 Register ring protocol
 ========================
@@ -402,7 +511,7 @@ poll       C1 00 00 00 00 00 00 00             05 (IDLE)
 =========  ==================================  ======================
 
 A read of ID is the frame 81 00 00 00 00 00 00 00, and its DONE poll returns
-58 54 43 01 in B3 to B6. A COEF access waits for its tone to pass, which can
+58 54 43 02 in B3 to B6. A COEF access waits for its tone to pass, which can
 take up to the timeout of section 9 (about 47 us), and is held while a clear
 runs.
 

@@ -860,7 +860,8 @@ deadline       signs returned 12, 11 and 1 cycles before the deadline, at it
 signs          early, late, repeated and missing signs, short symbols, a clear
                with a coefficient write held behind it
 ring_traffic   ring reads and writes at the full rate, a tone missing from the
-               first symbol, timeouts, protocol errors and BUSY
+               first symbol, timeouts, protocol errors and BUSY; in release
+               1.1 (``+counters``) also the counter writes below
 adapt_gate     adaptation enable cleared in mid-symbol, coefficients loaded,
                enable set again
 spacing        tones three cycles apart, one port at 16 tones of skew
@@ -873,3 +874,19 @@ map_change     port-map change in traffic, error returns in a burst at the
                stated rate across a gap
 random         random symbols, spacing, gaps, skews, map, bands and signs
 =============  ================================================================
+
+In release 1.1 the ring_traffic run goes on with the counter cases of the
+interface notes, section 7.3. Each counter is written alone, with data larger
+than its count, at 0xFFFF with 0xFFFF and with 0, and written back with the
+value read while ERR_DROPPED counts. ID and STATUS writes end with ERROR, and
+ID reads 0x5854_4302. An ERR_DROPPED drop is placed in the write's own edge and
+one edge either side from the ports alone. The bench locks the ring clock's
+phase so that the write takes effect a fixed number of core edges after a
+chosen edge, and sweeps a burst that loses exactly one return from two edges
+before to two edges after it. Two sweeps (count 1 written with 2, and 0xFFFF
+written with 1) tell the three alignments apart, and the run fails unless
+each is seen. The replay case ``counters`` writes SKIPPED right after the DONE
+of a timed-out coefficient access. A SKIPPED read must equal the last read,
+less the writes since, unless a coefficient access or a core reset came
+between, and an assertion in the register file fails if a skip meets a
+SKIPPED write.
