@@ -9,6 +9,8 @@ slack, the clock arrival at both ends and the largest stage delays."""
 import re
 import sys
 
+ROW_TIME_ONLY = re.compile(r"^\s*(-?\d+\.\d+)\s+([\^v])\s+(\S+)\s+\((\S+)\)")
+NETWORK = re.compile(r"^\s*(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+clock network delay")
 ROW = re.compile(r"^\s*(?:\d+\s+[-\d.]+\s+[-\d.]+\s+)?(?:[-\d.]+\s+)?(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+([\^v])\s+(\S+)\s+\((\S+)\)")
 
 
@@ -28,14 +30,21 @@ def stages(part):
         match = ROW.match(line)
         if match:
             rows.append((float(match.group(1)), float(match.group(2)), match.group(4), match.group(5)))
+            continue
+        match = ROW_TIME_ONLY.match(line)
+        if match:
+            rows.append((0.0, float(match.group(1)), match.group(3), match.group(4)))
     return rows
 
 
 def clock_pin_row(part, instance):
-    """Index and arrival of the first pin row of the instance in a half path."""
+    """Index of the first pin row of the instance in a half path, and the
+    clock arrival there (the propagated network delay where the report
+    gives it in one line, which is before reconvergence pessimism)."""
+    network = [float(m.group(2)) for m in map(NETWORK.match, part.splitlines()) if m]
     for index, (delay, time, pin, cell) in enumerate(stages(part)):
         if pin.startswith(instance + "/"):
-            return index, time
+            return index, network[0] if network else time
     return None, None
 
 
