@@ -16,11 +16,43 @@ partition ``xtc_lane`` and 11 SRAM macros. The chip places and wires
 layout and timing are built on them and a chip-level flat timing run reads
 them.
 
-This is Release 1.0 (run 013, commit 8cf9a25): both levels are signed off,
-and the hand-off views come from the routed database of each level that the
-release run's sign-off passed. The items still open are listed in section 9.
-The function, pipeline and floorplan are given in Crewel-XTC specification, and the
-behaviour at the ports and registers in Crewel-XTC interface.
+This is Release 1.1 (run 014, commit e4900d9): release 1.0's top with
+ECO 1, a change of the register file made as an ECO on release 1.0's routed
+top database, and release 1.0's lanes. Release 1.0 (run 013, commit 8cf9a25)
+still builds as released with ``make signoff``, and its views stay valid for
+a chip that keeps that revision. The items still open are listed in section
+9. The function, pipeline and floorplan are given in Crewel-XTC
+specification, and the behaviour at the ports and registers in Crewel-XTC
+interface.
+
+1.1 Changes in release 1.1
+--------------------------
+
+The changes that chip integration sees are given in the following table. The
+ECO's sign-off compares its final layout with release 1.0's (frozen check,
+run 014), so the rows marked unchanged are checked, not assumed.
+
+=========================  ==========================  ==========================
+item                       release 1.0                 release 1.1
+=========================  ==========================  ==========================
+ID register                0x5854_4301                 0x5854_4302
+SKIPPED, ERR_DROPPED       read-only, a write ends     a write subtracts its data
+                           with ERROR                  and ends with DONE
+                                                       (interface, section 7.3)
+top ports, pins, pin       as released                 unchanged
+order, outline
+top clock tree, placement  as released                 unchanged, except the
+                                                       swept cells of the old
+                                                       cones
+top views                  ``build/handoff/xtc_top``   ``build/handoff_eco1/``
+                                                       ``xtc_top``
+lane views                 ``build/handoff/xtc_lane``  the same files, copied
+=========================  ==========================  ==========================
+
+A chip that takes release 1.1 replaces every top view (GDS, LEF, netlist,
+Liberty, SPEF, constraints, pin order). The LEF and the constraints read the
+same as release 1.0's, and the timing views differ in the paths of the
+register file only. Firmware tells the revisions apart by the ID register.
 
 2 Views
 =======
@@ -28,9 +60,12 @@ behaviour at the ports and registers in Crewel-XTC interface.
 2.1 Files
 ---------
 
-The hand-off set is written by ``make handoff`` from the routed, signed-off
-databases of both levels into ``build/handoff/xtc_top/`` and
-``build/handoff/xtc_lane/``, and is never committed. Its files are given in
+The hand-off set of release 1.0 is written by ``make handoff`` from the
+routed, signed-off databases of both levels into ``build/handoff/xtc_top/``
+and ``build/handoff/xtc_lane/``. That of release 1.1 is written by ``make
+handoff-eco1`` into ``build/handoff_eco1/``, with the top's views from the
+ECO's database and the lane's copied from release 1.0's. Neither is
+committed. Its files are given in
 the following table, with ``L`` standing for the level's name.
 
 =====================  ==============================  =========================================
@@ -462,9 +497,20 @@ xsim              four-state runs of the top's testbench with the SRAMs unknown
 scan-sim          shift through all 13 chains of both levels' stitched netlists
 signoff           every level from a clean checkout to GDS, sign-off and the
                   project's own checks
-release-check     both sign-offs again under the release bars, against the
-                  record that ``make -k signoff SIGNOFF_FLAGS=--record`` wrote
+eco1              release 1.1's top: the patch in ``eco/`` applied to a copy of
+                  the tree, its synthesis, the ECO stages on release 1.0's
+                  routed top, fill, GDS and picture
+signoff-eco1      sign-off of the ECO top (``signoff/xtc_top_eco1.toml``)
+handoff-eco1      release 1.1's hand-off set into ``build/handoff_eco1/``
+own-checks-eco1   the own checks above on the ECO top with release 1.0's lanes
+ci-eco1           the ECO's lock, design and bench checks on the patched copy
+release-check     the three sign-offs again under the release bars, against
+                  the record that ``make -k signoff SIGNOFF_FLAGS=--record``
+                  wrote
 ================  ===============================================================
+
+``signoff`` runs the release 1.0 levels first, then ``signoff-eco1`` and
+``own-checks-eco1``, so one clean run signs off both releases.
 
 9.2 Sign-off and open items
 ---------------------------
@@ -497,6 +543,25 @@ also read by a stricter form of the kit's antenna deck, in which a diode
 protects a gate only where the wiring up to the layer being judged reaches
 it; it found no marker (run 013, run by hand, not part of ``make signoff``).
 
+Release 1.1 is run 014, on that build of release 1.0 with the ECO at commit
+e4900d9, in three steps:
+
+1. ``make signoff-eco1 SIGNOFF_FLAGS=--record`` applied the patch, ran the
+   ECO stages on release 1.0's routed top and gave SIGNOFF PASS for
+   ``xtc_top-eco1`` (31 checks, the frozen check included: 578 cells added,
+   151 removed, none moved or resized, 1,229 nets rerouted).
+2. ``make handoff-eco1`` wrote release 1.1's hand-off set, and ``make
+   own-checks-eco1`` passed every own check on the ECO top with release
+   1.0's lanes (flat func +0.664 / +0.108 ns, insertion 3.603 ns, skew
+   0.579 ns, budgets 33 of 33 with worst input 4.910 ns, hold buffers 4.11%).
+3. ``make signoff-eco1 SIGNOFF_FLAGS=--release`` ran the ECO's sign-off
+   again under the release bars against that record.
+
+Release 1.1 did not start from a clean checkout: its steps ran on run 013's
+build of release 1.0, whose databases main rebuilds byte for byte, and the
+lane's and release 1.0 top's sign-offs were not run again for it. The
+record is ``runs/014_eco1.rst``.
+
 The items that stay open for the hand-off are listed below.
 
 - No chip-level design has read the top's abstract into a floorplan. The
@@ -525,6 +590,15 @@ The items that stay open for the hand-off are listed below.
 - Nine mutants survive the bench (top 14, 19, 26, 102, 107; lane 7, 11, 24,
   27), the same as in run 007, whose record gives for each why no test at
   the ports shows it; both levels still meet the mutant bars.
+- In release 1.1 the bench reaches a SKIPPED count of 1 at most, because
+  each skip costs a timed-out access of 4,096 cycles, so SKIPPED's
+  saturation branches stay uncovered and a hand-made mutant of the SKIPPED
+  increment's saturation survives. Two more hand-made survivors change only
+  the outcome of a skip meeting a SKIPPED write, which cannot happen
+  (interface, section 7.3); an assertion in the register file watches for
+  it. ERR_DROPPED, built the same way, is checked at every bit.
+- Release 1.1 has not been built from a clean checkout, and the strict
+  antenna deck has not read the ECO top's GDS.
 
 The figures of the recorded runs are given in the following table.
 
@@ -559,4 +633,10 @@ run      level     stage             figure
 013      both      own checks        all pass; flat setup +0.664 ns, hold
                                      +0.108 ns; insertion 3.600 ns, skew
                                      0.578 ns; hold buffers 4.12%
+014      ECO top   release 1.1       SIGNOFF PASS; setup +1.260 ns, hold
+                                     +0.123 ns, 114.02 mW, IR 0.38%; 578
+                                     cells added, 151 removed, none moved
+014      both      own checks        all pass; flat setup +0.664 ns, hold
+                                     +0.108 ns; insertion 3.603 ns, skew
+                                     0.579 ns; hold buffers 4.11%
 =======  ========  ================  ==========================================

@@ -11,7 +11,9 @@ worst slacks at the slow and fast corner respectively, in ns (the rows "flat" gi
 negative setup slack. Run 009's first two top rows failed sign-off's timing
 checks (electrical; then shift recovery, 24 endpoints short by 5.22 ns in
 all) and were mended in the flow. Area is standard-cell area without macros. Slacks of runs 003 and 004 are read with extracted parasitics (003 by sign-off, 004 by the flow). A dash means
-the stage did not produce the figure.
+the stage did not produce the figure. Run 014's first row is the ECO stage's
+own extraction of its second netlist, before the counters were formed as one
+sum and the new cones were repaired.
 
 ===  ========  ================  ======  =====  ======  ========  ===  ==========  =========================
 run  level     stage reached     WNS     TNS    hold    overflow  DRC  area (um2)  record
@@ -39,4 +41,7 @@ run  level     stage reached     WNS     TNS    hold    overflow  DRC  area (um2
 013  xtc_lane  release 1.0       +0.628  0.00   +0.127  none      0    402,075     013_release_1_0.rst
 013  xtc_top   release 1.0       +1.252  0.00   +0.132  none      0    730,320     013_release_1_0.rst
 013  both      flat, own checks  +0.664  0.00   +0.108  none      0    -           013_release_1_0.rst
+014  ECO top   ECO 1, stage      -0.557  -11.0  +0.114  none      -    -           014_eco1.rst
+014  ECO top   release 1.1       +1.260  0.00   +0.123  none      0    734,920     014_eco1.rst
+014  both      flat, own checks  +0.664  0.00   +0.108  none      0    -           014_eco1.rst
 ===  ========  ================  ======  =====  ======  ========  ===  ==========  =========================

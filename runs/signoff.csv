@@ -32,3 +32,20 @@ xtc_top,symbol_cycles_times_multipliers,8210
 xtc_top,synth_cells,18428
 xtc_top,timed_endpoints,36400
 xtc_top,wire_length_um,4.41874e+06
+xtc_top-eco1,bench_lane_multipliers,2
+xtc_top-eco1,bench_latency_cycles,11
+xtc_top-eco1,bench_symbol_cycles,4105
+xtc_top-eco1,cell_area_um2,734915
+xtc_top-eco1,core_area_um2,3.89681e+06
+xtc_top-eco1,die_area_um2,1.458e+07
+xtc_top-eco1,excepted_endpoints,5352
+xtc_top-eco1,exceptions,10
+xtc_top-eco1,hold_slack_ns,0.122918
+xtc_top-eco1,max_delays_ns,21.428
+xtc_top-eco1,period_ns,11.428
+xtc_top-eco1,power_mw,114.016
+xtc_top-eco1,setup_slack_ns,1.26024
+xtc_top-eco1,symbol_cycles_times_multipliers,8210
+xtc_top-eco1,synth_cells,18634
+xtc_top-eco1,timed_endpoints,36400
+xtc_top-eco1,wire_length_um,4.48173e+06

@@ -7,30 +7,48 @@ the matrix adapts by sign-error LMS from the error signs that the demappers
 return. The design has two levels: the top `xtc_top` and four instances of the
 hardened lane partition `xtc_lane`, with 11 SRAM macros in all.
 
-![top layout: four lanes along the north, the strip with the history SRAMs along the south](runs/xtc_top.png)
+![top layout of release 1.1: four lanes along the north, the strip with the history SRAMs along the south](runs/xtc_top_eco1.png)
 
-**Release 1.0: commit 8cf9a25 (run 013). Both levels are signed off: SIGNOFF PASS for the lane `xtc_lane` (29 checks) and the top `xtc_top` (30 checks), on the record run and again under the release bars.**
-From a clean checkout of commit 8cf9a25 with an empty build folder, run 013
-ran `make -k signoff SIGNOFF_FLAGS=--record` (both levels from their sources
-to GDS, both sign-offs, every own check: all passed, 124 minutes), then
-`make handoff` (24 views and a manifest), then `make release-check` (both
-sign-offs again under `--release`, against that record). Nothing stands in
-`signoff/pending`. Still open: no chip-level floorplan has read the top's
-abstract (the views pass the project's own view check only); capture timing
-in test mode is not constrained; the rest are listed in the integration
-notes, section 9.2 (`doc/integration.rst`), and the release record is
-`runs/013_release_1_0.rst`.
+**Release 1.1: commit e4900d9 (run 014). Release 1.0's top with ECO 1 (writable event counters, ID version 2), made on release 1.0's routed top database, with release 1.0's lanes: SIGNOFF PASS for `xtc_top-eco1` (31 checks, the frozen check against release 1.0 included; 32 under the release bars, whose record check finds 19 of 19 figures equal).**
+The ECO is `eco/eco1.patch` (RTL, testbench, model and cases), applied by
+make to a copy of the tree, and the layout stages `flow/eco1.tcl` on the
+released routed top. Run 014 ran `make signoff-eco1 SIGNOFF_FLAGS=--record`,
+the ECO's own checks and `make handoff-eco1` on release 1.0's build, then the
+ECO's sign-off again under `--release`. The ECO added 578 cells, removed 151,
+moved and resized none and rerouted 1,229 nets (sign-off's frozen check).
+The record is `runs/014_eco1.rst`, and what was not run for this release is
+listed there and in the integration notes, section 9.2.
+
+**Release 1.0: commit 8cf9a25 (run 013).** Both levels are signed off:
+SIGNOFF PASS for the lane `xtc_lane` (29 checks) and the top `xtc_top` (30
+checks), on the record run and again under the release bars. `make -k
+signoff` still rebuilds release 1.0 from its sources, then release 1.1's ECO
+on it. Run 013 ran `make -k signoff SIGNOFF_FLAGS=--record` from a clean
+checkout of commit 8cf9a25 (124 minutes), `make handoff` and `make
+release-check`. Nothing stands in `signoff/pending`. Still open: no
+chip-level floorplan has read the top's abstract (the views pass the
+project's own view check only); capture timing in test mode is not
+constrained; the rest are listed in the integration notes, section 9.2
+(`doc/integration.rst`).
+
+| views | release 1.0 | release 1.1 |
+|---|---|---|
+| top (GDS, LEF, netlist, Liberty, SPEF, SDC, pin order) | `make handoff`, `build/handoff/xtc_top/` | `make handoff-eco1`, `build/handoff_eco1/xtc_top/` |
+| lane (the same in both) | `build/handoff/xtc_lane/` | copies in `build/handoff_eco1/xtc_lane/` |
+| ID register | 0x5854_4301 | 0x5854_4302 |
 
 ## Targets and results
 
-The RTL is frozen at commit dfe2a59 (run 005). Each figure names the run that
-produced it; the records are in `runs/`, with the run table in
+The RTL is frozen at commit dfe2a59 (run 005), and release 1.1 changes it only
+by the patch in `eco/`. Each figure names the run that produced it; the records are in `runs/`, with the run table in
 `runs/runs.rst`. Run 013 is the release run (commit 8cf9a25); its lane is the
 same layout as runs 009 and 010, byte for byte, and its top the same as run
 012's.
 
 | target | specification | measured | run |
 |---|---|---|---|
+| release 1.1 top (ECO 1) | SIGNOFF PASS with the frozen check against release 1.0 | setup +1.260 ns, hold +0.123 ns; 578 cells added (at most 700), 151 removed (at most 300), none moved or resized, 1,229 nets rerouted (at most 2,000) | 014 |
+| release 1.1 own checks | as release 1.0's | all pass: flat func +0.664 / +0.108 ns, insertion 3.603 ns, skew 0.579 ns, budgets 33 of 33 (worst input 4.910 ns), hold buffers 4.11% | 014 |
 | core clock 11.428 ns, lane | setup and hold met, extracted, both corners | setup +0.628 ns, hold +0.127 ns (sign-off) | 013 |
 | core clock 11.428 ns, top | setup and hold met, extracted, both corners | setup +1.252 ns, hold +0.132 ns (sign-off, lanes by their views) | 013 |
 | lane port and clock budgets, each instance | inputs at most 6.0 ns after the lane mean, returns within 6.0 ns, clock pins 2.0 ns within 0.05 ns | met at every instance: inputs at most 4.899 ns, input minimum +0.078 ns, returns at most 3.534 ns, clock pins 2.082 to 2.098 ns (within 0.016 ns), 33 of 33 budgets (own script) | 013 |
@@ -66,11 +84,13 @@ sign-off command `signoff` is also required.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants, lane flow through placement with equivalence and floorplan check, early constraint runs of both levels |
+| `make ci` | the test command: bench, coverage and mutants, lane flow through placement with equivalence and floorplan check, early constraint runs of both levels, and the ECO's bench on the patched copy |
 | `make synth-lane`, `make synth-top` | synthesis |
 | `make place-lane`, `make place-top` | floorplan, macros, pins, grid, scan, placement |
 | `make -k signoff` | every level from a clean checkout to GDS, then sign-off and the project's own checks; `SIGNOFF_FLAGS=--record` makes the sign-off runs those of record, which write `runs/signoff.csv` |
-| `make release-check` | both sign-offs again under the release bars (`--release`), comparing each figure with that record |
+| `make release-check` | the sign-offs of both release 1.0 levels and of the ECO again under the release bars (`--release`), comparing each figure with that record |
+| `make eco1`, `make signoff-eco1` | release 1.1's top: the patch applied to a copy of the tree, the ECO stages on release 1.0's routed top, GDS, and its sign-off |
+| `make handoff-eco1`, `make own-checks-eco1` | release 1.1's hand-off set into `build/handoff_eco1/`, and the own checks on the ECO top with release 1.0's lanes |
 | `make pin-orders` | the signal pin order of each level for the hand-off |
 | `make handoff` | every hand-off view of both levels from the routed databases into `build/handoff/`, with a manifest |
 | `make budgets`, `make clock-report` | the lane's port and clock budgets at each instance, and the flat clock arrivals by group |
@@ -91,5 +111,6 @@ sign-off command `signoff` is also required.
 | `tools/` | tool commands, synthesis script and tool notes |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configurations, locked limits and open items |
+| `eco/` | the patch of ECO 1 (release 1.1) on the released design |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table, run records, layout pictures and report excerpts |
