@@ -404,7 +404,7 @@ signoff-top: gds-top $(TOP)/final.v
 HANDOFF        := $(BUILD)/handoff
 HANDOFF_RUN    ?= 013
 HANDOFF_LEVELS := xtc_lane xtc_top
-HANDOFF_MODES  := func shift
+HANDOFF_MODES  := func shift capture
 
 # Sign-off's own extraction, one file a corner
 SPEF_CORNER_slow := slow_1p08V_125C

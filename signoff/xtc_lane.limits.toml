@@ -24,6 +24,14 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.34]
 
+# scan capture at 25 MHz, every clock: test_mode = 1, one tester pulse
+# between shifts
+[[timing.clock]]
+name = "*"
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.34]
+
 # outline fixed at RTL freeze: 52% starting utilization of the frozen netlist,
 # die 1,320.00 x 1,927.80 um, the same for all four instances
 [[goal]]

@@ -20,6 +20,12 @@ sdc  = ["constraints/xtc_lane.func.sdc"]
 name = "shift"
 sdc  = ["constraints/xtc_lane.shift.sdc"]
 
+# Scan capture: test_mode = 1, scan_en free, one core_clk pulse at the
+# tester's 40 ns period (integration notes, section 7.2)
+[[mode]]
+name = "capture"
+sdc  = ["constraints/xtc_lane.capture.sdc"]
+
 # =============================================================================
 # Port budgets
 # =============================================================================
@@ -76,6 +82,15 @@ output_ns = [0.0, 20.0]
 driver    = "sg13g2_buf_4"
 load_ff   = 20
 
+# Capture: as shift, with scan_en among the inputs
+[[timing.port]]
+name      = "*"
+modes     = ["capture"]
+input_ns  = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
 # =============================================================================
 # Macros
 # =============================================================================
@@ -101,6 +116,12 @@ scheme = "other"
 from   = ["core_rst_n"]
 modes  = ["shift"]
 reason = "test_mode bypasses the synchroniser, and the reset is held inactive while the chains shift"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n"]
+modes  = ["capture"]
+reason = "test_mode bypasses the synchroniser; the reset is held inactive through shift and capture, and pulsed only with the clock held, a tester period or more from any clock edge (integration notes, section 7.2)"
 
 [[inserted]]
 hold   = { scan_en = 0 }

@@ -31,6 +31,16 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.34]
 
+# scan capture at 25 MHz, every clock: test_mode = 1, one tester pulse
+# between shifts; optional, because the top of release 1.0 is signed off
+# in the functional and shift modes alone
+[[timing.clock]]
+name = "*"
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.34]
+optional = true
+
 # south edge, FFT input
 [[timing.port]]
 name = "fft_*"
@@ -78,6 +88,16 @@ input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+# scan capture: every port, a quarter of the 40 ns tester period, as in shift
+[[timing.port]]
+name = "*"
+modes = ["capture"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+optional = true
 
 # latency: corrected vector out at most 14 cycles after the last port's sample is captured,
 # the worst over every run that prints it
