@@ -227,17 +227,17 @@ scan-sim-cut: $(BUILD)/xtc_lane/2_2_chains.odb
 # =============================================================================
 
 # Every level from its sources to GDS and its sign-off, then the project's own
-# checks across both levels, then the same for ECO 1 on the released top. Run
-# it as 'make -k signoff' so that every check reports even when an earlier one
-# fails.
+# checks across both levels, then the same for ECO 1 on release 1.0's top and
+# for ECO 2 on ECO 1's. Run it as 'make -k signoff' so that every check
+# reports even when an earlier one fails.
 TIMER ?= sta
 
-signoff: signoff-lane signoff-top own-checks signoff-eco1 own-checks-eco1
+signoff: signoff-lane signoff-top own-checks signoff-eco1 own-checks-eco1 signoff-eco2 own-checks-eco2
 
 own-checks: flat-timing clock-report budgets views-check hold-area floorplan-checks xsim scan-sim
 
 release-check:
-	$(MAKE) signoff-lane signoff-top signoff-eco1 SIGNOFF_FLAGS=--release
+	$(MAKE) signoff-lane signoff-top signoff-eco1 signoff-eco2 SIGNOFF_FLAGS=--release
 
 # The flat checks time the hand-off set: both routed netlists, sign-off's
 # parasitics and the top's stand-alone constraints (scripts/flat_inputs.tcl).
@@ -659,6 +659,133 @@ xsim-eco1: $(ECO1)/design.json
 scan-sim-eco1: $(LANE)/2_2_chains.odb $(TOP)/2_2_chains.odb $(LANE)/final.v $(ECO1_TOP)/final.v
 	$(PYTHON) scripts/scan_shift.py --simulator "$(SCAN_SIMULATOR)" --level xtc_top --stage final \
 	  --netlist $(ECO1_TOP)/final.v --out $(BUILD)/scan_shift/xtc_top_eco1
+
+# =============================================================================
+# ECO 2: scan enable port buffer on ECO 1's top
+# =============================================================================
+
+# Release 1.2 is ECO 1's routed top with one buffer between the scan_en port
+# and the flip-flop that its net reached unbuffered, and release 1.0's lanes.
+# The RTL, synthesis and lanes are ECO 1's.
+ECO2     := $(BUILD)/eco2
+ECO2_TOP := $(ECO2)/xtc_top
+
+.PHONY: eco2 signoff-eco2 handoff-eco2
+
+$(ECO2_TOP)/keys/6_1_eco.key: $(ECO1_TOP)/6_final.odb FORCE
+	@$(KEY) $@ $< flow/eco2.tcl $(ECO1_STAGES_SCRIPTS)
+
+$(ECO2_TOP)/6_1_eco.odb: export ECO_DIR := $(ECO2_TOP)
+$(ECO2_TOP)/6_1_eco.odb: $(ECO2_TOP)/keys/6_1_eco.key
+	$(call layout_at,xtc_top,$(ECO2_TOP),flow/eco2.tcl,$(ECO1_TOP)/6_final.odb,$@)
+
+$(ECO2_TOP)/keys/6_final.key: $(ECO2_TOP)/6_1_eco.odb FORCE
+	@$(KEY) $@ $< flow/finish.tcl $(ECO1_STAGES_SCRIPTS)
+
+$(ECO2_TOP)/6_final.odb: $(ECO2_TOP)/keys/6_final.key
+	$(call layout_at,xtc_top,$(ECO2_TOP),flow/finish.tcl,$(ECO2_TOP)/6_1_eco.odb,$@,$(ECO2_TOP)/final.def)
+
+$(ECO2_TOP)/final.def $(ECO2_TOP)/final.v: $(ECO2_TOP)/6_final.odb
+
+$(ECO2_TOP)/final.gds: $(ECO2_TOP)/final.def $(LANE)/final.gds scripts/merge_gds.py
+	klayout -zz -r scripts/merge_gds.py -rd input_def=$< -rd output_gds=$@ \
+	  -rd macros="$(TOP_MACRO_GDS)" -rd lefs="$(abspath $(LANE_VIEWS)/xtc_lane.lef)" \
+	  > $(ECO2_TOP)/logs/gds.log 2>&1 || { tail -20 $(ECO2_TOP)/logs/gds.log; rm -f $@; exit 1; }
+
+runs/xtc_top_eco2.png: $(ECO2_TOP)/final.def scripts/layout_image.tcl
+	DEF=$< IMAGE=$@ LEFS="$(TOP_MACRO_LEFS)" QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_image.tcl \
+	  > $(ECO2_TOP)/logs/image.log 2>&1 || { tail -20 $(ECO2_TOP)/logs/image.log; exit 1; }
+
+eco2: $(ECO1)/design.json $(ECO1_TOP)/synth.v $(ECO2_TOP)/final.gds $(ECO2_TOP)/final.v runs/xtc_top_eco2.png
+
+signoff-eco2: eco2
+	$(call signoff_run,signoff/xtc_top_eco2.toml,$(SIGNOFF_FLAGS),$(BUILD)/signoff/xtc_top_eco2)
+
+# =============================================================================
+# ECO 2 hand-off
+# =============================================================================
+
+HANDOFF_ECO2     := $(BUILD)/handoff_eco2
+HANDOFF_ECO2_RUN ?= 015
+ECO2_SIGNOFF     ?= $(BUILD)/signoff/xtc_top_eco2
+ECO2_SESSIONS    := $(HANDOFF_ECO2)/sessions/xtc_top
+
+HANDOFF_ECO2_VIEWS := $(addprefix $(HANDOFF_ECO2)/xtc_lane/,$(call handoff_files,xtc_lane)) \
+  $(addprefix $(HANDOFF_ECO2)/xtc_top/,$(call handoff_files,xtc_top))
+
+# Released lane
+$(foreach file,$(call handoff_files,xtc_lane),\
+  $(eval $(call handoff_copy,$(HANDOFF_ECO2)/xtc_lane/$(file),$(HANDOFF)/xtc_lane/$(file))))
+
+# Layout, netlist and parasitics of the ECO top
+$(eval $(call handoff_copy,$(HANDOFF_ECO2)/xtc_top/xtc_top.gds,$(ECO2_TOP)/final.gds))
+$(eval $(call handoff_copy,$(HANDOFF_ECO2)/xtc_top/xtc_top.v,$(ECO2_TOP)/final.v))
+$(foreach corner,$(LANE_VIEW_CORNERS),\
+  $(eval $(call handoff_copy,$(HANDOFF_ECO2)/xtc_top/xtc_top_$(corner).spef,$(ECO2_SIGNOFF)/parasitics/$(SPEF_CORNER_$(corner)).spef)))
+
+$(HANDOFF_ECO2)/xtc_top/xtc_top_pin_order.csv: $(ECO2_TOP)/final.def scripts/pin_order.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/pin_order.py $< > $@ || { rm -f $@; exit 1; }
+
+$(HANDOFF_ECO2)/keys/xtc_top.key: $(ECO2_TOP)/6_final.odb $(HANDOFF_BLOCKS_xtc_top) FORCE
+	@$(KEY) $@ $< flow/handoff.tcl flow/report.tcl flow/xtc_top.tcl $(foreach mode,$(HANDOFF_MODES),constraints/xtc_top.$(mode).sdc) \
+	  constraints/xtc_top.common.sdc $(HANDOFF_BLOCKS_xtc_top)
+
+# $(call handoff_eco2_session,view file,view,corner,constraints,session)
+define handoff_eco2_session
+$(HANDOFF_ECO2)/xtc_top/$(1): export HANDOFF_VIEW := $(2)
+$(HANDOFF_ECO2)/xtc_top/$(1): export HANDOFF_FILE := $(HANDOFF_ECO2)/xtc_top/$(1)
+$(HANDOFF_ECO2)/xtc_top/$(1): export HANDOFF_CORNER := $(3)
+$(HANDOFF_ECO2)/xtc_top/$(1): export HANDOFF_CONSTRAINTS := $(4)
+$(HANDOFF_ECO2)/xtc_top/$(1): export LANE_VIEWS := $(LANE)
+$(HANDOFF_ECO2)/xtc_top/$(1): $(HANDOFF_ECO2)/keys/xtc_top.key
+	@mkdir -p $$(@D)
+	( $$(call layout_at,xtc_top,$(ECO2_SESSIONS),flow/handoff.tcl,$(ECO2_TOP)/6_final.odb,$(ECO2_SESSIONS)/handoff_$(5).odb) ) \
+	  || { rm -f $$@; exit 1; }
+endef
+
+$(foreach mode,$(HANDOFF_MODES),\
+  $(eval $(call handoff_eco2_session,xtc_top.$(mode).sdc,sdc,slow,constraints/xtc_top.$(mode).sdc,$(mode))))
+$(eval $(call handoff_eco2_session,xtc_top.lef,lef,slow,$(SDC_xtc_top),abstract))
+$(foreach corner,$(LANE_VIEW_CORNERS),\
+  $(eval $(call handoff_eco2_session,xtc_top_$(corner).lib,lib,$(corner),$(SDC_xtc_top),$(corner))))
+
+handoff-eco2: $(HANDOFF_ECO2_VIEWS) scripts/handoff_manifest.py
+	$(PYTHON) scripts/handoff_manifest.py --run $(HANDOFF_ECO2_RUN) --out $(HANDOFF_ECO2)/manifest.txt \
+	  --database xtc_lane=$(LANE)/5_final.odb --database xtc_top=$(ECO2_TOP)/6_final.odb \
+	  --released xtc_lane=$(HANDOFF_RUN) $(HANDOFF_ECO2_VIEWS)
+
+# =============================================================================
+# ECO 2 own checks
+# =============================================================================
+
+.PHONY: own-checks-eco2 flat-timing-eco2 clock-report-eco2 budgets-eco2 views-check-eco2 hold-area-eco2 \
+        floorplan-checks-eco2 scan-sim-eco2
+
+# The RTL is ECO 1's, so its four-state runs stand for both.
+own-checks-eco2: flat-timing-eco2 clock-report-eco2 budgets-eco2 views-check-eco2 hold-area-eco2 \
+  floorplan-checks-eco2 xsim-eco1 scan-sim-eco2
+
+flat-timing-eco2 clock-report-eco2 budgets-eco2: signoff-lane signoff-eco2 handoff-eco2
+flat-timing-eco2:
+	XTC_HANDOFF=$(HANDOFF_ECO2) $(TIMER) -no_init -exit scripts/flat_timing.tcl
+clock-report-eco2:
+	XTC_HANDOFF=$(HANDOFF_ECO2) XTC_CLOCK_REPORT=$(BUILD)/clock_report_eco2 $(TIMER) -no_init -exit scripts/clock_report.tcl
+budgets-eco2:
+	XTC_HANDOFF=$(HANDOFF_ECO2) $(TIMER) -no_init -exit scripts/check_budgets.tcl
+
+views-check-eco2: handoff-eco2
+	$(PYTHON) scripts/check_views.py $(HANDOFF_ECO2) --timer $(TIMER) --work $(BUILD)/views_check_eco2
+
+hold-area-eco2: $(LANE)/final.v $(ECO2_TOP)/final.v
+	$(PYTHON) scripts/hold_buffer_area.py --top $(ECO2_TOP)/final.v --lane $(LANE)/final.v
+
+floorplan-checks-eco2: $(TOP)/1_floorplan.def $(ECO2_TOP)/final.def
+	$(PYTHON) scripts/check_floorplan.py xtc_top $(TOP)/1_floorplan.def $(ECO2_TOP)/final.def
+
+scan-sim-eco2: $(LANE)/2_2_chains.odb $(TOP)/2_2_chains.odb $(LANE)/final.v $(ECO2_TOP)/final.v
+	$(PYTHON) scripts/scan_shift.py --simulator "$(SCAN_SIMULATOR)" --level xtc_top --stage final \
+	  --netlist $(ECO2_TOP)/final.v --out $(BUILD)/scan_shift/xtc_top_eco2
 
 clean-lane:
 	rm -rf $(BUILD)/xtc_lane
