@@ -15,13 +15,16 @@ to R12, and a second review of the revised plan found S1 to S5. For these the
 plan was changed before the RTL was written, except where the table gives the
 reason for no change. The change of release 1.1 (writable event counters and a
 new ID version, made as an ECO on the released top) got the same review, which
-found E1 to E4, and each fix below is part of that change. Every finding was
-shown with a failing case. Test names are runs of the top-level testbench, on
-the ECO's patched RTL for E2 to E4. R9, R10 and R12 are covered by synthesis
-and layout runs instead, and E1 by the ECO's layout run. The last column gives
-the state of that test or run. For release 1.0 the testbench has run on the
-RTL and, in gate-level simulation, on the synthesised and final netlists of
-both levels.
+found E1 to E4, and each fix below is part of that change. The change of
+release 1.2 (the scan capture mode constrained and signed off on the shipped
+layouts) got the same review, which found C1 to C5. Every finding was shown
+with a failing case. Test names are runs of the top-level testbench, on the
+ECO's patched RTL for E2 to E4. R9, R10 and R12 are covered by synthesis and
+layout runs instead, E1 by the ECO's layout run, C1, C3 and C4 by sign-off and
+flat timing runs, C2 by the capture simulation and C5 by the faults check of
+the ECO's sign-off. The last column gives the state of that test or run. For
+release 1.0 the testbench has run on the RTL and, in gate-level simulation, on
+the synthesised and final netlists of both levels.
 
 The findings are listed in the following table.
 
@@ -146,8 +149,9 @@ The findings are listed in the following table.
      - Figures corrected. About 48,000 um2 of hold cells are planned, inside
        the limit of 10% of cell area.
      - flat hold at both corners, hold-buffer area of the routed design
-     - run 010: flat hold +0.108 ns at the fast corner in both modes (SRAM
-       data inputs +0.109 ns), hold cells 4.11% of the flat cell area
+     - run 010: flat hold +0.108 ns at the fast corner in the functional and
+       shift modes (SRAM data inputs +0.109 ns), hold cells 4.11% of the flat
+       cell area
    * - S1
      - A coefficient write made while a clear runs is acknowledged, and the
        clear then overwrites it with the identity row.
@@ -236,3 +240,69 @@ The findings are listed in the following table.
      - first_cycles, resets, ``ring_traffic,counters``
      - passes on the patched RTL and on the synthesised and final netlists
        (run 014)
+   * - C1
+     - A capture pulse on both clocks races every crossing between the
+       domains by the difference of their trees (about 2 ns), and clock
+       groups that would hide the race also remove the crossing bound that
+       sign-off keeps.
+     - high
+     - One domain is pulsed in a capture, with the other clock held low
+       (Crewel-XTC integration notes, section 7.2). The crossings keep their
+       functional constraints, and the capture constraints declare no clock
+       groups.
+     - capture mode of the sign-off of both levels, flat capture timing
+       (``make flat-timing-eco2``)
+     - run 015
+   * - C2
+     - A reference run clocked in functional mode takes its resets from
+       loaded synchroniser flip-flops and clears whole domains, and the SRAMs
+       are clocked through the shift with random enables, so the capture
+       simulation fails on a correct netlist or its result is masked.
+     - high
+     - The reference runs the same netlist under the capture pins
+       (``test_mode`` = 1, ``scan_en`` = 0, resets inactive), with every
+       flip-flop preset to its loaded value and clocked once. The SRAM
+       outputs are forced to the same values in both runs, or their read data
+       registers are left out with that reason. An unknown expected bit fails.
+     - capture simulation with a capture of each domain
+       (``make scan-capture-eco2``) and its fault case, one chain's pattern
+       altered after the expected bits are taken (``make scan-capture-bad``)
+     - run 015
+   * - C3
+     - Signing off capture on release 1.0's top, or editing a shared
+       constraint file or the lane views, changes a stage key of release 1.0's
+       top, which is ECO 1's frozen start. make then rebuilds that top with new
+       gate names, and ECO 1's frozen check fails.
+     - high
+     - Release 1.0's configuration, the common, functional and shift
+       constraints of both levels and the lane views stay as released. Capture
+       has a constraint file of its own at each level and is added to the
+       sign-off of the lane and of the ECO tops only. A violation in the top
+       is fixed as ECO 2 on ECO 1's routed database.
+     - the record run from a clean checkout with an empty build folder, with
+       the frozen check of ECO 1's sign-off
+     - run 015
+   * - C4
+     - ``scan_en`` is held by case analysis in every mode, so its fall before
+       the capture edge and its rise before the first unload edge are never
+       timed.
+     - medium
+     - The capture constraints leave ``scan_en`` free, with the protocol's
+       change time as its input delay (10 ns after an edge of either clock at
+       the top, 20 ns at a lane pin). At the top its path to every scan enable
+       and clock gate test enable is bounded at 39.66 ns from either clock.
+     - capture mode of the sign-off of both levels, with the worst
+       ``scan_en`` path in the record
+     - run 015
+   * - C5
+     - Release 1.1's 26 mutants of the changed counter logic were made by
+       hand in a scratch copy, so their 23 catches cannot be run again. A
+       fault patch against the RTL cannot apply, because that logic exists
+       only in the ECO's patched copy, and a fault that cannot be planted ends
+       as a crash, not a catch.
+     - medium
+     - Each caught mutant is a fault of the ECO's sign-off configuration,
+       planted in the patched copy after it is built, and the three survivors
+       stay listed with their reasons.
+     - faults check of the ECO's sign-off
+     - run 015

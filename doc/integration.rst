@@ -82,7 +82,8 @@ routed netlist         L.v                             fill cells left out
 parasitics             L_slow.spef, L_typ.spef,        sign-off's extraction with the kit's
                        L_fast.spef                     rules, the corner's capacitance scale
                                                        in the header's C_UNIT
-constraints            L.func.sdc, L.shift.sdc         each mode on its own, sourcing nothing
+constraints            L.func.sdc, L.shift.sdc,        each mode on its own, sourcing nothing
+                       L.capture.sdc
 pin order              L_pin_order.csv                 every signal pin with its edge, layer and
                                                        place
 manifest               manifest.txt                    each file's SHA-256 and size, the commit,
@@ -335,6 +336,9 @@ scan_in\*, scan_out\*    own       both   1.0       0.0       functional mode, n
 core_rst_n, ring_rst_n   none      in     10.0      none      maximum delay from
                                                               the pin
 every port, shift        both      both   10.0      0.0       scan shift
+every port, capture      both      both   10.0      0.0       scan capture,
+                                                              ``scan_en`` against
+                                                              both clocks
 =======================  ========  =====  ========  ========  ======================
 
 The minimum of 0.0 ns means that the block repairs its own input hold against
@@ -361,6 +365,8 @@ core_rst_n              in     6.0       none      maximum delay from the pin,
                                                    recovery in the view
 every port, shift       both   20.0      0.0       the top's 10 ns and up to
                                                    10 ns of its wire
+every port, capture     both   20.0      0.0       as in shift, with ``scan_en``
+                                                   among the inputs
 ======================  =====  ========  ========  ===============================
 
 The project's budget check (``make budgets``) times the flat design of the
@@ -411,13 +417,10 @@ interface, section 12.
 7 Test
 ======
 
-The block has full scan with 13 chains, which do not cross clocks or levels.
-``scan_en`` and ``test_mode`` must both be 1 in scan shift and both be 0 in
-functional mode. In shift, ``test_mode`` = 1 bypasses every reset synchroniser,
-so the reset pins act at once, and they must be held inactive while the chains
-shift. Clock gates take ``scan_en`` on their test enable, so every gated clock
-runs during shift. Shift runs at 25 MHz on both clocks.
+7.1 Chains and modes
+--------------------
 
+The block has full scan with 13 chains, which do not cross clocks or levels.
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The chains are listed in
 the following table, with their lengths in the present stitched netlists.
 
@@ -433,8 +436,168 @@ bits       level          clock       chains      flip-flops a chain
 =========  =============  ==========  ==========  =====================
 
 The chains hold 18,770 flip-flops. A load of the longest chain takes
-1,697 x 40 ns = 67.9 us. Only the functional and shift modes are constrained,
-so capture timing in test mode is not checked by the block.
+1,697 x 40 ns = 67.9 us.
+
+The block has three modes, set by ``test_mode`` and ``scan_en`` as given in
+the following table. Shift and capture run at the tester's period of 40 ns
+(25 MHz) on both clocks.
+
+==========  =========  ========================  ===============================
+mode        test_mode  scan_en                   clocks
+==========  =========  ========================  ===============================
+functional  0          0                         core_clk at 87.5 MHz, ring_clk
+                                                 at 25 MHz, asynchronous
+shift       1          1                         both at 25 MHz
+capture     1          0 around the capture      one pulse of core_clk or
+                       edge (section 7.2)        ring_clk, the other held low
+==========  =========  ========================  ===============================
+
+With ``test_mode`` = 1 every reset synchroniser is bypassed, so a reset pin
+reaches the reset pins of its flip-flops directly. Clock gates take
+``scan_en`` on their test enable. Every gated clock therefore runs in shift,
+and in capture each gate opens on its functional enable as the loaded state
+sets it.
+
+Each mode has its own constraints at both levels (``L.func.sdc``,
+``L.shift.sdc`` and ``L.capture.sdc`` in the hand-off set). The shift
+constraints hold ``scan_en`` at 1 by case analysis. The capture constraints
+hold ``test_mode`` at 1 and leave ``scan_en`` free, so that its tree to every
+scan enable and every clock gate's test enable is timed against the lead of
+section 7.2. They keep the crossing and reset bounds of functional mode. The
+capture mode is signed off at every corner on the lane and on the top of the
+current release, and the flat timing check times it at both corners on the
+hand-off set (run 015).
+
+.. lane views per mode: to be filled
+
+7.2 Capture protocol
+--------------------
+
+``test_mode`` is 1 throughout shift and capture. Every input (``scan_in``,
+``scan_en`` and the functional inputs) changes only between a clock edge and
+10 ns after it, never ahead of the edge, so hold is met against a zero outside
+delay. These times count as the port budgets do (section 5.1), from the mean
+clock arrival at the block's registers, which is about 3.5 ns after the clock
+pin at the slow corner. At a lane pin the same change comes
+within 20 ns, the top's 10 ns and up to 10 ns of its wire.
+
+A pattern is a load, one capture cycle and an unload, and the unload overlaps
+the next load. The capture cycle is given in the following table, with times
+from the last shift edge of the load. A clock pulse is high for the first
+20 ns of its period, as the constraints define the clocks.
+
+=========  ==================================================  ========================
+time (ns)  event                                               clocks
+=========  ==================================================  ========================
+0          last shift edge of the load                         both rise
+0 to 10    ``scan_en`` falls, the functional inputs take the
+           pattern's values
+30 to 40   outputs valid for the tester's strobe
+40         capture edge                                        core_clk or ring_clk
+                                                               rises, the other stays
+                                                               low
+40 to 50   ``scan_en`` rises
+80         first shift edge of the unload                      both rise
+=========  ==================================================  ========================
+
+``scan_en`` therefore leads both the capture edge and the first unload edge
+by 30 ns. The capture constraints bound its path to every scan enable and
+every clock gate's test enable at 39.66 ns from an edge of either clock (the
+tester period less the setup uncertainty of 0.34 ns), the 10 ns outside the
+block included. The bound is a maximum delay from ``scan_en``, because its
+input delay against one clock would otherwise fall under the other clock's
+crossing bound of 11.428 ns.
+
+Only one clock is pulsed in a capture cycle. The ring clock's tree is not
+balanced against the core clock's, and their arrivals lie about 2 ns apart, so
+a pulse on both would race every crossing between the domains. These are
+``u_ring_slave.req``, ``req_write``, ``req_address`` and ``req_data`` into the
+core domain, and ``u_ring_bridge.ack``, ``busy``, ``resp_error``,
+``resp_data`` and ``core_ready`` into the ring domain. With one domain pulsed,
+a crossing is launched at the last shift edge, a tester period or more before
+the other domain's capture pulse. The crossings therefore keep their
+functional treatment, a maximum delay of one core period (11.428 ns) without
+clock latency and no hold check. The constraints declare no clock groups,
+because groups would remove that bound.
+
+``core_rst_n`` and ``ring_rst_n`` are held at 1 through shift and capture.
+The asynchronous reset faults are tested by reset patterns instead of a
+capture pulse. After the load, both clocks are held low and one reset pin is
+pulsed low, falling at least one tester period after the last shift edge and
+rising at least one tester period before the first unload edge. Every
+flip-flop with an asynchronous reset or set on that pin then unloads its reset
+value, and every other flip-flop its loaded bit. ``core_rst_n`` reaches the
+top's core domain and all four lanes, and ``ring_rst_n`` the ring domain. The
+reset wire is bounded at 10 ns from the top's pin, of which 6 ns lie inside a
+lane, in every mode.
+
+7.3 SRAMs in test
+-----------------
+
+The 11 SRAM macros are clocked from the core clock tree without a gate, so
+they see every core_clk edge of shift and capture. Their read and write
+enables, address and write data come from flip-flops of the chains, so the
+macros read and write at random through every load, and their content and
+outputs are unknown in test. The BIST port of each macro is tied inactive in
+the RTL (``A_BIST_EN`` and the other BIST inputs at 0), and ``A_DLY`` is tied
+to 1.
+
+ATPG must treat the macros as black boxes with unknown outputs. The SRAM
+outputs feed nothing but the read data registers given in the following table,
+and the bits that these registers take at the capture edge must be masked at
+the unload.
+
+=================  =======  ==============================  ==============================  ======
+store              macros   instances                       read data register              bits
+=================  =======  ==============================  ==============================  ======
+history            2 x      ``u_history.g_sram[0].u_sram``  ``u_history.read_q``            128
+                   2048x64  ``u_history.g_sram[1].u_sram``
+error signs        1 x      ``u_error_store.u_sram``        ``u_error_store.read_data_q``   16
+                   1024x16
+coefficient banks  2 x      ``u_laneN.u_bank0``             ``u_laneN.read_bank0``          128 a
+of lane N          2048x64  ``u_laneN.u_bank1``             ``u_laneN.read_bank1``          lane
+=================  =======  ==============================  ==============================  ======
+
+These are 656 flip-flops in all. Each is clocked through a gate on its
+functional enable, so in a capture that leaves the gate closed it keeps its
+loaded bit, which needs no mask.
+
+7.4 ATPG constraints
+--------------------
+
+No ATPG is run by the project. A stuck-at pattern set must keep to the
+following constraints:
+
+- ``test_mode`` = 1 in every pattern.
+- ``scan_en`` = 1 in shift and 0 in the capture cycle, with the times of
+  section 7.2.
+- ``core_rst_n`` and ``ring_rst_n`` at 1, except in reset patterns.
+- One capture clock a pattern, ``core_clk`` or ``ring_clk``, with the other
+  held low.
+- SRAM outputs unknown (section 7.3).
+- The 13 chains with their scan ports and lengths (section 7.1).
+
+A pattern set needs the following from the block: the final netlists of both
+levels, the order of each chain as the stitched hand-off netlists give it, the
+protocol of section 7.2 with the constraints above and the capture
+constraints of both levels, and a black-box model of each SRAM macro.
+
+The project checks the protocol on the top's final netlist with its own
+capture simulation instead (``make scan-capture-eco2``, run 015), with one
+capture of each domain.
+
+7.5 Transition patterns
+-----------------------
+
+Transition (at-speed) patterns are not supported, because the block has no
+on-chip clock control and the tester clocks it at 40 ns. They would take a
+clock controller for each domain, which passes two pulses at functional speed
+(11.428 ns apart for core_clk) while ``scan_en`` is low, so that the first
+pulse launches and the second captures. ``scan_en`` would then need no
+at-speed timing. The chip's PLL clock would be multiplexed with the tester
+clock ahead of the controller, and the capture constraints would be written
+at 87.5 MHz for the core clock. The ring domain's functional period is the
+tester's own 40 ns, so its controller needs no faster clock.
 
 8 Register ring
 ===============
