@@ -49,8 +49,8 @@ ring_clk        in   1      register ring clock, 25 MHz
 ring_rst_n      in   1      ring reset, active low, asserted asynchronously
 ring_in         in   8      ring bytes from the previous node
 ring_out        out  8      ring bytes to the next node
-scan_en         in   1      scan shift enable, 0 in functional mode
-test_mode       in   1      test mode, 0 in functional mode
+scan_en         in   1      scan shift enable, 0 in functional mode and capture
+test_mode       in   1      test mode, 0 in functional mode, 1 in shift and capture
 scan_in         in   13     scan chain inputs
 scan_out        out  13     scan chain outputs
 ==============  ===  =====  ======================================================
@@ -69,7 +69,12 @@ core_rst_n, ring_rst_n   none         10.0 ns        maximum delay from the pin
 scan_in, scan_out        own chain's  1.0 ns         functional mode, carries no data
                          clock
 every port, shift mode   both, 40 ns  10 ns          scan shift at 25 MHz
+every port, capture      both, 40 ns  10 ns          scan capture at 25 MHz, scan_en
+                                                     against both clocks
 =======================  ===========  =============  ===================================
+
+The scan capture protocol is given in Crewel-XTC integration notes, section
+7.2.
 
 3 Ports of xtc_lane
 ===================
@@ -142,8 +147,8 @@ update, even with ``bc_upd_fresh`` = 1.
 The lane inputs that reach logic before their first flip-flop are given in the
 following table. Budgets count from the mean clock arrival at the lane's
 registers and apply in functional mode (Crewel-XTC specification, section
-7.2). In shift mode ``lane_id`` has 20 ns, as every ``bc_`` input, and
-``core_rst_n`` keeps 6.0 ns.
+7.2). In shift and capture ``lane_id`` has 20 ns, as every ``bc_`` input,
+and ``core_rst_n`` keeps 6.0 ns.
 
 ==========  ============  =========================================  ===================
 port        kind          logic before the first flip-flop           budget
@@ -158,8 +163,10 @@ core_rst_n  reset         asynchronous clear of the reset            6.0 ns from
                           test_mode = 1
 test_mode   mode pin      select of the reset synchroniser bypass    none, constant in
                                                                      each mode
-scan_en     mode pin      scan select of every scan flip-flop and    none, constant in
-                          test enable of every clock gate            each mode
+scan_en     mode pin      scan select of every scan flip-flop and    constant in
+                          test enable of every clock gate            functional and
+                                                                     shift mode, input
+                                                                     20 ns in capture
 ==========  ============  =========================================  ===================
 
 ``lane_id`` is a static strap. The top ties it to v at instance u_lane\ *v*

@@ -391,20 +391,23 @@ repair as the lane's do (+0.16 ns at the fast corner in run 009).
 
 The design has two clocks, which are listed in the following table.
 
-=====  ============  =====================================  ==========
-clock  port          functional mode                        shift mode
-=====  ============  =====================================  ==========
-core   ``core_clk``  11.428 ns (87.5 MHz), slow corner      40 ns
-ring   ``ring_clk``  40 ns, asynchronous to the core clock  40 ns
-=====  ============  =====================================  ==========
+=====  ============  =====================================  ==========  ============
+clock  port          functional mode                        shift mode  capture mode
+=====  ============  =====================================  ==========  ============
+core   ``core_clk``  11.428 ns (87.5 MHz), slow corner      40 ns       40 ns
+ring   ``ring_clk``  40 ns, asynchronous to the core clock  40 ns       40 ns
+=====  ============  =====================================  ==========  ============
 
-Setup uncertainty is 0.34 ns and hold uncertainty 0.05 ns in both modes, and
+Setup uncertainty is 0.34 ns and hold uncertainty 0.05 ns in every mode, and
 cell and net delays are derated by 5% early and late. Timing is checked at the slow
 corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C), where the SRAMs
 take the kit's fast view at -55 C.
 
-The modes are ``func`` and ``shift``. The shift mode holds ``scan_en`` and
-``test_mode`` at 1 by case analysis, and the functional mode holds them at 0.
+The modes are ``func``, ``shift`` and ``capture``. The shift mode holds
+``scan_en`` and ``test_mode`` at 1 by case analysis, and the functional mode
+holds them at 0. The capture mode holds ``test_mode`` at 1 and leaves
+``scan_en`` free, with the lead that the capture protocol gives it
+(Crewel-XTC integration notes, section 7.2).
 
 The only crossings between the clocks are those of the register ring. Requests
 cross into the core domain by a four-phase request and acknowledge handshake
@@ -534,7 +537,7 @@ inputs                 0.0 ns minimum       1.0 ns
 rt\_ outputs           6.0 ns outside,      top needs about 2.2 ns, lane about
                        0.0 ns minimum       0.9 ns
 every port, shift      20 ns                the top's 10 ns plus up to 10 ns of
-                                            the top's wiring
+and capture                                 the top's wiring
 core_rst_n             6.0 ns               the top's 10.0 ns less 4.0 ns of
                                             wire to the farthest lane
 =====================  ===================  ====================================
