@@ -268,7 +268,7 @@ $(BUILD)/%/pin_order.csv: $(BUILD)/%/final.def scripts/pin_order.py
 	$(PYTHON) scripts/pin_order.py $< > $@
 
 # Each own check must refuse a bad input.
-own-check-faults: xsim-bad scan-sim-cut
+own-check-faults: xsim-bad scan-sim-cut scan-capture-bad
 	$(MAKE) -C tests/cases/bad_timing_inputs TIMER=$(TIMER)
 	$(MAKE) -C tests/cases/bad_floorplan
 	$(MAKE) -C tests/cases/bad_budgets TIMER=$(TIMER)
@@ -760,11 +760,11 @@ handoff-eco2: $(HANDOFF_ECO2_VIEWS) scripts/handoff_manifest.py
 # =============================================================================
 
 .PHONY: own-checks-eco2 flat-timing-eco2 clock-report-eco2 budgets-eco2 views-check-eco2 hold-area-eco2 \
-        floorplan-checks-eco2 scan-sim-eco2
+        floorplan-checks-eco2 scan-sim-eco2 scan-capture-eco2 scan-capture-bad
 
 # The RTL is ECO 1's, so its four-state runs stand for both.
 own-checks-eco2: flat-timing-eco2 clock-report-eco2 budgets-eco2 views-check-eco2 hold-area-eco2 \
-  floorplan-checks-eco2 xsim-eco1 scan-sim-eco2
+  floorplan-checks-eco2 xsim-eco1 scan-sim-eco2 scan-capture-eco2
 
 flat-timing-eco2 clock-report-eco2 budgets-eco2: signoff-lane signoff-eco2 handoff-eco2
 flat-timing-eco2:
@@ -786,6 +786,23 @@ floorplan-checks-eco2: $(TOP)/1_floorplan.def $(ECO2_TOP)/final.def
 scan-sim-eco2: $(LANE)/2_2_chains.odb $(TOP)/2_2_chains.odb $(LANE)/final.v $(ECO2_TOP)/final.v
 	$(PYTHON) scripts/scan_shift.py --simulator "$(SCAN_SIMULATOR)" --level xtc_top --stage final \
 	  --netlist $(ECO2_TOP)/final.v --out $(BUILD)/scan_shift/xtc_top_eco2
+
+# A capture of each clock domain on the final netlist, unloaded and compared
+# with a run of the same netlist preset to the loaded state
+SCAN_CAPTURE_INPUTS := $(LANE)/2_2_chains.odb $(TOP)/2_2_chains.odb $(LANE)/final.v $(ECO2_TOP)/final.v
+SCAN_CAPTURE := $(PYTHON) scripts/scan_capture.py --simulator "$(SCAN_SIMULATOR)" --netlist $(ECO2_TOP)/final.v \
+  --lane-netlist $(LANE)/final.v --chains $(TOP)/scan_chains.rpt --lane-chains $(LANE)/scan_chains.rpt
+
+scan-capture-eco2: $(SCAN_CAPTURE_INPUTS)
+	$(SCAN_CAPTURE) --out $(BUILD)/scan_capture/xtc_top_eco2
+
+# The capture check must refuse a load of chain 9 that differs in one bit
+# from the reference's, and name that bit, so that a crash is no pass.
+scan-capture-bad: $(SCAN_CAPTURE_INPUTS)
+	mkdir -p $(BUILD)/scan_capture
+	! $(SCAN_CAPTURE) --alter-chain 9 --out $(BUILD)/scan_capture/xtc_top_eco2_bad > $(BUILD)/scan_capture/xtc_top_eco2_bad.txt
+	cat $(BUILD)/scan_capture/xtc_top_eco2_bad.txt
+	grep -q "mismatch: chain 9 " $(BUILD)/scan_capture/xtc_top_eco2_bad.txt
 
 clean-lane:
 	rm -rf $(BUILD)/xtc_lane
