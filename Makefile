@@ -13,6 +13,7 @@ export PDK_ROOT
 
 include tools/tools.mk
 include tools/eco.mk
+include tools/unit.mk
 
 # =============================================================================
 # Sources and constraints
@@ -623,10 +624,10 @@ handoff-eco1: $(HANDOFF_ECO1_VIEWS) scripts/handoff_manifest.py
 # =============================================================================
 
 .PHONY: own-checks-eco1 flat-timing-eco1 clock-report-eco1 budgets-eco1 views-check-eco1 hold-area-eco1 \
-        floorplan-checks-eco1 xsim-eco1 scan-sim-eco1
+        floorplan-checks-eco1 xsim-eco1 counter-saturation-eco1 scan-sim-eco1
 
 own-checks-eco1: flat-timing-eco1 clock-report-eco1 budgets-eco1 views-check-eco1 hold-area-eco1 \
-  floorplan-checks-eco1 xsim-eco1 scan-sim-eco1
+  floorplan-checks-eco1 xsim-eco1 counter-saturation-eco1 scan-sim-eco1
 
 # Flat checks on the ECO's hand-off set, with the released lanes
 flat-timing-eco1 clock-report-eco1 budgets-eco1: signoff-lane signoff-eco1 handoff-eco1
@@ -653,6 +654,13 @@ floorplan-checks-eco1: $(TOP)/1_floorplan.def $(ECO1_TOP)/final.def
 # Four-state runs of the patched copy's bench and RTL
 xsim-eco1: $(ECO1)/design.json
 	$(PYTHON) scripts/xsim.py --simulator "$(XSIM_SIMULATOR)" --out $(BUILD)/xsim_eco1 --design $(ECO1)/design.json
+
+# The patched register file's counters through saturation, which needs more
+# skips than the top's bench can time out
+COUNTERS_ECO1 = tb/unit/xtc_counters_tb.sv $(ECO1_SRC)/rtl/top/xtc_regs.sv $(ECO1_SRC)/rtl/common/xtc_clock_gate.sv
+
+counter-saturation-eco1: $(ECO1)/design.json
+	$(call unit_bench,xtc_counters_tb,$(COUNTERS_ECO1),$(BUILD)/counter_saturation_eco1/run.log)
 
 # The final netlist is shifted, because the ECO's repair may put cells on a
 # chain link. No flip-flop changes, so the release's chain lengths hold.
@@ -764,7 +772,7 @@ handoff-eco2: $(HANDOFF_ECO2_VIEWS) scripts/handoff_manifest.py
 
 # The RTL is ECO 1's, so its four-state runs stand for both.
 own-checks-eco2: flat-timing-eco2 clock-report-eco2 budgets-eco2 views-check-eco2 hold-area-eco2 \
-  floorplan-checks-eco2 xsim-eco1 scan-sim-eco2 scan-capture-eco2
+  floorplan-checks-eco2 xsim-eco1 counter-saturation-eco1 scan-sim-eco2 scan-capture-eco2
 
 flat-timing-eco2 clock-report-eco2 budgets-eco2: signoff-lane signoff-eco2 handoff-eco2
 flat-timing-eco2:

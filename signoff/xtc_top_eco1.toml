@@ -228,3 +228,138 @@ sources.VSS = [
   ["TopMetal2", 5.0, 2440.12], ["TopMetal2", 5395.0, 2440.12], ["TopMetal2", 5.0, 2540.12], ["TopMetal2", 5395.0, 2540.12],
   ["TopMetal2", 5.0, 2640.12], ["TopMetal2", 5395.0, 2640.12],
 ]
+
+# =============================================================================
+# Faults of the counter writes
+# =============================================================================
+# The changed counter logic exists only in the patched copy, so each fault
+# makes that copy first and then plants its mutant there.
+[[fault]]
+name  = "skipped_write_stuck_0"
+build = "make eco1-src && patch -s -p1 -d build/eco1/src < tests/faults/eco1/skipped_write_stuck_0.patch"
+fails = "bench:run/test=ring_traffic,counters,cases="
+
+[[fault]]
+name  = "skipped_write_stuck_1"
+build = "make eco1-src && patch -s -p1 -d build/eco1/src < tests/faults/eco1/skipped_write_stuck_1.patch"
+fails = "bench:run/test=ring_traffic,counters,cases="
+
+[[fault]]
+name  = "dropped_write_stuck_0"
+build = "make eco1-src && patch -s -p1 -d build/eco1/src < tests/faults/eco1/dropped_write_stuck_0.patch"
+fails = "bench:run/test=ring_traffic,counters,cases="
+
+[[fault]]
+name  = "dropped_write_stuck_1"
+build = "make eco1-src && patch -s -p1 -d build/eco1/src < tests/faults/eco1/dropped_write_stuck_1.patch"
+fails = "bench:run/test=ring_traffic,counters,cases="
+
+[[fault]]
+name  = "skipped_write_refused"
+build = "make eco1-src && patch -s -p1 -d build/eco1/src < tests/faults/eco1/skipped_write_refused.patch"
+fails = "bench:run/test=ring_traffic,counters,cases="
+
+[[fault]]
+name  = "dropped_write_refused"
+build = "make eco1-src && patch -s -p1 -d build/eco1/src < tests/faults/eco1/dropped_write_refused.patch"
+fails = "bench:run/test=ring_traffic,counters,cases="
+
+[[fault]]
+name  = "skipped_floor_inverted"
+build = "make eco1-src && patch -s -p1 -d build/eco1/src < tests/faults/eco1/skipped_floor_inverted.patch"
+fails = "bench:run/test=ring_traffic,counters,cases="
+
+[[fault]]
+name  = "skipped_floor_stuck_0"
+build = "make eco1-src && patch -s -p1 -d build/eco1/src < tests/faults/eco1/skipped_floor_stuck_0.patch"
+fails = "bench:run/test=ring_traffic,counters,cases="
+
+[[fault]]
+name  = "dropped_floor_inverted"
+build = "make eco1-src && patch -s -p1 -d build/eco1/src < tests/faults/eco1/dropped_floor_inverted.patch"
+fails = "bench:run/test=ring_traffic,counters,cases="
+
+[[fault]]
+name  = "dropped_floor_stuck_0"
+build = "make eco1-src && patch -s -p1 -d build/eco1/src < tests/faults/eco1/dropped_floor_stuck_0.patch"
+fails = "bench:run/test=ring_traffic,counters,cases="
+
+[[fault]]
+name  = "skipped_write_saturation_stuck_1"
+build = "make eco1-src && patch -s -p1 -d build/eco1/src < tests/faults/eco1/skipped_write_saturation_stuck_1.patch"
+fails = "bench:run/test=ring_traffic,counters,cases="
+
+[[fault]]
+name  = "dropped_write_saturation_stuck_0"
+build = "make eco1-src && patch -s -p1 -d build/eco1/src < tests/faults/eco1/dropped_write_saturation_stuck_0.patch"
+fails = "bench:run/test=ring_traffic,counters,cases="
+
+[[fault]]
+name  = "dropped_write_saturation_stuck_1"
+build = "make eco1-src && patch -s -p1 -d build/eco1/src < tests/faults/eco1/dropped_write_saturation_stuck_1.patch"
+fails = "bench:run/test=ring_traffic,counters,cases="
+
+[[fault]]
+name  = "skipped_increment_saturation_stuck_1"
+build = "make eco1-src && patch -s -p1 -d build/eco1/src < tests/faults/eco1/skipped_increment_saturation_stuck_1.patch"
+fails = "bench:run/test=ring_traffic,counters,cases="
+
+[[fault]]
+name  = "dropped_increment_saturation_stuck_0"
+build = "make eco1-src && patch -s -p1 -d build/eco1/src < tests/faults/eco1/dropped_increment_saturation_stuck_0.patch"
+fails = "bench:run/test=ring_traffic,counters,cases="
+
+[[fault]]
+name  = "skipped_data_bit_1_stuck_0"
+build = "make eco1-src && patch -s -p1 -d build/eco1/src < tests/faults/eco1/skipped_data_bit_1_stuck_0.patch"
+fails = "bench:run/test=ring_traffic,counters,cases="
+
+[[fault]]
+name  = "skipped_data_bit_3_stuck_1"
+build = "make eco1-src && patch -s -p1 -d build/eco1/src < tests/faults/eco1/skipped_data_bit_3_stuck_1.patch"
+fails = "bench:run/test=ring_traffic,counters,cases="
+
+[[fault]]
+name  = "skipped_data_bit_15_stuck_0"
+build = "make eco1-src && patch -s -p1 -d build/eco1/src < tests/faults/eco1/skipped_data_bit_15_stuck_0.patch"
+fails = "bench:run/test=ring_traffic,counters,cases="
+
+[[fault]]
+name  = "dropped_data_bit_0_inverted"
+build = "make eco1-src && patch -s -p1 -d build/eco1/src < tests/faults/eco1/dropped_data_bit_0_inverted.patch"
+fails = "bench:run/test=ring_traffic,counters,cases="
+
+[[fault]]
+name  = "dropped_data_bit_15_inverted"
+build = "make eco1-src && patch -s -p1 -d build/eco1/src < tests/faults/eco1/dropped_data_bit_15_inverted.patch"
+fails = "bench:run/test=ring_traffic,counters,cases="
+
+[[fault]]
+name  = "dropped_write_without_drop"
+build = "make eco1-src && patch -s -p1 -d build/eco1/src < tests/faults/eco1/dropped_write_without_drop.patch"
+fails = "bench:run/test=ring_traffic,counters,cases="
+
+[[fault]]
+name  = "id_bit_0_inverted"
+build = "make eco1-src && patch -s -p1 -d build/eco1/src < tests/faults/eco1/id_bit_0_inverted.patch"
+fails = "bench:run/test=first_cycles,verilator+rand+reset+2,cases="
+
+[[fault]]
+name  = "id_bit_1_inverted"
+build = "make eco1-src && patch -s -p1 -d build/eco1/src < tests/faults/eco1/id_bit_1_inverted.patch"
+fails = "bench:run/test=first_cycles,verilator+rand+reset+2,cases="
+
+# SKIPPED saturates only after 65,535 timed-out coefficient accesses, about
+# 268 million core cycles of the top's bench, so the register file's own
+# bench drives its skips directly.
+[[fault]]
+name    = "skipped_increment_saturation_stuck_0"
+build   = "make eco1-src && patch -s -p1 -d build/eco1/src < tests/faults/eco1/skipped_increment_saturation_stuck_0.patch"
+command = "make counter-saturation-eco1"
+says    = "four skips from 0xFFFC: SKIPPED reads 00000000"
+
+# Two mutants of the SKIPPED write survive both benches and have no entry:
+# the write's saturation stuck at 0, and the skips of the write's own edge
+# left out of its difference. Each differs only where a skip meets a SKIPPED
+# write, which cannot happen (interface notes, section 7.3) and which the
+# register file's assertion skip_apart_from_write rejects.
