@@ -468,7 +468,36 @@ capture mode is signed off at every corner on the lane and on the top of the
 current release, and the flat timing check times it at both corners on the
 hand-off set (run 015).
 
-.. lane views per mode: to be filled
+The lane's timing views (slow, typical and fast) are written from its
+functional constraints, with ``test_mode`` and ``scan_en`` held at 0, and all
+three carry the same arcs. They are given in the following table.
+
+=========================  ==================================  =================================
+lane pin                   arcs in each view                   what shift and capture add
+=========================  ==================================  =================================
+core_clk                   minimum period and pulse width,     nothing
+                           tree latency
+bc\_\*, lane_id            setup and hold to core_clk          nothing, the paths do not change
+scan_in[1:0]               setup and hold of the first scan    nothing
+                           flip-flop of each chain
+rt\_\*, scan_out[1:0]      clock to output from core_clk       nothing
+core_rst_n                 recovery and removal of the two     with ``test_mode`` = 1 the pin
+                           synchroniser flip-flops             reaches all 65 reset flip-flops
+                                                               of the lane directly
+scan_en                    none, pin capacitance only          in capture it reaches the 2,956
+                                                               scan enables and 18 clock gate
+                                                               test enables of the lane
+test_mode                  none, pin capacitance only          selects the reset bypass
+=========================  ==================================  =================================
+
+The views are therefore exact in functional mode and for the data pins in
+every mode. The top's sign-off, which reads the views, times ``scan_en`` and
+``core_rst_n`` only up to the lane pins in shift and capture. The lane's own
+capture sign-off times their paths inside the lane, and the flat timing check
+(``make flat-timing-eco2``) times them through the lane netlists of the
+hand-off set: in capture it finds ``scan_en`` timed to all 2,974 enables of
+each lane and ``core_rst_n`` to all 65 reset flip-flops, against none and 2
+in functional mode.
 
 7.2 Capture protocol
 --------------------
