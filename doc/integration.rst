@@ -16,16 +16,53 @@ partition ``xtc_lane`` and 11 SRAM macros. The chip places and wires
 layout and timing are built on them and a chip-level flat timing run reads
 them.
 
-This is Release 1.1 (run 014, commit e4900d9): release 1.0's top with
-ECO 1, a change of the register file made as an ECO on release 1.0's routed
-top database, and release 1.0's lanes. Release 1.0 (run 013, commit 8cf9a25)
-still builds as released with ``make signoff``, and its views stay valid for
-a chip that keeps that revision. The items still open are listed in section
-9. The function, pipeline and floorplan are given in Crewel-XTC
-specification, and the behaviour at the ports and registers in Crewel-XTC
-interface.
+This is Release 1.2 (run 015): release 1.1's top with ECO 2, one buffer on
+the scan enable, made on release 1.1's routed top database, and release 1.0's
+lanes. Release 1.2 is the first release signed off in the scan capture mode
+as well as in the functional and shift modes (section 7). Releases 1.1 (run
+014, commit e4900d9) and 1.0 (run 013, commit 8cf9a25) still build as
+released with ``make signoff``, and their views stay valid for a chip that
+keeps those revisions and does not rely on the block's capture timing. The
+items still open are listed in section 9. The function, pipeline and
+floorplan are given in Crewel-XTC specification, and the behaviour at the
+ports and registers in Crewel-XTC interface.
 
-1.1 Changes in release 1.1
+1.1 Changes in release 1.2
+--------------------------
+
+The scan_en port of the top reached the scan enable of one flip-flop of the
+ring reset synchroniser (``u_ring_slave.u_reset_sync.meta``) without a
+buffer, because the port buffering of the first placement skips an input
+that the functional constraints hold by case analysis. In capture scan_en
+switches, and sign-off's port buffer rule failed on release 1.1's top. ECO 2
+puts an sg13g2_buf_2 (``eco2_scan_en_buffer``) between the port and that
+pin. The changes that chip integration sees are given in the following
+table. The ECO's sign-off compares its final layout with release 1.1's
+(frozen check, run 015).
+
+=========================  ==========================  ==========================
+item                       release 1.1                 release 1.2
+=========================  ==========================  ==========================
+function, ID register      0x5854_4302                 unchanged
+top ports, pins, pin       as released                 unchanged
+order, outline
+top clock tree, placement  as released                 unchanged, one buffer
+                                                       added
+constrained modes          functional, shift           functional, shift,
+                                                       capture
+top views                  ``build/handoff_eco1/``     ``build/handoff_eco2/``
+                           ``xtc_top``                 ``xtc_top``, with
+                                                       ``xtc_top.capture.sdc``
+lane views                 release 1.0's               the same files, with
+                                                       ``xtc_lane.capture.sdc``
+=========================  ==========================  ==========================
+
+A chip that takes release 1.2 replaces every top view. The LEF, the pin order
+and the timing views read the same as release 1.1's apart from the added
+buffer, and the capture constraints of both levels are new. Firmware sees no
+difference.
+
+1.2 Changes in release 1.1
 --------------------------
 
 The changes that chip integration sees are given in the following table. The
@@ -659,50 +696,61 @@ The lane is built first, because the top reads its routed views from
 ``build/xtc_lane`` (another folder can be named by ``LANE_VIEWS``). The
 targets are given in the following table, in build order.
 
-================  ===============================================================
-target            builds or checks
-================  ===============================================================
-route-lane        lane clock tree, routing, final database, netlist, DEF, SPEF
-                  and SDC
-views-lane        lane abstract and Liberty at the slow, typical and fast corner
-gds-lane          lane GDS and picture
-signoff-lane      sign-off of the lane
-route-top         the top from synthesis to its final database, netlist, DEF,
-                  SPEF and SDC
-gds-top           top GDS, with the lane and SRAM layouts merged, and picture
-signoff-top       sign-off of the top
-ci                testbench, coverage and mutants, the lane through placement
-                  with equivalence and floorplan check, early sign-off runs
-pin-orders        the signal pin order of each level
-handoff           every hand-off view of both levels into ``build/handoff/``,
-                  with the manifest
-flat-timing       flat setup and hold of both levels in both modes at both
-                  corners, from the hand-off set
-clock-report      the arrival at every core-domain flip-flop and SRAM clock
-                  pin, with a summary by group
-budgets           the lane's port and clock budgets at each of the four
-                  instances
-views-check       the hand-off views of each level agree on their pins, each
-                  timing view is of its own corner and reads back into a timer
-hold-area         hold-buffer share of the flat cell area
-xsim              four-state runs of the top's testbench with the SRAMs unknown
-scan-sim          shift through all 13 chains of both levels' stitched netlists
-signoff           every level from a clean checkout to GDS, sign-off and the
-                  project's own checks
-eco1              release 1.1's top: the patch in ``eco/`` applied to a copy of
-                  the tree, its synthesis, the ECO stages on release 1.0's
-                  routed top, fill, GDS and picture
-signoff-eco1      sign-off of the ECO top (``signoff/xtc_top_eco1.toml``)
-handoff-eco1      release 1.1's hand-off set into ``build/handoff_eco1/``
-own-checks-eco1   the own checks above on the ECO top with release 1.0's lanes
-ci-eco1           the ECO's lock, design and bench checks on the patched copy
-release-check     the three sign-offs again under the release bars, against
-                  the record that ``make -k signoff SIGNOFF_FLAGS=--record``
-                  wrote
-================  ===============================================================
+=======================  ===============================================================
+target                   builds or checks
+=======================  ===============================================================
+route-lane               lane clock tree, routing, final database, netlist, DEF, SPEF
+                         and SDC
+views-lane               lane abstract and Liberty at the slow, typical and fast corner
+gds-lane                 lane GDS and picture
+signoff-lane             sign-off of the lane
+route-top                the top from synthesis to its final database, netlist, DEF,
+                         SPEF and SDC
+gds-top                  top GDS, with the lane and SRAM layouts merged, and picture
+signoff-top              sign-off of the top
+ci                       testbench, coverage and mutants, the lane through placement
+                         with equivalence and floorplan check, early sign-off runs
+pin-orders               the signal pin order of each level
+handoff                  every hand-off view of both levels into ``build/handoff/``,
+                         with the manifest
+flat-timing              flat setup and hold of both levels in the three modes at
+                         both corners, from the hand-off set
+clock-report             the arrival at every core-domain flip-flop and SRAM clock
+                         pin, with a summary by group
+budgets                  the lane's port and clock budgets at each of the four
+                         instances
+views-check              the hand-off views of each level agree on their pins, each
+                         timing view is of its own corner and reads back into a timer
+hold-area                hold-buffer share of the flat cell area
+xsim                     four-state runs of the top's testbench with the SRAMs unknown
+scan-sim                 shift through all 13 chains of both levels' stitched netlists
+signoff                  every level from a clean checkout to GDS, sign-off and the
+                         project's own checks
+eco1                     release 1.1's top: the patch in ``eco/`` applied to a copy of
+                         the tree, its synthesis, the ECO stages on release 1.0's
+                         routed top, fill, GDS and picture
+signoff-eco1             sign-off of the ECO top (``signoff/xtc_top_eco1.toml``)
+handoff-eco1             release 1.1's hand-off set into ``build/handoff_eco1/``
+own-checks-eco1          the own checks above on the ECO top with release 1.0's lanes
+ci-eco1                  the ECO's lock, design and bench checks on the patched copy
+counter-saturation-eco1  the patched register file's bench of its own, with
+                         SKIPPED and ERR_DROPPED through saturation
+eco2                     release 1.2's top: the ECO 2 stage on ECO 1's routed top,
+                         fill, GDS and picture
+signoff-eco2             sign-off of the ECO 2 top (``signoff/xtc_top_eco2.toml``)
+handoff-eco2             release 1.2's hand-off set into ``build/handoff_eco2/``
+own-checks-eco2          the own checks on the ECO 2 top with release 1.0's lanes,
+                         with the capture simulation
+scan-capture-eco2        a capture of each clock domain on the ECO 2 top's final
+                         netlist, against a preset reference
+release-check            the four sign-offs again under the release bars, against
+                         the record that ``make -k signoff SIGNOFF_FLAGS=--record``
+                         wrote
+=======================  ===============================================================
 
 ``signoff`` runs the release 1.0 levels first, then ``signoff-eco1`` and
-``own-checks-eco1``, so one clean run signs off both releases.
+``own-checks-eco1``, then ``signoff-eco2`` and ``own-checks-eco2``, so one
+clean run signs off every release.
 
 9.2 Sign-off and open items
 ---------------------------
