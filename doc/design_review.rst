@@ -252,7 +252,9 @@ The findings are listed in the following table.
        groups.
      - capture mode of the sign-off of both levels, flat capture timing
        (``make flat-timing-eco2``)
-     - run 015
+     - run 015: SIGNOFF PASS in capture for ``xtc_lane`` and
+       ``xtc_top-eco2`` (setup +2.792 ns, hold +0.105 ns at the top);
+       flat capture +2.745 / +0.078 ns (FLAT PASS)
    * - C2
      - A reference run clocked in functional mode takes its resets from
        loaded synchroniser flip-flops and clears whole domains, and the SRAMs
@@ -267,7 +269,9 @@ The findings are listed in the following table.
      - capture simulation with a capture of each domain
        (``make scan-capture-eco2``) and its fault case, one chain's pattern
        altered after the expected bits are taken (``make scan-capture-bad``)
-     - run 015
+     - run 015: CAPTURE PASS on the ECO 2 top's final netlist, 18,770
+       flip-flops compared in each capture, none unknown; the altered
+       load fails naming its flip-flop
    * - C3
      - Signing off capture on release 1.0's top, or editing a shared
        constraint file or the lane views, changes a stage key of release 1.0's
@@ -281,7 +285,9 @@ The findings are listed in the following table.
        is fixed as ECO 2 on ECO 1's routed database.
      - the record run from a clean checkout with an empty build folder, with
        the frozen check of ECO 1's sign-off
-     - run 015
+     - run 015: ``xtc_top`` rebuilt and SIGNOFF PASS (30 checks);
+       ``xtc_top-eco1`` frozen check 7 of 7 against it, final DEFs
+       byte-identical to runs 013 and 014
    * - C4
      - ``scan_en`` is held by case analysis in every mode, so its fall before
        the capture edge and its rise before the first unload edge are never
@@ -293,7 +299,8 @@ The findings are listed in the following table.
        and clock gate test enable is bounded at 39.66 ns from either clock.
      - capture mode of the sign-off of both levels, with the worst
        ``scan_en`` path in the record
-     - run 015
+     - run 015: worst ``scan_en`` paths in capture +21.064 ns setup and
+       +0.105 ns hold at the top, +13.607 ns and +0.056 ns in the lane
    * - C5
      - Release 1.1's 26 mutants of the changed counter logic were made by
        hand in a scratch copy, so their 23 catches cannot be run again. A
@@ -302,7 +309,8 @@ The findings are listed in the following table.
        as a crash, not a catch.
      - medium
      - Each caught mutant is a fault of the ECO's sign-off configuration,
-       planted in the patched copy after it is built, and the three survivors
-       stay listed with their reasons.
+       planted in the patched copy after it is built. SKIPPED's increment
+       saturation is caught by a bench of the register file alone, and the
+       two mutants that need a skip to meet a SKIPPED write stay listed.
      - faults check of the ECO's sign-off
-     - run 015
+     - faults check of ``xtc_top-eco1``: 24 of 24 caught (run 015)

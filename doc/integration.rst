@@ -802,6 +802,26 @@ build of release 1.0, whose databases main rebuilds byte for byte, and the
 lane's and release 1.0 top's sign-offs were not run again for it. The
 record is ``runs/014_eco1.rst``.
 
+Release 1.2 is run 015, from a clean checkout with an empty build folder:
+
+1. ``make -k signoff SIGNOFF_FLAGS=--record`` (04:49 to 09:03, exit 0)
+   rebuilt every level from its sources and gave SIGNOFF PASS for
+   ``xtc_lane`` (29 checks, the capture mode included), ``xtc_top`` (30,
+   release 1.0 unchanged), ``xtc_top-eco1`` (31, its frozen check against
+   the rebuilt release 1.0 included) and ``xtc_top-eco2`` (31, in the three
+   modes, frozen against ECO 1: 1 cell added, 2 nets rerouted). It wrote
+   every hand-off set with the capture constraints, and every own check of
+   the three releases passed. The final DEFs are byte-identical to those of
+   runs 013 and 014.
+2. The checks added after that commit ran on the same build with the final
+   commit's scripts: flat timing in the three modes (``FLAT PASS``, capture
+   +2.745 / +0.078 ns), the capture simulation (``CAPTURE PASS``, and its
+   fault case fails) and ECO 1's faults check (24 of 24).
+
+``make release-check`` was not run whole in this release (section 7 of the
+record ``runs/015_release_1_2.rst`` gives what was). The verdict lines and
+figures are in that record.
+
 The items that stay open for the hand-off are listed below.
 
 - No chip-level design has read the top's abstract into a floorplan. The
@@ -820,7 +840,6 @@ The items that stay open for the hand-off are listed below.
   3.514 to 3.540 ns against 3.364 ns in run 013), because the lane view's
   tree latency (1.433 ns) is shorter than the lane's flip-flop mean. The
   flat skew (0.578 ns) is within its aim of 0.65 ns.
-- Capture timing in test mode is not constrained (section 7).
 - Sign-off's comparison of the lane's RTL with its netlist is not a full
   proof: 288 of its 9,509 compare points (the multiplier's pair sums,
   ``u_mac.pair_sum_i``) rest on 20,000 random cycles (run 013). Both levels'
@@ -830,15 +849,23 @@ The items that stay open for the hand-off are listed below.
 - Nine mutants survive the bench (top 14, 19, 26, 102, 107; lane 7, 11, 24,
   27), the same as in run 007, whose record gives for each why no test at
   the ports shows it; both levels still meet the mutant bars.
-- In release 1.1 the bench reaches a SKIPPED count of 1 at most, because
-  each skip costs a timed-out access of 4,096 cycles, so SKIPPED's
-  saturation branches stay uncovered and a hand-made mutant of the SKIPPED
-  increment's saturation survives. Two more hand-made survivors change only
-  the outcome of a skip meeting a SKIPPED write, which cannot happen
-  (interface, section 7.3); an assertion in the register file watches for
-  it. ERR_DROPPED, built the same way, is checked at every bit.
-- Release 1.1 has not been built from a clean checkout, and the strict
-  antenna deck has not read the ECO top's GDS.
+- The top's bench reaches a SKIPPED count of 1 at most, because each skip
+  costs a timed-out access of 4,096 cycles, so sign-off's coverage leaves
+  SKIPPED's saturation branches uncovered. The register file's own bench
+  (``make counter-saturation-eco1``) drives them, and catches the mutant of
+  the SKIPPED increment's saturation, which is now a fault of ECO 1's
+  configuration with the 23 other caught mutants of the counter logic. Two
+  mutants still survive: they change only the outcome of a skip meeting a
+  SKIPPED write, which cannot happen (interface, section 7.3), and an
+  assertion in the register file watches for it.
+- Release 1.1's sign-off under the release bars is run 014's, on the same
+  databases that run 015 rebuilt and signed off of record.
+- No ATPG has been run. The capture simulation checks one seeded pattern of
+  each domain against a preset reference at zero delay (section 7.4).
+- The lane's worst capture hold at its own sign-off is ``scan_en`` to a scan
+  enable, +0.056 ns against a zero outside delay at the lane pin. The top's
+  wire adds to it in the chip, and the flat check gives the path +0.600 ns.
+- ``make release-check`` has not been run whole for release 1.2.
 
 The figures of the recorded runs are given in the following table.
 
@@ -879,4 +906,12 @@ run      level     stage             figure
 014      both      own checks        all pass; flat setup +0.664 ns, hold
                                      +0.108 ns; insertion 3.603 ns, skew
                                      0.579 ns; hold buffers 4.11%
+015      xtc_lane  release 1.2       SIGNOFF PASS with capture; capture setup
+                                     +3.302 ns, hold +0.056 ns
+015      ECO top   release 1.2       SIGNOFF PASS with capture; setup +1.260
+                                     ns, hold +0.123 ns; capture +2.792 /
+                                     +0.105 ns; 1 cell added, 2 nets
+                                     rerouted
+015      both      own checks        all pass; flat capture +2.745 /
+                                     +0.078 ns; CAPTURE PASS in both domains
 =======  ========  ================  ==========================================

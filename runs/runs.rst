@@ -44,4 +44,9 @@ run  level     stage reached     WNS     TNS    hold    overflow  DRC  area (um2
 014  ECO top   ECO 1, stage      -0.557  -11.0  +0.114  none      -    -           014_eco1.rst
 014  ECO top   release 1.1       +1.260  0.00   +0.123  none      0    734,920     014_eco1.rst
 014  both      flat, own checks  +0.664  0.00   +0.108  none      0    -           014_eco1.rst
+015  xtc_lane  release 1.2       +0.628  0.00   +0.056  none      0    402,075     015_release_1_2.rst
+015  xtc_top   1.0, rebuilt      +1.252  0.00   +0.132  none      0    730,320     015_release_1_2.rst
+015  ECO top   1.1, rebuilt      +1.260  0.00   +0.123  none      0    734,915     015_release_1_2.rst
+015  ECO top   release 1.2       +1.260  0.00   +0.105  none      0    734,925     015_release_1_2.rst
+015  both      flat, own checks  +0.664  0.00   +0.078  none      0    -           015_release_1_2.rst
 ===  ========  ================  ======  =====  ======  ========  ===  ==========  =========================

@@ -5,15 +5,15 @@ xtc_lane,bench_symbol_cycles,4105
 xtc_lane,cell_area_um2,402075
 xtc_lane,core_area_um2,2.47635e+06
 xtc_lane,die_area_um2,2.5447e+06
-xtc_lane,excepted_endpoints,136
-xtc_lane,exceptions,6
-xtc_lane,hold_slack_ns,0.126862
+xtc_lane,excepted_endpoints,266
+xtc_lane,exceptions,7
+xtc_lane,hold_slack_ns,0.056359
 xtc_lane,max_delays_ns,6
 xtc_lane,period_ns,11.428
 xtc_lane,power_mw,20.9483
 xtc_lane,setup_slack_ns,0.628217
 xtc_lane,synth_cells,19578
-xtc_lane,timed_endpoints,12631
+xtc_lane,timed_endpoints,21920
 xtc_lane,wire_length_um,1.32615e+06
 xtc_top,bench_lane_multipliers,2
 xtc_top,bench_latency_cycles,11
@@ -49,3 +49,20 @@ xtc_top-eco1,symbol_cycles_times_multipliers,8210
 xtc_top-eco1,synth_cells,18634
 xtc_top-eco1,timed_endpoints,36400
 xtc_top-eco1,wire_length_um,4.48173e+06
+xtc_top-eco2,bench_lane_multipliers,2
+xtc_top-eco2,bench_latency_cycles,11
+xtc_top-eco2,bench_symbol_cycles,4105
+xtc_top-eco2,cell_area_um2,734925
+xtc_top-eco2,core_area_um2,3.89681e+06
+xtc_top-eco2,die_area_um2,1.458e+07
+xtc_top-eco2,excepted_endpoints,31659
+xtc_top-eco2,exceptions,12
+xtc_top-eco2,hold_slack_ns,0.104895
+xtc_top-eco2,max_delays_ns,61.088
+xtc_top-eco2,period_ns,11.428
+xtc_top-eco2,power_mw,114.016
+xtc_top-eco2,setup_slack_ns,1.26024
+xtc_top-eco2,symbol_cycles_times_multipliers,8210
+xtc_top-eco2,synth_cells,18634
+xtc_top-eco2,timed_endpoints,61656
+xtc_top-eco2,wire_length_um,4.48188e+06

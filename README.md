@@ -7,7 +7,21 @@ the matrix adapts by sign-error LMS from the error signs that the demappers
 return. The design has two levels: the top `xtc_top` and four instances of the
 hardened lane partition `xtc_lane`, with 11 SRAM macros in all.
 
-![top layout of release 1.1: four lanes along the north, the strip with the history SRAMs along the south](runs/xtc_top_eco1.png)
+![top layout of release 1.2: four lanes along the north, the strip with the history SRAMs along the south](runs/xtc_top_eco2.png)
+
+**Release 1.2: commit c63a10f (run 015). Release 1.1's top with ECO 2 (one buffer on the scan enable), made on release 1.1's routed top database, with release 1.0's lanes, signed off in the functional, shift and scan capture modes: SIGNOFF PASS for `xtc_top-eco2` (31 checks, the frozen check against release 1.1 included) and for `xtc_lane` (29 checks, now with capture), from a clean checkout with an empty build folder.**
+The capture mode has its own constraints at both levels
+(`constraints/*.capture.sdc`) and its protocol is in the integration notes,
+section 7. Timing capture on release 1.1's top found its `scan_en` port
+reaching one flip-flop's scan enable without a buffer, so ECO 2
+(`flow/eco2.tcl`) adds one sg13g2_buf_2 there: 1 cell added, none removed or
+moved, 2 nets rerouted (sign-off's frozen check against release 1.1). Run 015
+ran `make -k signoff SIGNOFF_FLAGS=--record` from a clean checkout with an
+empty build folder, which rebuilt and signed off releases 1.0, 1.1 and 1.2
+in turn (254 minutes, every own check passing); the later commits on main
+add checks and records and change no layout, constraint or configuration of
+release 1.2. The record is `runs/015_release_1_2.rst`, and what was not run is
+listed there and in the integration notes, section 9.2.
 
 **Release 1.1: commit e4900d9 (run 014). Release 1.0's top with ECO 1 (writable event counters, ID version 2), made on release 1.0's routed top database, with release 1.0's lanes: SIGNOFF PASS for `xtc_top-eco1` (31 checks, the frozen check against release 1.0 included; 32 under the release bars, whose record check finds 19 of 19 figures equal).**
 The ECO is `eco/eco1.patch` (RTL, testbench, model and cases), applied by
@@ -27,26 +41,35 @@ on it. Run 013 ran `make -k signoff SIGNOFF_FLAGS=--record` from a clean
 checkout of commit 8cf9a25 (124 minutes), `make handoff` and `make
 release-check`. Nothing stands in `signoff/pending`. Still open: no
 chip-level floorplan has read the top's abstract (the views pass the
-project's own view check only); capture timing in test mode is not
-constrained; the rest are listed in the integration notes, section 9.2
-(`doc/integration.rst`).
+project's own view check only); the rest are listed in the integration
+notes, section 9.2 (`doc/integration.rst`). Releases 1.0 and 1.1 are signed
+off in the functional and shift modes only.
 
-| views | release 1.0 | release 1.1 |
-|---|---|---|
-| top (GDS, LEF, netlist, Liberty, SPEF, SDC, pin order) | `make handoff`, `build/handoff/xtc_top/` | `make handoff-eco1`, `build/handoff_eco1/xtc_top/` |
-| lane (the same in both) | `build/handoff/xtc_lane/` | copies in `build/handoff_eco1/xtc_lane/` |
-| ID register | 0x5854_4301 | 0x5854_4302 |
+| views | release 1.0 | release 1.1 | release 1.2 |
+|---|---|---|---|
+| top (GDS, LEF, netlist, Liberty, SPEF, SDC, pin order) | `make handoff`, `build/handoff/xtc_top/` | `make handoff-eco1`, `build/handoff_eco1/xtc_top/` | `make handoff-eco2`, `build/handoff_eco2/xtc_top/` |
+| lane (the same in all) | `build/handoff/xtc_lane/` | copies in `build/handoff_eco1/xtc_lane/` | copies in `build/handoff_eco2/xtc_lane/` |
+| ID register | 0x5854_4301 | 0x5854_4302 | 0x5854_4302 |
+| modes signed off | func, shift | func, shift | func, shift, capture |
+
+Every hand-off set carries the capture constraints of both levels
+(`L.capture.sdc`), but only release 1.2's top is signed off with them.
 
 ## Targets and results
 
 The RTL is frozen at commit dfe2a59 (run 005), and release 1.1 changes it only
-by the patch in `eco/`. Each figure names the run that produced it; the records are in `runs/`, with the run table in
+by the patch in `eco/`; release 1.2 changes no RTL. Each figure names the run that produced it; the records are in `runs/`, with the run table in
 `runs/runs.rst`. Run 013 is the release run (commit 8cf9a25); its lane is the
 same layout as runs 009 and 010, byte for byte, and its top the same as run
 012's.
 
 | target | specification | measured | run |
 |---|---|---|---|
+| release 1.2 top (ECO 2), capture | SIGNOFF PASS in func, shift and capture, frozen against release 1.1 | capture setup +2.792 ns, hold +0.105 ns; func +1.260 / +0.123 ns; 1 cell added (at most 3), none removed, moved or resized, 2 nets rerouted (at most 20) | 015 |
+| lane, capture | SIGNOFF PASS in capture | capture setup +3.302 ns, hold +0.056 ns (`scan_en` against a zero outside delay at the lane pin) | 015 |
+| flat timing, three modes | met at both corners | capture setup +2.745 ns, hold +0.078 ns; func +0.664 / +0.108 ns (own script, release 1.2's hand-off set) | 015 |
+| capture simulation | every flip-flop equal to a preset reference after a capture of each domain | CAPTURE PASS, 18,770 flip-flops in each capture, none unknown; an altered load fails | 015 |
+| ECO 1's counter mutants | caught as faults | 24 of 24 (faults check of `xtc_top-eco1`), SKIPPED's saturation by the register file's own bench | 015 |
 | release 1.1 top (ECO 1) | SIGNOFF PASS with the frozen check against release 1.0 | setup +1.260 ns, hold +0.123 ns; 578 cells added (at most 700), 151 removed (at most 300), none moved or resized, 1,229 nets rerouted (at most 2,000) | 014 |
 | release 1.1 own checks | as release 1.0's | all pass: flat func +0.664 / +0.108 ns, insertion 3.603 ns, skew 0.579 ns, budgets 33 of 33 (worst input 4.910 ns), hold buffers 4.11% | 014 |
 | core clock 11.428 ns, lane | setup and hold met, extracted, both corners | setup +0.628 ns, hold +0.127 ns (sign-off) | 013 |
@@ -88,9 +111,13 @@ sign-off command `signoff` is also required.
 | `make synth-lane`, `make synth-top` | synthesis |
 | `make place-lane`, `make place-top` | floorplan, macros, pins, grid, scan, placement |
 | `make -k signoff` | every level from a clean checkout to GDS, then sign-off and the project's own checks; `SIGNOFF_FLAGS=--record` makes the sign-off runs those of record, which write `runs/signoff.csv` |
-| `make release-check` | the sign-offs of both release 1.0 levels and of the ECO again under the release bars (`--release`), comparing each figure with that record |
+| `make release-check` | the sign-offs of both release 1.0 levels and of both ECOs again under the release bars (`--release`), comparing each figure with that record |
 | `make eco1`, `make signoff-eco1` | release 1.1's top: the patch applied to a copy of the tree, the ECO stages on release 1.0's routed top, GDS, and its sign-off |
 | `make handoff-eco1`, `make own-checks-eco1` | release 1.1's hand-off set into `build/handoff_eco1/`, and the own checks on the ECO top with release 1.0's lanes |
+| `make eco2`, `make signoff-eco2` | release 1.2's top: the ECO 2 stage on ECO 1's routed top, GDS, and its sign-off in the three modes |
+| `make handoff-eco2`, `make own-checks-eco2` | release 1.2's hand-off set into `build/handoff_eco2/`, and the own checks on the ECO 2 top, the capture simulation included |
+| `make scan-capture-eco2`, `make counter-saturation-eco1` | a capture of each clock domain on the ECO 2 top's final netlist against a preset reference; the register file's counters through saturation in a bench of their own |
+| `make own-check-faults` | the own checks on bad inputs, each of which must fail: an unknown input, a cut chain, an altered capture load |
 | `make pin-orders` | the signal pin order of each level for the hand-off |
 | `make handoff` | every hand-off view of both levels from the routed databases into `build/handoff/`, with a manifest |
 | `make budgets`, `make clock-report` | the lane's port and clock budgets at each instance, and the flat clock arrivals by group |
@@ -104,13 +131,14 @@ sign-off command `signoff` is also required.
 | folder | content |
 |---|---|
 | `rtl/` | SystemVerilog RTL: `common/` wrappers, `lane/` partition, `top/` top level |
-| `tb/` | self-checking top-level testbench |
+| `tb/` | self-checking top-level testbench, and the register file's own bench in `tb/unit/` |
 | `model/` | bit-exact reference model and the generator of `tests/cases/` |
 | `constraints/` | SDC by level and mode |
 | `flow/` | layout scripts by stage |
 | `tools/` | tool commands, synthesis script and tool notes |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configurations, locked limits and open items |
-| `eco/` | the patch of ECO 1 (release 1.1) on the released design |
+| `eco/` | the patch of ECO 1 (release 1.1) on the released design; ECO 2 (release 1.2) is a layout stage only, `flow/eco2.tcl` |
+| `tests/` | generated test cases in `cases/`, and ECO 1's mutants as fault patches in `faults/eco1/` |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table, run records, layout pictures and report excerpts |
