@@ -865,7 +865,10 @@ The items that stay open for the hand-off are listed below.
 - The lane's worst capture hold at its own sign-off is ``scan_en`` to a scan
   enable, +0.056 ns against a zero outside delay at the lane pin. The top's
   wire adds to it in the chip, and the flat check gives the path +0.600 ns.
-- ``make release-check`` has not been run whole for release 1.2.
+- ``make release-check`` has not been run whole for release 1.2. Of its
+  sign-offs only the lane's ran under the release bars (SIGNOFF PASS, 30
+  checks, record 18 of 18). ECO 2's has not run; release 1.0's and 1.1's
+  are runs 013 and 014, on the same databases.
 
 The figures of the recorded runs are given in the following table.
 

@@ -210,8 +210,10 @@ faults -j 4``, 511 s)::
 
 - ``make release-check`` was not run whole, for lack of time: the four
   sign-offs under the release bars take about four hours after the record
-  run. The lane's sign-off under the release bars was started at 09:06
-  from the record build.
+  run. The lane's sign-off under the release bars ran from the record build
+  (``signoff run signoff/xtc_lane.toml --release``, 09:05 to 09:22) and
+  gave ``SIGNOFF PASS xtc_lane: 30 passed; not applicable: frozen, rebuilt,
+  levels, faults``, with the record check finding 18 of 18 figures equal.
   ECO 2's, release 1.0 top's and ECO 1's sign-offs under the release bars
   were not run in this release (release 1.0's and 1.1's are runs 013 and
   014, on byte-identical databases).

@@ -20,8 +20,11 @@ ran `make -k signoff SIGNOFF_FLAGS=--record` from a clean checkout with an
 empty build folder, which rebuilt and signed off releases 1.0, 1.1 and 1.2
 in turn (254 minutes, every own check passing); the later commits on main
 add checks and records and change no layout, constraint or configuration of
-release 1.2. The record is `runs/015_release_1_2.rst`, and what was not run is
-listed there and in the integration notes, section 9.2.
+release 1.2. The lane's sign-off under the release bars passed again (30 checks,
+record 18 of 18); ECO 2's under the release bars has not been run, so `make
+release-check` is not complete for release 1.2. The record is
+`runs/015_release_1_2.rst`, and what was not run is listed there and in the
+integration notes, section 9.2.
 
 **Release 1.1: commit e4900d9 (run 014). Release 1.0's top with ECO 1 (writable event counters, ID version 2), made on release 1.0's routed top database, with release 1.0's lanes: SIGNOFF PASS for `xtc_top-eco1` (31 checks, the frozen check against release 1.0 included; 32 under the release bars, whose record check finds 19 of 19 figures equal).**
 The ECO is `eco/eco1.patch` (RTL, testbench, model and cases), applied by
