@@ -1,0 +1,331 @@
+# -----------------------------------------------------------------------------
+# eco.tcl : clock balance and hold repair on the routed, extracted database
+# -----------------------------------------------------------------------------
+# Reads the detailed route, extracts it with the kit's rules (the same rules
+# and via resistances as the sign-off extraction), and then
+#  - at the top only: brings the four lane clock pins together again, and
+#    trims the latest top clock leaves down to a ceiling over the top
+#    flip-flops' mean;
+#  - at both levels: repairs hold at both corners on the extracted wires;
+# and routes the touched nets again.
+
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/report.tcl
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+
+# Shift mode bypasses the reset synchronisers, and the reset pin's bound
+# (Crewel-XTC specification, section 6) then spans the pin, the bypass and
+# the whole reset tree. Only the functional constraints are read here, so
+# test_mode is left free, and repair sees that path as well.
+unset_case_analysis [get_ports test_mode]
+read_spef $build/4_route.spef
+set_scene slow
+
+set block [ord::get_db_block]
+
+proc arrival {pin} {
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+proc mean {values} {
+  set sum 0.0
+  foreach value $values {
+    set sum [expr {$sum + $value}]
+  }
+  return [expr {$sum / [llength $values]}]
+}
+
+proc flop_pins {} {
+  set pins {}
+  foreach pin [all_registers -clock $::clock_port -edge_triggered -clock_pins] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match sg13g2_*gcp* $master] || $master eq "xtc_lane" || [lsearch -exact $::sram_cells $master] >= 0} {
+      continue
+    }
+    lappend pins $pin
+  }
+  return $pins
+}
+
+proc latest_flops {pins} {
+  set arrivals [lmap pin $pins {list [get_property $pin arrival_max_rise] $pin}]
+  return [lsort -real -index 0 -decreasing $arrivals]
+}
+
+proc clock_figures {when} {
+  lassign [clock_arrivals] flops low flop_mean high srams sram_low sram_high
+  puts [format "figure eco %s clock flops %d %.3f..%.3f mean %.3f srams %.3f..%.3f" $when \
+    $flops $low $high $flop_mean $sram_low $sram_high]
+}
+
+clock_figures before
+
+# =============================================================================
+# Cells before the changes
+# =============================================================================
+
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+global_route -start_incremental
+
+# =============================================================================
+# Lane clock pins (top)
+# =============================================================================
+
+# The lane pins drift apart once their branches are routed. Each lane's
+# buffer is sized, and where sizing is not enough a pad goes ahead of it,
+# so that its pin comes nearest the latest lane pin, read on the extracted
+# wires. The few microns of new wire are read without parasitics.
+set lane_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "xtc_lane"} {
+    lappend lane_pins [$inst getName]/$clock_port
+  }
+}
+set lane_pins [lsort $lane_pins]
+
+# A pad is taken out again by odb, because the resizer keeps buffers on
+# clock nets.
+proc unpad {pad} {
+  set input [[$pad findITerm A] getNet]
+  set output [[$pad findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $pad} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $output
+}
+
+if {[llength $lane_pins]} {
+  foreach pin $lane_pins {
+    puts [format "eco: %s at %.3f ns before" $pin [arrival $pin]]
+  }
+  set lane_target [tcl::mathfunc::max {*}[lmap pin $lane_pins {arrival $pin}]]
+
+  foreach pin $lane_pins {
+    set driver [$block findInst [get_full_name [get_cells -of_objects \
+      [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]]]]
+    unset_dont_touch [get_cells [$driver getName]]
+    set pads 0
+    while {$lane_target - [arrival $pin] > $clock_lane_window && $pads < 3} {
+      set start_size [[$driver getMaster] getName]
+      set best [list [expr {abs($lane_target - [arrival $pin])}] $start_size ""]
+      foreach size $clock_buffers {
+        $driver swapMaster [[ord::get_db] findMaster $size]
+        set error [expr {abs($lane_target - [arrival $pin])}]
+        if {$error < [lindex $best 0]} {
+          set best [list $error $size ""]
+        }
+      }
+
+      lassign [$driver getLocation] x y
+      set x [expr {$x / double([$block getDbUnitsPerMicron])}]
+      set y [expr {$y / double([$block getDbUnitsPerMicron]) - 5.0}]
+      set pad [$block findInst [get_name [insert_buffer -load_pins [list [$driver getName]/A] \
+        -buffer_cell [lindex $clock_pad_cells 0] -location [list $x $y] -buffer_name clock_pad -net_name clock_pad]]]
+      foreach pad_size $clock_pad_cells {
+        $pad swapMaster [[ord::get_db] findMaster $pad_size]
+        foreach size $clock_buffers {
+          $driver swapMaster [[ord::get_db] findMaster $size]
+          set error [expr {abs($lane_target - [arrival $pin])}]
+          if {$error < [lindex $best 0]} {
+            set best [list $error $size $pad_size]
+          }
+        }
+      }
+
+      lassign $best error size pad_size
+      $driver swapMaster [[ord::get_db] findMaster $size]
+      if {$pad_size eq ""} {
+        unpad $pad
+        break
+      }
+      $pad swapMaster [[ord::get_db] findMaster $pad_size]
+      set driver $pad
+      incr pads
+    }
+    puts [format "eco: %s at %.3f ns with %d pads" $pin [arrival $pin] $pads]
+  }
+  set_dont_touch [get_cells -quiet {clock_u_lane* clock_pad*}]
+}
+
+# =============================================================================
+# Latest flip-flops (top)
+# =============================================================================
+
+# The latest top leaves sit behind the alignment rows' clock gates. Each
+# buffer between such a leaf and its gate is upsized, leaf first, while that
+# brings the leaf's own latest flip-flop down and no other one later.
+if {[info exists clock_flop_ceiling]} {
+  set pins [flop_pins]
+  set flop_mean [mean [lmap pin $pins {get_property $pin arrival_max_rise}]]
+  set ceiling [expr {$flop_mean + $clock_flop_ceiling}]
+  puts [format "eco: top flip-flops mean %.3f ns, latest %.3f ns, ceiling %.3f ns" $flop_mean \
+    [lindex [latest_flops $pins] 0 0] $ceiling]
+
+  set resized 0
+  set finished {}
+  for {set round 0} {$round < 120} {incr round} {
+    set candidate ""
+    foreach entry [latest_flops $pins] {
+      lassign $entry late pin
+      if {$late <= $ceiling} {
+        break
+      }
+      set leaf [get_full_name [get_cells -of_objects \
+        [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]]
+      if {[lsearch -exact $finished $leaf] < 0} {
+        set candidate $leaf
+        break
+      }
+    }
+    if {$candidate eq ""} {
+      break
+    }
+
+    # Path from the leaf up to its gate, buffers only
+    set path {}
+    set cell $candidate
+    while {[lsearch -exact $clock_buffers [get_property [get_cells $cell] ref_name]] >= 0} {
+      lappend path $cell
+      set input [get_pins -of_objects [get_cells $cell] -filter "direction == input"]
+      set cell [get_full_name [get_cells -of_objects \
+        [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]]]
+    }
+
+    set improved 0
+    foreach cell $path {
+      set inst [$block findInst $cell]
+      set size [[$inst getMaster] getName]
+      set index [lsearch -exact $clock_buffers $size]
+      if {$index + 1 >= [llength $clock_buffers]} {
+        continue
+      }
+      set before [lindex [latest_flops $pins] 0 0]
+      $inst swapMaster [[ord::get_db] findMaster [lindex $clock_buffers [expr {$index + 1}]]]
+      set after [lindex [latest_flops $pins] 0 0]
+      if {[get_property $pin arrival_max_rise] < $late - 0.002 && $after <= $before} {
+        puts [format "eco: %s %s to %s, %.3f to %.3f ns" $cell $size \
+          [lindex $clock_buffers [expr {$index + 1}]] $late [get_property $pin arrival_max_rise]]
+        incr resized
+        set improved 1
+        break
+      }
+      $inst swapMaster [[ord::get_db] findMaster $size]
+    }
+    if {!$improved} {
+      lappend finished $candidate
+    }
+  }
+  puts [format "eco: %d clock buffers upsized, latest top flip-flop %.3f ns" $resized \
+    [lindex [latest_flops $pins] 0 0]]
+}
+
+clock_figures balanced
+
+# =============================================================================
+# Slew, load and fanout
+# =============================================================================
+
+# The extraction is nominal and sign-off's slow corner reads 12% more
+# capacitance, so the limits are repaired with that and more in hand.
+repair_design -slew_margin $eco_rule_margin -cap_margin $eco_rule_margin
+
+# =============================================================================
+# Hold
+# =============================================================================
+
+# The wires are extracted here, so the margin only covers what the touched
+# nets' new wires and the other level's view leave unknown.
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5
+
+# =============================================================================
+# Legal placement of new and resized cells
+# =============================================================================
+
+# Cells that kept their size stay where they are.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+    lappend touched $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+global_connect
+puts "eco: [llength $touched] cells new or resized"
+
+# Wires of every net on a touched cell are routed again.
+set nets {}
+foreach inst $touched {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [lsearch -exact $nets $net] < 0} {
+      lappend nets $net
+    }
+  }
+}
+foreach net $nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [llength $nets] nets routed again"
+global_route -end_incremental
+
+# =============================================================================
+# Detailed route and antennas
+# =============================================================================
+
+detailed_route \
+  -output_drc $build/logs/4_2_eco_drc.rpt \
+  -droute_end_iter 64 \
+  -verbose 1
+
+set rounds 0
+while {[check_antennas] > 0 && $rounds < 3} {
+  repair_antennas $antenna_cell -ratio_margin $antenna_margin
+  global_connect
+  detailed_route \
+    -output_drc $build/logs/4_2_eco_drc.rpt \
+    -droute_end_iter 64 \
+    -verbose 1
+  incr rounds
+}
+check_antennas -report_file $build/logs/4_2_eco_antennas.rpt
+
+# The extraction below drops the router's patches, so the database is
+# written first.
+write_db $::env(OUTPUT_DB)
+
+# =============================================================================
+# Timing on extracted wires
+# =============================================================================
+
+extract_wires $build/4_2_eco.spef
+stage_figures eco
+clock_figures routed
+foreach pin $lane_pins {
+  puts [format "figure eco lane %s %.3f" $pin [arrival $pin]]
+}
+report_checks -path_delay max -scenes slow -format full_clock_expanded -digits 3
+report_checks -path_delay min -scenes fast -format full_clock_expanded -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators

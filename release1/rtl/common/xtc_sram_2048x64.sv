@@ -1,0 +1,35 @@
+// -----------------------------------------------------------------------------
+// xtc_sram_2048x64.sv : single-port 2048x64 SRAM with bit mask
+// -----------------------------------------------------------------------------
+module xtc_sram_2048x64 (
+  input  logic        clk,
+  input  logic        read,
+  input  logic        write,
+  input  logic [10:0] address,
+  input  logic [63:0] write_data,
+  input  logic [63:0] write_mask,
+  output logic [63:0] read_data
+);
+
+  // A_DLY is tied high as the macro's datasheet asks; the BIST port is unused.
+  RM_IHPSG13_1P_2048x64_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (read | write),
+    .A_WEN       (write),
+    .A_REN       (read),
+    .A_ADDR      (address),
+    .A_DIN       (write_data),
+    .A_DLY       (1'b1),
+    .A_DOUT      (read_data),
+    .A_BM        (write_mask),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (11'd0),
+    .A_BIST_DIN  (64'd0),
+    .A_BIST_BM   (64'd0)
+  );
+
+endmodule

@@ -1,0 +1,23 @@
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN xtc_lane ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 1320000 1000000 ) ;
+ROW ROW_0 CoreSite 10080 11340 N DO 2708 BY 1 STEP 480 0 ;
+ROW ROW_1 CoreSite 10080 980340 FS DO 2708 BY 1 STEP 480 0 ;
+COMPONENTS 3 ;
+    - u_bank0.u_macro RM_IHPSG13_1P_2048x64_c2_bm_bist + FIXED ( 10080 300000 ) E ;
+    - u_bank1.u_macro RM_IHPSG13_1P_2048x64_c2_bm_bist + FIXED ( 500000 11340 ) N ;
+    - flop_a sg13g2_sdfrbpq_1 + PLACED ( 1000000 400000 ) N ;
+END COMPONENTS
+PINS 1 ;
+    - core_clk + NET core_clk + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal2 ( -100 0 ) ( 100 720 )
+        + PLACED ( 1000000 0 ) N ;
+END PINS
+NETS 1 ;
+    - core_clk ( PIN core_clk ) ( flop_a CLK ) + USE SIGNAL ;
+END NETS
+END DESIGN

@@ -1,0 +1,1 @@
++define+XTC_TB_IDLE_VALID=1'bx
