@@ -46,9 +46,22 @@ foreach box $::env(BLACKBOXES) {
   read_rtl -blackbox $box
 }
 read_rtl -top $level {*}$files
+
+# A kept module still lets its constant outputs through to their readers, so
+# the straps are kept with -ports, which lets nothing cross the border, and
+# their nets are dont_touch. The read multiplexer then reads the strap nets.
+set straps [expr {[lsearch -glob $files */xtc_version_straps.sv] >= 0}]
+if {$straps} {
+  set_keep_hierarchy -ports xtc_version_straps
+}
+
 link_design $level
 
 read_sdc -read_dir /opt/signoff $::env(SDC)
+
+if {$straps} {
+  set_dont_touch [get_nets {u_regs.version[*]}]
+}
 
 # =============================================================================
 # Synthesis and results
