@@ -25,6 +25,7 @@
     "rtl/top/xtc_ring_bridge.sv",
     "rtl/top/xtc_ring_slave.sv",
     "rtl/top/xtc_sign_flags.sv",
+    "rtl/top/xtc_version_straps.sv",
     "rtl/top/xtc_top.sv"
   ],
   "inc": [],
@@ -68,7 +69,7 @@
       "+test=history",
       "+test=deadline",
       "+test=signs",
-      "+test=ring_traffic",
+      "+test=ring_traffic +counters",
       "+test=adapt_gate",
       "+test=spacing",
       "+test=first_cycles +verilator+rand+reset+2",

@@ -47,6 +47,7 @@
       "rtl/top/xtc_ring_bridge.sv",
       "rtl/top/xtc_ring_slave.sv",
       "rtl/top/xtc_sign_flags.sv",
+      "rtl/top/xtc_version_straps.sv",
       "rtl/top/xtc_top.sv",
       "tb/xtc_tb.sv"
     ],

@@ -21,8 +21,9 @@ All rules below count core clock rising edges, unless a ring clock is named. An
 edge "captures" an input when the input pin register takes it, and "launches"
 an output when the output pin register changes.
 
-This document describes release 1.1, whose ID register reads 0x5854_4302.
-Release 1.0 differs only in the ID value and the event counters (section 7.4).
+This document describes release 2.0, whose ID register reads 0x5854_4303.
+Earlier releases differ only in the ID value, and release 1.0 also in the
+event counters (section 7.4).
 
 2 Ports of xtc_top
 ==================
@@ -175,7 +176,8 @@ the flat design. The lane alone is still signed off with the 6.0 ns input
 budget on this pin, and its worst setup path in release 1.0 starts here
 (lane_id[1] to u_mac.product_ii[0][30], +0.628 ns at the slow corner, run
 013). ``scan_in`` and ``scan_out`` connect straight to the first and last
-flip-flop of each chain. The lane is the same in both releases.
+flip-flop of each chain. The lane's ports and function are the same in every
+release.
 
 4 FFT input
 ===========
@@ -295,7 +297,7 @@ following table.
 ==============  ===========  ======  ============  ==============================
 address         name         access  reset         content
 ==============  ===========  ======  ============  ==============================
-0x0000          ID           RO      0x5854_4302   design and version
+0x0000          ID           RO      0x5854_4303   design and version
 0x0004          CONTROL      RW      0x0000_0000   adaptation enables, clear
 0x0008          STATUS       RO      0x0000_0001   clear and change status
 0x000C          PORT_MAP     RW      0x0000_00E4   line to port map
@@ -322,7 +324,7 @@ The fields of the registers are given in the following table.
 register        bits       reset     field
 ==============  =========  ========  =====================================================
 ID              [31:8]     0x585443  design code, "XTC" in ASCII
-ID              [7:0]      2         version
+ID              [7:0]      3         version
 CONTROL         [3:0]      0         adapt: adaptation enable of lines 0 to 3
 CONTROL         [8]        0         clear: writing 1 starts a clear, reads 0, ignored
                                      while a clear runs
@@ -416,13 +418,26 @@ and including the edge of the write (about 84 core cycles later with frames
 sent back to back). None of them is lost, unless the counter reached 0xFFFF
 in between.
 
-7.4 Release 1.0
----------------
+7.4 Releases
+------------
 
-Release 1.0 reads 0x5854_4301 in ID, with version 1. Its SKIPPED and
-ERR_DROPPED are read-only, a write to either ends with ERROR and changes
-neither counter, and only the core reset clears them. Everything else in this
-document applies to both releases.
+The ID register of each release reads as given in the following table.
+
+=======  ============  =======  =============================================
+release  ID            version  event counters
+=======  ============  =======  =============================================
+1.0      0x5854_4301   1        read-only
+1.1      0x5854_4302   2        writable (section 7.3)
+1.2      0x5854_4302   2        writable, function as release 1.1
+2.0      0x5854_4303   3        writable, function as release 1.2
+=======  ============  =======  =============================================
+
+From release 2.0 on, the version byte comes from strap cells that a
+metal-only revision can change, while the design code stays fixed.
+
+In release 1.0, SKIPPED and ERR_DROPPED are read-only. A write to either ends
+with ERROR and changes neither counter, and only the core reset clears them.
+Everything else in this document applies to every release.
 
 8 Register ring protocol
 ========================
@@ -518,7 +533,7 @@ poll       C1 00 00 00 00 00 00 00             05 (IDLE)
 =========  ==================================  ======================
 
 A read of ID is the frame 81 00 00 00 00 00 00 00, and its DONE poll returns
-58 54 43 02 in B3 to B6. A COEF access waits for its tone to pass, which can
+58 54 43 03 in B3 to B6. A COEF access waits for its tone to pass, which can
 take up to the timeout of section 9 (about 47 us), and is held while a clear
 runs.
 

@@ -166,6 +166,7 @@ return and output  top    return station, inverse crossbar, output pin register
 clear engine       top    address counter and clear sequence
 registers          top    control, status and band registers, coefficient-access
                           sequencing
+version straps     top    strap cells of the ID register's version byte
 ring slave         top    ring protocol on the ring clock and the handshake into
                           the core domain
 coefficient banks  lane   two 2048x64 SRAMs holding the lane's row
@@ -177,7 +178,23 @@ update             lane   row FIFO of 8 entries, sign terms, shift, saturation
 
 The top's register side is split into the ring slave (``xtc_ring_slave``, ring
 clock), the core side of the handshake (``xtc_ring_bridge``) and the registers
-with coefficient-access sequencing (``xtc_regs``).
+with coefficient-access sequencing (``xtc_regs``). The event counters SKIPPED
+and ERR_DROPPED in ``xtc_regs`` count up and are lowered by a ring write of
+the amount to subtract, as the interface notes give in section 7.3.
+
+The ID register holds the design code 0x585443 in its upper 24 bits. Its
+version byte comes from strap cells in the kept module ``xtc_version_straps``,
+so that a metal-only revision can change it. Each release's ID is given in the
+following table.
+
+=======  ============  ===========================================================
+release  ID            function
+=======  ============  ===========================================================
+1.0      0x5854_4301   read-only event counters
+1.1      0x5854_4302   writable event counters
+1.2      0x5854_4302   as release 1.1
+2.0      0x5854_4303   as release 1.2, version byte from strap cells
+=======  ============  ===========================================================
 
 4 Pipeline and latency
 ======================
@@ -841,11 +858,14 @@ run, and the workload run also prints ``FIGURE symbol_cycles`` and
 14 and ``symbol_cycles`` x M at 8,220. The runs first_cycles and resets start
 from random register and SRAM contents.
 
-Two further simulations complete the bench. A four-state run of
+Three further simulations complete the bench. A four-state run of
 first_cycles, resets and ring_traffic, with the SRAMs unknown, fails on any
 unknown output after the first reset. A scan shift run pushes random bits
 through all 13 chains of the stitched netlists of both levels and checks the
-length of every chain at ``scan_out``.
+length of every chain at ``scan_out``. The counter saturation bench drives
+``xtc_regs`` alone through the saturation of both counters, with writes at
+and around 0xFFFF, because SKIPPED reaches 0xFFFF only after 65,535 timed-out
+coefficient accesses, about 268 million core cycles of the top's bench.
 
 The bench runs are listed in the following table.
 
@@ -863,8 +883,8 @@ deadline       signs returned 12, 11 and 1 cycles before the deadline, at it
 signs          early, late, repeated and missing signs, short symbols, a clear
                with a coefficient write held behind it
 ring_traffic   ring reads and writes at the full rate, a tone missing from the
-               first symbol, timeouts, protocol errors and BUSY; in release
-               1.1 (``+counters``) also the counter writes below
+               first symbol, timeouts, protocol errors and BUSY, and with
+               ``+counters`` the counter writes below
 adapt_gate     adaptation enable cleared in mid-symbol, coefficients loaded,
                enable set again
 spacing        tones three cycles apart, one port at 16 tones of skew
@@ -878,11 +898,11 @@ map_change     port-map change in traffic, error returns in a burst at the
 random         random symbols, spacing, gaps, skews, map, bands and signs
 =============  ================================================================
 
-In release 1.1 the ring_traffic run goes on with the counter cases of the
-interface notes, section 7.3. Each counter is written alone, with data larger
+The ring_traffic run goes on with the counter cases of the interface notes,
+section 7.3. Each counter is written alone, with data larger
 than its count, at 0xFFFF with 0xFFFF and with 0, and written back with the
 value read while ERR_DROPPED counts. ID and STATUS writes end with ERROR, and
-ID reads 0x5854_4302. An ERR_DROPPED drop is placed in the write's own edge and
+ID reads 0x5854_4303. An ERR_DROPPED drop is placed in the write's own edge and
 one edge either side from the ports alone. The bench locks the ring clock's
 phase so that the write takes effect a fixed number of core edges after a
 chosen edge, and sweeps a burst that loses exactly one return from two edges

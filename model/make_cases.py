@@ -582,6 +582,60 @@ def case_random(case):
     case.summary.update(skews=skews, lines=lines)
 
 
+def case_counters(case):
+    # Lane 2 adapts alone, and a coefficient access to a tone that never
+    # passes times out in the last symbol before a clear and again in the last
+    # symbol of the case. Each drops one fresh update of lane 2, and the tone
+    # that lost it does not pass again before the clear or the end, so the
+    # outcome does not depend on which tone that was.
+    lane = 2
+    tones = case.rng.sample(range(TONES), 1024)
+    missing = case.rng.choice(sorted(set(range(TONES)) - set(tones)))
+    case.config = [band(0, 2047, 4), (REG_CONTROL, 1 << lane)]
+    for _ in range(3):
+        case.add_symbol(tones)
+
+    # After the first timeout, a write of 0 right after its DONE keeps the
+    # skip, a write of ERR_DROPPED leaves SKIPPED alone, and 0x8000 is more
+    # than the count.
+    accesses = [(100, 0, coef_address(lane, 1, missing), 0)]
+    done = done_estimate("timeout", 100)
+    for op, address, data in ((1, REG_SKIPPED, 0), (0, REG_SKIPPED, 0), (1, REG_ERR_DROPPED, 1),
+                              (0, REG_SKIPPED, 0), (1, REG_SKIPPED, 0x8000), (0, REG_SKIPPED, 0),
+                              (0, REG_ERR_DROPPED, 0)):
+        start = done + RING_GAP
+        accesses.append((start, op, address, data))
+        done = done_estimate("register", start)
+    clear_at = max(case.next_cycle + 100, done + RING_GAP)
+    accesses.append((clear_at, 1, REG_CONTROL, 0x100 | (1 << lane)))
+    case.gap(clear_at + 3000 - case.next_cycle)
+    for _ in range(2):
+        case.add_symbol(tones)
+    passes = case.passes()
+    case.returns = [(current.launch + 33, current.tone, case.random_sign())
+                    for current in passes if current.symbol.index in (0, 1, 3)]
+
+    # The second access starts after the clear, which ends within 2,210
+    # cycles of its request without traffic. A write of 2 right after its
+    # DONE must leave 0, and a skip counted after the write would leave 1.
+    start = clear_at + 2400
+    accesses.append((start, 1, coef_address(lane, 3, missing), case.rng.getrandbits(32)))
+    case.accesses = accesses
+    done = max(case.simulate(variant).accesses[-1].done for variant in VARIANTS)
+    for op, address, data in ((1, REG_SKIPPED, 2), (0, REG_SKIPPED, 0), (0, REG_ERR_DROPPED, 0)):
+        start = done + RING_GAP
+        accesses.append((start, op, address, data))
+        done = done_estimate("register", start)
+    case.accesses = accesses
+    case.after_reads = [REG_SKIPPED, REG_ERR_DROPPED, coef_address(lane, 3, missing)]
+
+    model = case.simulate(VARIANTS[1])
+    skipped = [access.result for access in model.accesses if access.op == 0 and access.address == REG_SKIPPED]
+    if skipped != [1, 1, 0, 0] or model.skipped != 0:
+        raise ModelError("counters: SKIPPED reads %s, expected [1, 1, 0, 0]" % skipped)
+    case.summary.update(missing=missing, skipped=skipped)
+
+
 CASE_LIST = [
     ("workload", case_workload, 101),
     ("skew", case_skew, 102),
@@ -593,6 +647,7 @@ CASE_LIST = [
     ("spacing", case_spacing, 108),
     ("map_change", case_map_change, 109),
     ("random", case_random, 110),
+    ("counters", case_counters, 111),
 ]
 
 

@@ -30,7 +30,7 @@ REG_SKIPPED = 0x0040
 REG_ERR_DROPPED = 0x0044
 REG_COEF = 0x8000
 
-ID_VALUE = 0x58544301
+ID_VALUE = 0x58544303
 IDENTITY_MAP = 0xE4
 BAND_RESET = (8 << 16) | 2047
 
@@ -206,6 +206,7 @@ class Canceller:
         self.skew_pending = False
         self.skipped = 0
         self.err_dropped = 0
+        self.skipped_write = None
 
         # stores
         self.coef = [[identity_row(lane) for _ in range(TONES)] for lane in range(LANES)]
@@ -370,6 +371,16 @@ class Canceller:
             return False
         if REG_BAND <= address < REG_BAND + 32 and address % 4 == 0:
             self.bands[(address - REG_BAND) // 4] = data & 0x000F07FF
+            return False
+
+        # A counter write takes its data off the count, stopping at zero. No
+        # error return is dropped in a case, and a skip cannot meet the write.
+        if address == REG_SKIPPED:
+            self.skipped = max(0, self.skipped - (data & 0xFFFF))
+            self.skipped_write = cycle
+            return False
+        if address == REG_ERR_DROPPED:
+            self.err_dropped = max(0, self.err_dropped - (data & 0xFFFF))
             return False
         return True
 
@@ -597,6 +608,8 @@ class Canceller:
                 if access is not None:
                     raise ModelError("timed-out access displaced a ring write")
                 if current.fresh[lane]:
+                    if cycle == self.skipped_write:
+                        raise ModelError("a skip met a write of SKIPPED at cycle %d" % cycle)
                     self.skipped = min(self.skipped + 1, 0xFFFF)
                 continue
 

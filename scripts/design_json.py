@@ -20,11 +20,16 @@ bench = {"top": "xtc_tb", "files": models + tbfiles, "inc": [], "data": ["tests/
 clocks = [{"port": "core_clk", "period_ns": 11.428, "target_ns": 11.428},
           {"port": "ring_clk", "period_ns": 40.0, "target_ns": 40.0}]
 macros = ["RM_IHPSG13_1P_2048x64_c2_bm_bist", "RM_IHPSG13_1P_1024x16_c2_bm_bist", "xtc_lane"]
+# The counter cases run after ring_traffic, since sign-off takes twelve runs
+# at most. The lane keeps its released bench.
+top_bench = dict(bench)
+top_bench["plusargs"] = [entry + (" +counters" if entry == "+test=ring_traffic" else "")
+                         for entry in bench["plusargs"]]
 top_design = {
     "top": "xtc_top", "files": common + lane + top, "inc": [], "clocks": clocks,
     "reset": {"port": "core_rst_n", "active": "low", "sync": False},
     "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": False}],
-    "bench": bench, "spec": "doc/specification.rst", "model": "model/xtc_model.py",
+    "bench": top_bench, "spec": "doc/specification.rst", "model": "model/xtc_model.py",
     "macros": macros, "platform": "ihp-sg13g2",
     "flow": {"config": "Makefile", "sdc": ["constraints/xtc_top.func.sdc"]},
     "goal": {"figure": "bench_max_latency_cycles", "claimed": 11},

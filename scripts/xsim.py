@@ -3,7 +3,6 @@
 # xsim.py : four-state top simulation with unknown SRAM contents
 # -----------------------------------------------------------------------------
 import argparse
-import glob
 import json
 import os
 import shlex
@@ -31,11 +30,12 @@ def main():
     parser.add_argument("--simulator", required=True, help="command with {files} where the file list goes")
     parser.add_argument("--defines", help="lines added to the file list (a bad case)")
     parser.add_argument("--out", default="build/xsim", help="folder for the file list and logs")
-    parser.add_argument("--design", help="design description whose bench and RTL files are run (a patched copy)")
+    parser.add_argument("--design", default=os.path.join(ROOT, "design.json"),
+                        help="design description whose bench, RTL files and run arguments are used")
     parser.add_argument("runs", nargs="*", default=RUNS)
     arguments = parser.parse_args()
 
-    # Sources of a patched copy, whose bench finds its cases by a plusarg
+    # Sources and each run's own arguments, apart from the Verilator runtime's
     run_arguments = {}
     if arguments.design:
         try:
@@ -45,7 +45,7 @@ def main():
             includes = design["bench"]["inc"] + design["inc"]
             for entry in design["bench"]["plusargs"]:
                 words = entry.split()
-                run_arguments[words[0][len("+test="):]] = [word for word in words[1:] if word.startswith("+cases=")]
+                run_arguments[words[0][len("+test="):]] = [word for word in words[1:] if not word.startswith("+verilator")]
         except (OSError, ValueError, KeyError, IndexError) as error:
             print("XSIM FAIL: design description %s: %s" % (arguments.design, error))
             return 1
@@ -55,11 +55,6 @@ def main():
     # File list
     # The SRAM models hold X until written, and FUNCTIONAL selects their
     # behavioural core without timing checks.
-    if not arguments.design:
-        sources = ["tb/xtc_tb.sv"]
-        for folder in ("rtl/common", "rtl/lane", "rtl/top"):
-            sources += sorted(glob.glob(os.path.join(folder, "*.sv")))
-        includes = []
     models = kit_models()
     missing = [path for path in sources + models if not os.path.isfile(path)]
     if missing:

@@ -57,7 +57,7 @@ module xtc_tb;
   localparam logic [15:0] SKIPPED_ADDRESS  = 16'h0040;
   localparam logic [15:0] DROPPED_ADDRESS  = 16'h0044;
 
-  localparam logic [31:0] ID_VALUE       = 32'h5854_4301;
+  localparam logic [31:0] ID_VALUE       = 32'h5854_4303;
   localparam logic [31:0] PORT_MAP_RESET = 32'h0000_00E4;
   localparam logic [31:0] BAND_RESET     = 32'h0008_07FF;
   localparam logic [31:0] UNITY          = 32'h4000_0000;
@@ -113,6 +113,7 @@ module xtc_tb;
   // Run state
   // ---------------------------------------------------------------------------
   string   test_name;
+  string   case_folder = "tests/cases/";
   real     period_ns = 11.428;
   int      errors = 0;
   int      printed_errors = 0;
@@ -150,9 +151,19 @@ module xtc_tb;
     forever #(period_ns / 2.0) core_clk = ~core_clk;
   end
 
+  // A locked access holds ring_clk low for ring_stretch once, which places the
+  // next rising edge at a chosen phase of core_clk.
+  realtime ring_stretch = 0.0;
+
   initial begin
     #(RING_PHASE);
-    forever #(RING_HALF) ring_clk = ~ring_clk;
+    forever begin
+      #(RING_HALF) ring_clk = ~ring_clk;
+      if (!ring_clk && ring_stretch > 0.0) begin
+        #(ring_stretch);
+        ring_stretch = 0.0;
+      end
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -182,6 +193,9 @@ module xtc_tb;
   int   stream_length = 2048;
   int   stream_tone = 0;
   bit   driven_last = 1'b0;
+
+  // error returns in every cycle up to this edge
+  int   flood_end = 0;
 
   function automatic logic [127:0] random_vector();
     return {$urandom, $urandom, $urandom, $urandom};
@@ -233,6 +247,10 @@ module xtc_tb;
       err_tone  = err_plan[0].tone;
       err_sign  = err_plan[0].sign;
       void'(err_plan.pop_front());
+    end else if (next_edge <= flood_end) begin
+      err_valid = 1'b1;
+      err_tone  = 11'($urandom);
+      err_sign  = 8'($urandom);
     end else begin
       err_valid = 1'b0;
       err_tone  = 11'($urandom);
@@ -466,6 +484,10 @@ module xtc_tb;
   int          rx_count = 0;
   int          last_request_edge = 0;
 
+  // SKIPPED as last read, carried through its own writes
+  bit          skipped_known = 1'b0;
+  logic [15:0] skipped_last;
+
   always @(negedge ring_clk) begin
     if (ring_tx.size() > 0)
       ring_in = ring_tx.pop_front();
@@ -502,6 +524,8 @@ module xtc_tb;
   endfunction
 
   task automatic ring_frame(input logic [63:0] request, output logic [63:0] response, output bit returned);
+    if (request[62:61] != OP_POLL && request[55])
+      skipped_known = 1'b0;
     ring_rx.delete();
     for (int i = 0; i < 8; i++)
       ring_tx.push_back(request[63 - 8 * i -: 8]);
@@ -566,6 +590,23 @@ module xtc_tb;
       fail($sformatf("access to %h still busy after %0d polls", address, polls));
     if (status == DONE && op == OP_WRITE && read_data !== 32'h0)
       fail($sformatf("poll of a write to %h returned data %h", address, read_data));
+    if (status == DONE && address == SKIPPED_ADDRESS)
+      track_skipped(op, data, read_data);
+  endtask
+
+  // SKIPPED counts only timed-out coefficient accesses, which end before the
+  // next register access starts, so an increment never meets a register write.
+  // Between two coefficient accesses the count must follow its own writes.
+  task automatic track_skipped(input logic [1:0] op, input logic [31:0] data, input logic [31:0] read_data);
+    if (op == OP_WRITE) begin
+      if (skipped_known)
+        skipped_last = (skipped_last > data[15:0]) ? skipped_last - data[15:0] : 16'h0;
+    end else begin
+      if (skipped_known && read_data !== {16'h0, skipped_last})
+        fail($sformatf("SKIPPED moved from %h to %h with no coefficient access between", skipped_last, read_data));
+      skipped_known = 1'b1;
+      skipped_last  = read_data[15:0];
+    end
   endtask
 
   task automatic ring_write(input logic [15:0] address, input logic [31:0] data);
@@ -643,6 +684,7 @@ module xtc_tb;
     reset_seen = 1'b1;
     if (core) begin
       core_rst_n = 1'b0;
+      skipped_known = 1'b0;
       match_pointer = beats_logged;
       pending_valid = 1'b0;
       table_identity();
@@ -803,7 +845,7 @@ module xtc_tb;
     bit    loaded;
     int    base;
     int    last_edge;
-    folder = {"tests/cases/", name, "/"};
+    folder = {case_folder, name, "/"};
     load_case(folder, loaded);
     if (!loaded)
       return;
@@ -1098,13 +1140,232 @@ module xtc_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Event counters
+  // ---------------------------------------------------------------------------
+  localparam int  DROP_BURST    = 5;
+  localparam int  SWEEP         = 2;
+  localparam real LOCK_FRACTION = 0.25;
+
+  // N returns in consecutive cycles lose at least N/2 - 3, so this many
+  // saturate the count from any start.
+  localparam int  FLOOD_RETURNS = 131080;
+
+  // A burst that starts this many core edges after the lock edge of a write
+  // loses its return in the edge in which the write takes effect. The value
+  // was found in simulation, and the sweep below fails if it no longer holds.
+  localparam int  DROP_LEAD     = 22;
+
+  int stream_phase = 0;
+
+  // Five returns in consecutive cycles under full-rate traffic lose exactly
+  // one, which the first bursts of the run check.
+  task automatic drop_burst(input int first_edge);
+    for (int i = 0; i < DROP_BURST; i++) begin
+      err_beat_t beat;
+      beat.edge_number = 32'(first_edge + i);
+      beat.tone        = 11'($urandom);
+      beat.sign        = 8'($urandom);
+      err_plan.push_back(beat);
+    end
+  endtask
+
+  task automatic wait_returns();
+    while (err_plan.size() > 0 || core_edge < flood_end)
+      @(negedge core_clk);
+    repeat (8) @(negedge core_clk);
+  endtask
+
+  // Every burst starts on the same phase of the beats, so its loss falls at
+  // the same distance from its start.
+  task automatic free_drop();
+    int first_edge;
+    first_edge = core_edge + 3;
+    if ((first_edge - stream_phase) % 2 != 0)
+      first_edge++;
+    drop_burst(first_edge);
+    wait_returns();
+  endtask
+
+  // The request's B0 is sampled LOCK_FRACTION of a period after core edge
+  // lock_edge, so the write always takes effect at the same distance from
+  // that edge. A burst moved by offset moves its loss by offset cycles.
+  task automatic locked_write(input logic [31:0] data, input int offset);
+    logic [63:0] response;
+    bit          returned;
+    logic [7:0]  status;
+    realtime     earliest;
+    int          lock_edge;
+    int          polls;
+
+    repeat (8) @(posedge ring_clk);
+    earliest  = $realtime + 2.0 * RING_HALF;
+    lock_edge = int'($ceil(earliest / period_ns + 0.5 - LOCK_FRACTION));
+    if ((lock_edge + DROP_LEAD + offset - stream_phase) % 2 != 0)
+      lock_edge++;
+    ring_stretch = (lock_edge - 0.5 + LOCK_FRACTION) * period_ns - earliest;
+    drop_burst(lock_edge + DROP_LEAD + offset);
+
+    last_request_edge = core_edge;
+    ring_frame(frame(OP_WRITE, NODE, DROPPED_ADDRESS, data), response, returned);
+    status = returned ? response[7:0] : NO_FRAME;
+    if (status == ACCEPTED) begin
+      polls = 0;
+      do begin
+        ring_poll(status);
+        polls++;
+      end while (status == BUSY && polls < POLL_LIMIT);
+    end
+    if (status != DONE)
+      fail($sformatf("locked write of %h to ERR_DROPPED ended with status %h", data, status));
+    wait_returns();
+  endtask
+
+  task automatic expect_locked(input logic [31:0] data, input int offset, input logic [31:0] expected);
+    locked_write(data, offset);
+    ring_expect(DROPPED_ADDRESS, expected);
+  endtask
+
+  task automatic run_counters();
+    logic [31:0] value;
+    logic [31:0] floor_result [2 * SWEEP + 1];
+    logic [31:0] saturated_result [2 * SWEEP + 1];
+    int          same;
+
+    // clean start under full-rate traffic
+    pulse_resets(1'b1, 1'b1);
+    skew_pending = '0;
+    settle_after_release();
+    stream_length    = 2048;
+    stream_tone      = 0;
+    stream_next_edge = core_edge + 2;
+    stream_phase     = stream_next_edge % 2;
+    stream_on        = 1'b1;
+    wait_clear_end();
+
+    // register map of this revision
+    ring_expect(ID_ADDRESS, ID_VALUE);
+    ring_refused(OP_WRITE, ID_ADDRESS, 32'h5854_4301);
+    ring_refused(OP_WRITE, STATUS_ADDRESS, 32'h0000_0000);
+    ring_expect(ID_ADDRESS, ID_VALUE);
+    ring_expect(SKIPPED_ADDRESS, 32'h0);
+    ring_expect(DROPPED_ADDRESS, 32'h0);
+
+    // each counter written alone
+    repeat (3) free_drop();
+    ring_expect(DROPPED_ADDRESS, 32'd3);
+    ring_write(SKIPPED_ADDRESS, 32'h0000_0001);
+    ring_expect(SKIPPED_ADDRESS, 32'h0);
+    ring_expect(DROPPED_ADDRESS, 32'd3);
+    ring_write(DROPPED_ADDRESS, 32'h0000_0001);
+    ring_expect(DROPPED_ADDRESS, 32'd2);
+    ring_expect(SKIPPED_ADDRESS, 32'h0);
+    ring_write(DROPPED_ADDRESS, 32'hFFFF_0001);
+    ring_expect(DROPPED_ADDRESS, 32'd1);
+
+    // data above the count, and 0xFFFF
+    repeat (2) free_drop();
+    ring_write(DROPPED_ADDRESS, 32'h0000_0005);
+    ring_expect(DROPPED_ADDRESS, 32'h0);
+    repeat (2) free_drop();
+    ring_write(DROPPED_ADDRESS, 32'h0000_FFFF);
+    ring_expect(DROPPED_ADDRESS, 32'h0);
+
+    // One increment near the write, from a count of 1. Writing 1 must leave 1
+    // at every alignment. Writing 2 leaves 0 where the increment comes before
+    // or in the write's edge, and 1 where it comes after.
+    free_drop();
+    ring_expect(DROPPED_ADDRESS, 32'd1);
+    for (int offset = -SWEEP; offset <= SWEEP; offset++) begin
+      expect_locked(32'd1, offset, 32'd1);
+      locked_write(32'd2, offset);
+      ring_read(DROPPED_ADDRESS, floor_result[offset + SWEEP]);
+      if (floor_result[offset + SWEEP] == 32'd0)
+        free_drop();
+      ring_expect(DROPPED_ADDRESS, 32'd1);
+    end
+
+    // saturation
+    flood_end = core_edge + 2 + FLOOD_RETURNS;
+    wait_returns();
+    ring_expect(DROPPED_ADDRESS, 32'h0000_FFFF);
+    free_drop();
+    ring_expect(DROPPED_ADDRESS, 32'h0000_FFFF);
+
+    // The same sweep on the saturated count with data 1 leaves 0xFFFE where
+    // the increment comes first and is lost to saturation, else 0xFFFF.
+    for (int offset = -SWEEP; offset <= SWEEP; offset++) begin
+      locked_write(32'd1, offset);
+      ring_read(DROPPED_ADDRESS, saturated_result[offset + SWEEP]);
+      free_drop();
+      ring_expect(DROPPED_ADDRESS, 32'h0000_FFFF);
+    end
+
+    // The edge of the write is the one offset where both sweeps agree with
+    // count + increment - data, floored and saturated after the sum.
+    same = SWEEP + 1;
+    for (int offset = -SWEEP; offset <= SWEEP; offset++)
+      if (saturated_result[offset + SWEEP] == 32'h0000_FFFF && floor_result[offset + SWEEP] == 32'd0) begin
+        if (same <= SWEEP)
+          fail($sformatf("increments at offsets %0d and %0d both look like the write's own edge", same, offset));
+        same = offset;
+      end
+    if (same > SWEEP) begin
+      fail("no locked write met an increment in its own edge");
+      same = 0;
+    end else if (same == -SWEEP || same == SWEEP) begin
+      fail($sformatf("the write's edge at offset %0d leaves one cycle before or after it unswept", same));
+    end
+    for (int offset = -SWEEP; offset <= SWEEP; offset++) begin
+      logic [31:0] floor_expected;
+      logic [31:0] saturated_expected;
+      if (offset == same)
+        continue;
+      floor_expected     = (offset < same) ? 32'd0 : 32'd1;
+      saturated_expected = (offset < same) ? 32'h0000_FFFE : 32'h0000_FFFF;
+      if (floor_result[offset + SWEEP] !== floor_expected || saturated_result[offset + SWEEP] !== saturated_expected)
+        fail($sformatf("increment %0d cycles from the write's edge: %h from 1 less 2, %h from 0xFFFF less 1, expected %h and %h",
+                       offset - same, floor_result[offset + SWEEP], saturated_result[offset + SWEEP], floor_expected,
+                       saturated_expected));
+    end
+    $display("counter write: increments one cycle before, in and after the write's edge at offsets %0d, %0d, %0d",
+             same - 1, same, same + 1);
+
+    // data 0 with an increment in the write's edge stays saturated
+    expect_locked(32'd0, same, 32'h0000_FFFF);
+
+    // saturated count written back with its own value
+    ring_read(DROPPED_ADDRESS, value);
+    ring_write(DROPPED_ADDRESS, value);
+    ring_expect(DROPPED_ADDRESS, 32'h0);
+
+    // Write-back of a read while the counter goes on: events after the read
+    // and in the write's edge stay.
+    repeat (2) free_drop();
+    ring_read(DROPPED_ADDRESS, value);
+    repeat (3) free_drop();
+    expect_locked(value, same, 32'd4);
+    ring_expect(SKIPPED_ADDRESS, 32'h0);
+    drain();
+
+    // SKIPPED from timed-out coefficient accesses
+    pulse_resets(1'b1, 1'b1);
+    skew_pending = '0;
+    settle_after_release();
+    wait_clear_end();
+    replay_case("counters");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Main
   // ---------------------------------------------------------------------------
   initial begin
     realtime limit_ns;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
-    limit_ns = 1.0e6;
+    void'($value$plusargs("cases=%s", case_folder));
+    if (case_folder.len() > 0 && case_folder[case_folder.len() - 1] != "/")
+      case_folder = {case_folder, "/"};
+    limit_ns = $test$plusargs("counters") ? 5.0e6 : 1.0e6;
     for (int i = 0; i < MAX_SYMBOLS; i++) begin
       symbol_full_rate[i]  = 1'b0;
       symbol_start_edge[i] = -1;
@@ -1130,6 +1391,8 @@ module xtc_tb;
           ring_rules();
       end
     endcase
+    if ($test$plusargs("counters"))
+      run_counters();
 
     // figures
     if (worst_latency >= 0) begin

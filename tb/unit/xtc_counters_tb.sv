@@ -11,7 +11,7 @@ module xtc_counters_tb;
   localparam logic [15:0] ID_ADDRESS       = 16'h0000;
   localparam logic [15:0] SKIPPED_ADDRESS  = 16'h0040;
   localparam logic [15:0] DROPPED_ADDRESS  = 16'h0044;
-  localparam logic [31:0] ID_VALUE         = 32'h5854_4302;
+  localparam logic [31:0] ID_VALUE         = 32'h5854_4303;
   localparam int          FULL             = 16'hFFFF;
 
   // ===========================================================================
