@@ -12,7 +12,6 @@ KEY       := $(PYTHON) scripts/stage_key.py
 export PDK_ROOT
 
 include tools/tools.mk
-include tools/eco.mk
 include tools/unit.mk
 
 # =============================================================================
@@ -48,7 +47,8 @@ STAGES := \
   1_4_scan             scan_swap            1_3_pins \
   1_floorplan          grid                 1_4_scan \
   2_1_global           place_global         1_floorplan \
-  2_2_chains           scan_stitch          2_1_global \
+  2_1_spares           spares               2_1_global \
+  2_2_chains           scan_stitch          2_1_spares \
   2_place              place_detail         2_2_chains
 
 # The top places its own logic in regions of the strip ahead of global
@@ -62,14 +62,14 @@ STAGES_xtc_top  := \
   1_floorplan          grid                 1_4_scan \
   1_5_regions          regions_top          1_floorplan \
   2_1_global           place_global         1_5_regions \
-  2_2_chains           scan_stitch          2_1_global \
+  2_1_spares           spares               2_1_global \
+  2_2_chains           scan_stitch          2_1_spares \
   2_place              place_detail         2_2_chains
 
 # Stage outputs that other tools read as DEF.
 DEF_STAGES := 1_floorplan 2_2_chains 2_place
 
-.PHONY: eco1-src eco1-synth eco1 signoff-eco1 handoff-eco1
-.PHONY: all synth-lane place-lane synth-top place-top ci ci-eco1 ci-function ci-flow ci-early early-defs \
+.PHONY: all synth-lane place-lane synth-top place-top ci ci-release1 ci-function ci-flow ci-early early-defs \
         route-lane route-top gds-lane gds-top views-lane signoff-lane signoff-top signoff release-check own-checks flat-timing clock-report budgets views-check hold-area floorplan-checks own-check-faults pin-orders handoff clean-lane clean-top FORCE
 
 all: place-lane place-top
@@ -170,10 +170,12 @@ $(eval $(call lane_view_lef,$(BUILD)/xtc_lane/placed_views,$(BUILD)/xtc_lane/2_p
 ci-flow: $(BUILD)/xtc_lane/2_2_chains.def $(BUILD)/xtc_lane/2_place.def
 	$(call equivalence,xtc_lane,$(BUILD)/xtc_lane/2_2_chains.v,$(BUILD)/xtc_lane/rtl.f)
 	$(PYTHON) scripts/check_floorplan.py xtc_lane $(BUILD)/xtc_lane/1_floorplan.def $(BUILD)/xtc_lane/2_place.def
+	$(MAKE) spare-report-placed
 
 # Every landing: the top's bench, coverage and mutants, both levels' design
 # descriptions, the lane's flow through placement with its equivalence and
-# floorplan check, and the early constraint run of each level.
+# floorplan check, the spares of both placed levels, the early constraint run
+# of each level, and the quick checks of releases 1.0 to 1.2.
 CI_SIGNOFF := $(BUILD)/signoff
 
 # OPEN and PARTIAL verdicts exit 0, FAIL and ERROR stop make.
@@ -182,22 +184,16 @@ signoff_run = signoff run $(1) $(2) -j $(SIGNOFF_CORES) --out $(3)
 CI_TOP_CHECKS  := --only lock,design,bench,coverage,mutants
 CI_LANE_CHECKS := --only lock,design
 
-ci: ci-function ci-flow ci-early ci-eco1
+ci: ci-function ci-flow ci-early ci-release1
 	@echo "ci: 4 passed, 0 failed"
 
 ci-function:
-	$(call signoff_run,signoff/xtc_top.toml,$(CI_TOP_CHECKS),$(CI_SIGNOFF)/ci_top)
-	$(call signoff_run,signoff/xtc_lane.toml,$(CI_LANE_CHECKS),$(CI_SIGNOFF)/ci_lane)
-
-# The ECO's bench and design description, on the patched copy
-CI_ECO1_CHECKS := --only lock,design,bench
-
-ci-eco1: $(BUILD)/eco1/design.json
-	$(call signoff_run,signoff/xtc_top_eco1.toml,$(CI_ECO1_CHECKS),$(CI_SIGNOFF)/ci_eco1)
+	$(call signoff_run,signoff/xtc_top_r2.toml,$(CI_TOP_CHECKS),$(CI_SIGNOFF)/ci_top)
+	$(call signoff_run,signoff/xtc_lane_r2.toml,$(CI_LANE_CHECKS),$(CI_SIGNOFF)/ci_lane)
 
 ci-early: $(BUILD)/xtc_lane/2_place.def $(BUILD)/xtc_top/synth.v views-lane
-	$(call signoff_run,signoff/xtc_lane.toml,--early $(BUILD)/xtc_lane/2_place.def,$(CI_SIGNOFF)/xtc_lane.early)
-	$(call signoff_run,signoff/xtc_top.toml,--early $(BUILD)/xtc_top/synth.v,$(CI_SIGNOFF)/xtc_top.early)
+	$(call signoff_run,signoff/xtc_lane_r2.toml,--early $(BUILD)/xtc_lane/2_place.def,$(CI_SIGNOFF)/xtc_lane.early)
+	$(call signoff_run,signoff/xtc_top_r2.toml,--early $(BUILD)/xtc_top/synth.v,$(CI_SIGNOFF)/xtc_top.early)
 
 # =============================================================================
 # Own simulation checks
@@ -216,29 +212,39 @@ xsim-bad:
 
 # Scan shift through every chain of both levels' stitched netlists
 scan-sim: $(BUILD)/xtc_lane/2_2_chains.odb $(BUILD)/xtc_top/2_2_chains.odb
-	$(PYTHON) scripts/scan_shift.py --simulator "$(SCAN_SIMULATOR)" --level xtc_lane
-	$(PYTHON) scripts/scan_shift.py --simulator "$(SCAN_SIMULATOR)" --level xtc_top
+	$(PYTHON) scripts/scan_shift.py --simulator "$(SCAN_SIMULATOR)" --build $(BUILD) --level xtc_lane
+	$(PYTHON) scripts/scan_shift.py --simulator "$(SCAN_SIMULATOR)" --build $(BUILD) --level xtc_top
 
 # The shift check must refuse a lane netlist with one chain link cut.
 scan-sim-cut: $(BUILD)/xtc_lane/2_2_chains.odb
-	! $(PYTHON) scripts/scan_shift.py --simulator "$(SCAN_SIMULATOR)" --level xtc_lane --cut 1
+	! $(PYTHON) scripts/scan_shift.py --simulator "$(SCAN_SIMULATOR)" --build $(BUILD) --level xtc_lane --cut 1
+
+# The register file's counters through saturation, which needs more skips
+# than the top's bench can time out
+.PHONY: counter-saturation
+
+COUNTERS = tb/unit/xtc_counters_tb.sv rtl/top/xtc_regs.sv rtl/top/xtc_version_straps.sv rtl/common/xtc_clock_gate.sv
+
+counter-saturation:
+	$(call unit_bench,xtc_counters_tb,$(COUNTERS),$(BUILD)/counter_saturation/run.log)
 
 # =============================================================================
 # Later stages
 # =============================================================================
 
-# Every level from its sources to GDS and its sign-off, then the project's own
-# checks across both levels, then the same for ECO 1 on release 1.0's top and
-# for ECO 2 on ECO 1's. Run it as 'make -k signoff' so that every check
-# reports even when an earlier one fails.
+# Release 2.0: every level from its sources to GDS and its sign-off, then the
+# project's own checks across both levels. Releases 1.0 to 1.2 have targets of
+# their own (release1/release1.mk). Run it as 'make -k signoff' so that every
+# check reports even when an earlier one fails.
 TIMER ?= sta
 
-signoff: signoff-lane signoff-top own-checks signoff-eco1 own-checks-eco1 signoff-eco2 own-checks-eco2
+signoff: signoff-lane signoff-top own-checks
 
-own-checks: flat-timing clock-report budgets views-check hold-area floorplan-checks xsim scan-sim
+own-checks: flat-timing clock-report budgets views-check hold-area floorplan-checks xsim scan-sim scan-capture \
+  counter-saturation strap-check strap-trial spare-report
 
 release-check:
-	$(MAKE) signoff-lane signoff-top signoff-eco1 signoff-eco2 SIGNOFF_FLAGS=--release
+	$(MAKE) signoff-lane signoff-top SIGNOFF_FLAGS=--release
 
 # The flat checks time the hand-off set: both routed netlists, sign-off's
 # parasitics and the top's stand-alone constraints (scripts/flat_inputs.tcl).
@@ -269,11 +275,72 @@ $(BUILD)/%/pin_order.csv: $(BUILD)/%/final.def scripts/pin_order.py
 	$(PYTHON) scripts/pin_order.py $< > $@
 
 # Each own check must refuse a bad input.
-own-check-faults: xsim-bad scan-sim-cut scan-capture-bad
+own-check-faults: xsim-bad scan-sim-cut scan-capture-bad strap-check-bad spare-report-bad
 	$(MAKE) -C tests/cases/bad_timing_inputs TIMER=$(TIMER)
 	$(MAKE) -C tests/cases/bad_floorplan
 	$(MAKE) -C tests/cases/bad_budgets TIMER=$(TIMER)
 	$(MAKE) -C tests/cases/bad_views TIMER=$(TIMER)
+
+# =============================================================================
+# Spare cells
+# =============================================================================
+
+.PHONY: spare-report spare-report-placed spare-report-bad
+
+SPARE_REPORT := $(PYTHON) scripts/spare_report.py
+
+# Spares by type, their share, the clusters and the farthest logic cell of
+# each level, on the routed layout and, in CI, on the legal placement.
+spare-report: $(BUILD)/xtc_lane/final.def $(BUILD)/xtc_top/final.def
+	$(SPARE_REPORT) $(BUILD)/xtc_lane/final.def
+	$(SPARE_REPORT) $(BUILD)/xtc_top/final.def
+
+spare-report-placed: $(BUILD)/xtc_lane/2_place.def $(BUILD)/xtc_top/2_place.def
+	$(SPARE_REPORT) $(BUILD)/xtc_lane/2_place.def
+	$(SPARE_REPORT) $(BUILD)/xtc_top/2_place.def
+
+# The report must refuse a lane whose band between the banks lost its clusters.
+spare-report-bad: $(BUILD)/xtc_lane/2_place.def
+	$(MAKE) -C tests/cases/bad_spares DEF=$(abspath $(BUILD)/xtc_lane/2_place.def) WORK=$(abspath $(BUILD)/bad_spares)
+
+# =============================================================================
+# Version straps
+# =============================================================================
+
+.PHONY: strap-check strap-check-bad strap-trial
+
+STRAP_CHECK   := $(PYTHON) scripts/check_straps.py
+STRAP_VERSION := $(shell sed -n "s/.*VERSION = 8'h\([0-9A-Fa-f]*\);/0x\1/p" rtl/top/xtc_version_straps.sv)
+
+# Each version bit of the final top netlist is read from its own strap, with
+# the tie cell of the other value beside it, and the straps give the RTL's
+# version.
+strap-check: $(BUILD)/xtc_top/final.v
+	$(STRAP_CHECK) $< --version $(STRAP_VERSION)
+
+# The check must refuse a copy with bit 0 read from a constant.
+strap-check-bad: $(BUILD)/xtc_top/final.v
+	$(MAKE) -C tests/cases/bad_straps NETLIST=$(abspath $<) WORK=$(abspath $(BUILD)/bad_straps)
+
+# A metal-only change of the version to 0x04 on a copy of the final top
+# netlist: bits 0 and 1 move to the tie-low cells beside their straps, bit 2
+# to the tie-high cell beside its strap. The copy must give 0x04 and be equal
+# to a copy of the RTL with that version, the lanes as black boxes.
+STRAP_TRIAL := $(BUILD)/strap_trial
+
+strap-trial: $(BUILD)/xtc_top/final.v
+	rm -rf $(STRAP_TRIAL) && mkdir -p $(STRAP_TRIAL)/rtl
+	cp $(RTL_xtc_top) $(STRAP_TRIAL)/rtl/
+	sed -i "s/VERSION = 8'h03;/VERSION = 8'h04;/" $(STRAP_TRIAL)/rtl/xtc_version_straps.sv
+	grep -q "VERSION = 8'h04;" $(STRAP_TRIAL)/rtl/xtc_version_straps.sv
+	ls $(abspath $(STRAP_TRIAL))/rtl/*.sv > $(STRAP_TRIAL)/rtl.f
+	sed -e '/strap\[[012]\]\.tie\.u_cell /s/(\.L_\(HI\|LO\)(.*));/();/' \
+	    -e '/strap\[0\]\.tie\.u_other /s/();/(.L_LO(\\u_regs.version[0] ));/' \
+	    -e '/strap\[1\]\.tie\.u_other /s/();/(.L_LO(\\u_regs.version[1] ));/' \
+	    -e '/strap\[2\]\.tie\.u_other /s/();/(.L_HI(\\u_regs.version[2] ));/' \
+	    $< > $(STRAP_TRIAL)/final_0x04.v
+	$(STRAP_CHECK) $(STRAP_TRIAL)/final_0x04.v --version 0x04
+	tools/equivalence_top.sh $(STRAP_TRIAL)/final_0x04.v $(STRAP_TRIAL)/rtl.f $(STRAP_TRIAL)/equiv
 
 # =============================================================================
 # Clock tree, routing and finish
@@ -317,11 +384,15 @@ $(LANE)/final.gds: $(LANE)/final.def scripts/merge_gds.py
 	klayout -zz -r scripts/merge_gds.py -rd input_def=$< -rd output_gds=$@ -rd macros="$(SRAM_GDS_xtc_lane)" \
 	  > $(LANE)/logs/gds.log 2>&1 || { tail -20 $(LANE)/logs/gds.log; rm -f $@; exit 1; }
 
-runs/xtc_lane.png: $(LANE)/final.def scripts/layout_image.tcl
+runs/xtc_lane_r2.png: $(LANE)/final.def scripts/layout_image.tcl
 	DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_image.tcl \
 	  > $(LANE)/logs/image.log 2>&1 || { tail -20 $(LANE)/logs/image.log; exit 1; }
 
-gds-lane: $(LANE)/final.gds runs/xtc_lane.png
+runs/xtc_lane_r2_spares.png: $(LANE)/final.def scripts/layout_image.tcl
+	DEF=$< IMAGE=$@ SPARES_ONLY=1 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_image.tcl \
+	  > $(LANE)/logs/image_spares.log 2>&1 || { tail -20 $(LANE)/logs/image_spares.log; exit 1; }
+
+gds-lane: $(LANE)/final.gds runs/xtc_lane_r2.png runs/xtc_lane_r2_spares.png
 
 # =============================================================================
 # Lane views for the top, routed
@@ -346,7 +417,7 @@ views-lane: $(LANE)/xtc_lane.lef $(foreach corner,$(LANE_VIEW_CORNERS),$(LANE)/x
 SIGNOFF_FLAGS ?=
 signoff-lane: SIGNOFF_CORES := 4
 signoff-lane: gds-lane views-lane
-	$(call signoff_run,signoff/xtc_lane.toml,$(SIGNOFF_FLAGS),$(BUILD)/signoff/xtc_lane)
+	$(call signoff_run,signoff/xtc_lane_r2.toml,$(SIGNOFF_FLAGS),$(BUILD)/signoff/xtc_lane)
 
 # =============================================================================
 # Top: clock tree, routing and finish
@@ -386,15 +457,20 @@ $(TOP)/final.gds: $(TOP)/final.def $(LANE)/final.gds scripts/merge_gds.py
 	  -rd macros="$(TOP_MACRO_GDS)" -rd lefs="$(abspath $(LANE_VIEWS)/xtc_lane.lef)" \
 	  > $(TOP)/logs/gds.log 2>&1 || { tail -20 $(TOP)/logs/gds.log; rm -f $@; exit 1; }
 
-runs/xtc_top.png: $(TOP)/final.def scripts/layout_image.tcl
+runs/xtc_top_r2.png: $(TOP)/final.def scripts/layout_image.tcl
 	DEF=$< IMAGE=$@ LEFS="$(TOP_MACRO_LEFS)" QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_image.tcl \
 	  > $(TOP)/logs/image.log 2>&1 || { tail -20 $(TOP)/logs/image.log; exit 1; }
 
-gds-top: $(TOP)/final.gds runs/xtc_top.png
+runs/xtc_top_r2_spares.png: $(TOP)/final.def scripts/layout_image.tcl
+	DEF=$< IMAGE=$@ SPARES_ONLY=1 IMAGE_AREA="0 0 5400 720" IMAGE_WIDTH=2400 LEFS="$(TOP_MACRO_LEFS)" \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_image.tcl \
+	  > $(TOP)/logs/image_spares.log 2>&1 || { tail -20 $(TOP)/logs/image_spares.log; exit 1; }
+
+gds-top: $(TOP)/final.gds runs/xtc_top_r2.png runs/xtc_top_r2_spares.png
 
 # The top's levels check reads the lane's own sign-off report.
 signoff-top: gds-top $(TOP)/final.v
-	$(call signoff_run,signoff/xtc_top.toml,$(SIGNOFF_FLAGS),$(BUILD)/signoff/xtc_top)
+	$(call signoff_run,signoff/xtc_top_r2.toml,$(SIGNOFF_FLAGS),$(BUILD)/signoff/xtc_top)
 
 # =============================================================================
 # Hand-off
@@ -403,7 +479,7 @@ signoff-top: gds-top $(TOP)/final.v
 # Every view of both levels from the routed databases, and a manifest of
 # their hashes, the commit and the run that the databases come from.
 HANDOFF        := $(BUILD)/handoff
-HANDOFF_RUN    ?= 013
+HANDOFF_RUN    ?= 018
 HANDOFF_LEVELS := xtc_lane xtc_top
 HANDOFF_MODES  := func shift capture
 
@@ -482,335 +558,27 @@ handoff: $(HANDOFF_VIEWS) scripts/handoff_manifest.py
 	  --database xtc_lane=$(LANE)/5_final.odb --database xtc_top=$(TOP)/5_final.odb $(HANDOFF_VIEWS)
 
 # =============================================================================
-# ECO 1 on release 1.0: counter writes and the version field
+# Scan capture
 # =============================================================================
 
-# Release 1.0 rebuilds as above. The change is eco/eco1.patch, applied to a
-# copy of the tracked tree, and layout stages that start from the released
-# routed top with its lanes as released.
-ECO1       := $(BUILD)/eco1
-ECO1_SRC   := $(ECO1)/src
-ECO1_TOP   := $(ECO1)/xtc_top
-ECO1_INPUT := $(shell git ls-files rtl tb model tests/cases scripts/design_json.py design.json 2>/dev/null)
-
-$(ECO1)/keys/src.key: FORCE
-	@$(KEY) $@ eco/eco1.patch scripts/eco_design_json.py $(ECO1_INPUT)
-
-$(ECO1)/design.json: $(ECO1)/keys/src.key
-	rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
-	git ls-files -z rtl tb model tests/cases scripts design.json designs doc | tar --null -T - -cf - | tar -xf - -C $(ECO1_SRC)
-	patch -s -p1 -d $(ECO1_SRC) < eco/eco1.patch
-	$(PYTHON) scripts/eco_design_json.py $(ECO1_SRC) > $@ || { rm -f $@; exit 1; }
-
-RTL_eco1 = $(patsubst %,$(ECO1_SRC)/%,$(RTL_xtc_top))
-
-$(ECO1_TOP)/keys/synth.key: $(ECO1)/design.json $(VIEWS_xtc_top) FORCE
-	@mkdir -p $(@D)
-	@printf '%s\n' $(RTL_eco1) > $(ECO1_TOP)/rtl.f
-	@$(KEY) $@ $(RTL_eco1) $(SDC_xtc_top) constraints/xtc_top.common.sdc $(VIEWS_xtc_top) tools/synth.tcl tools/tools.mk
-
-$(ECO1_TOP)/synth.v: $(ECO1_TOP)/keys/synth.key
-	$(call synthesize,xtc_top,$(ECO1_TOP),$(ECO1_TOP)/rtl.f,$(SDC_xtc_top),$(BLACKBOXES_xtc_top),$(filter %_slow.lib,$(VIEWS_xtc_top)))
-
-eco1-src: $(ECO1)/design.json
-eco1-synth: $(ECO1_TOP)/synth.v
-
-# Registers whose next state the patch changes: both event counters, the
-# error flag of a register access and the two ID bits of the read data.
-ECO1_REGISTERS := u_regs.skipped_count*/D u_regs.dropped_count*/D u_regs.host_error$$*/D \
-  u_regs.host_rdata[[]0]*/D u_regs.host_rdata[[]1]*/D
-ECO1_LEFS := $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lef/,sg13g2_stdcell.lef \
-  RM_IHPSG13_1P_2048x64_c2_bm_bist.lef RM_IHPSG13_1P_1024x16_c2_bm_bist.lef) $(LANE_VIEWS)/xtc_lane.lef
-
-$(ECO1_TOP)/cones.tcl: $(ECO1_TOP)/synth.v scripts/eco_cones.py
-	$(PYTHON) scripts/eco_cones.py --netlist $< $(foreach register,$(ECO1_REGISTERS),--register '$(register)') \
-	  $(addprefix --lef ,$(ECO1_LEFS)) --tcl $@ --report $(ECO1_TOP)/cones.rpt || { rm -f $@; exit 1; }
-
-# Settings and views that every ECO stage reads
-ECO1_STAGES_SCRIPTS := flow/setup.tcl flow/corners.tcl flow/report.tcl flow/xtc_top.tcl \
-  $(SDC_xtc_top) constraints/xtc_top.common.sdc $(VIEWS_xtc_top) tools/tools.mk tools/eco.mk
-
-$(ECO1_TOP)/keys/6_1_eco.key: $(TOP)/5_final.odb $(ECO1_TOP)/cones.tcl FORCE
-	@$(KEY) $@ $< $(ECO1_TOP)/cones.tcl flow/eco1.tcl $(ECO1_STAGES_SCRIPTS)
-
-$(ECO1_TOP)/6_1_eco.odb: export ECO_DIR := $(ECO1_TOP)
-$(ECO1_TOP)/6_1_eco.odb: export ECO_EDITS := $(ECO1_TOP)/cones.tcl
-$(ECO1_TOP)/6_1_eco.odb: $(ECO1_TOP)/keys/6_1_eco.key
-	$(call layout_at,xtc_top,$(ECO1_TOP),flow/eco1.tcl,$(TOP)/5_final.odb,$@)
-
-$(ECO1_TOP)/keys/6_final.key: $(ECO1_TOP)/6_1_eco.odb FORCE
-	@$(KEY) $@ $< flow/finish.tcl $(ECO1_STAGES_SCRIPTS)
-
-$(ECO1_TOP)/6_final.odb: $(ECO1_TOP)/keys/6_final.key
-	$(call layout_at,xtc_top,$(ECO1_TOP),flow/finish.tcl,$(ECO1_TOP)/6_1_eco.odb,$@,$(ECO1_TOP)/final.def)
-
-$(ECO1_TOP)/final.def $(ECO1_TOP)/final.v: $(ECO1_TOP)/6_final.odb
-
-$(ECO1_TOP)/final.gds: $(ECO1_TOP)/final.def $(LANE)/final.gds scripts/merge_gds.py
-	klayout -zz -r scripts/merge_gds.py -rd input_def=$< -rd output_gds=$@ \
-	  -rd macros="$(TOP_MACRO_GDS)" -rd lefs="$(abspath $(LANE_VIEWS)/xtc_lane.lef)" \
-	  > $(ECO1_TOP)/logs/gds.log 2>&1 || { tail -20 $(ECO1_TOP)/logs/gds.log; rm -f $@; exit 1; }
-
-runs/xtc_top_eco1.png: $(ECO1_TOP)/final.def scripts/layout_image.tcl
-	DEF=$< IMAGE=$@ LEFS="$(TOP_MACRO_LEFS)" QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_image.tcl \
-	  > $(ECO1_TOP)/logs/image.log 2>&1 || { tail -20 $(ECO1_TOP)/logs/image.log; exit 1; }
-
-eco1: $(ECO1)/design.json $(ECO1_TOP)/final.gds $(ECO1_TOP)/final.v runs/xtc_top_eco1.png
-
-# The ECO's levels check reads the lane's own sign-off report of this build.
-signoff-eco1: eco1
-	$(call signoff_run,signoff/xtc_top_eco1.toml,$(SIGNOFF_FLAGS),$(BUILD)/signoff/xtc_top_eco1)
-
-# =============================================================================
-# ECO 1 hand-off
-# =============================================================================
-
-# The release's twelve views of the top, written from the ECO's routed
-# database and its own sign-off parasitics. The released lane's views are
-# copied beside them, so that the flat checks read one set.
-HANDOFF_ECO1     := $(BUILD)/handoff_eco1
-HANDOFF_ECO1_RUN ?= 014
-ECO1_SIGNOFF     ?= $(BUILD)/signoff/xtc_top_eco1
-ECO1_SESSIONS    := $(HANDOFF_ECO1)/sessions/xtc_top
-
-HANDOFF_ECO1_VIEWS := $(addprefix $(HANDOFF_ECO1)/xtc_lane/,$(call handoff_files,xtc_lane)) \
-  $(addprefix $(HANDOFF_ECO1)/xtc_top/,$(call handoff_files,xtc_top))
-
-# Released lane
-$(foreach file,$(call handoff_files,xtc_lane),\
-  $(eval $(call handoff_copy,$(HANDOFF_ECO1)/xtc_lane/$(file),$(HANDOFF)/xtc_lane/$(file))))
-
-# Layout, netlist and parasitics of the ECO top
-$(eval $(call handoff_copy,$(HANDOFF_ECO1)/xtc_top/xtc_top.gds,$(ECO1_TOP)/final.gds))
-$(eval $(call handoff_copy,$(HANDOFF_ECO1)/xtc_top/xtc_top.v,$(ECO1_TOP)/final.v))
-$(foreach corner,$(LANE_VIEW_CORNERS),\
-  $(eval $(call handoff_copy,$(HANDOFF_ECO1)/xtc_top/xtc_top_$(corner).spef,$(ECO1_SIGNOFF)/parasitics/$(SPEF_CORNER_$(corner)).spef)))
-
-$(HANDOFF_ECO1)/xtc_top/xtc_top_pin_order.csv: $(ECO1_TOP)/final.def scripts/pin_order.py
-	@mkdir -p $(@D)
-	$(PYTHON) scripts/pin_order.py $< > $@ || { rm -f $@; exit 1; }
-
-# Timing views and abstract, one session each as in the release's hand-off
-$(HANDOFF_ECO1)/keys/xtc_top.key: $(ECO1_TOP)/6_final.odb $(HANDOFF_BLOCKS_xtc_top) FORCE
-	@$(KEY) $@ $< flow/handoff.tcl flow/report.tcl flow/xtc_top.tcl $(foreach mode,$(HANDOFF_MODES),constraints/xtc_top.$(mode).sdc) \
-	  constraints/xtc_top.common.sdc $(HANDOFF_BLOCKS_xtc_top)
-
-# $(call handoff_eco1_session,view file,view,corner,constraints,session)
-define handoff_eco1_session
-$(HANDOFF_ECO1)/xtc_top/$(1): export HANDOFF_VIEW := $(2)
-$(HANDOFF_ECO1)/xtc_top/$(1): export HANDOFF_FILE := $(HANDOFF_ECO1)/xtc_top/$(1)
-$(HANDOFF_ECO1)/xtc_top/$(1): export HANDOFF_CORNER := $(3)
-$(HANDOFF_ECO1)/xtc_top/$(1): export HANDOFF_CONSTRAINTS := $(4)
-$(HANDOFF_ECO1)/xtc_top/$(1): export LANE_VIEWS := $(LANE)
-$(HANDOFF_ECO1)/xtc_top/$(1): $(HANDOFF_ECO1)/keys/xtc_top.key
-	@mkdir -p $$(@D)
-	( $$(call layout_at,xtc_top,$(ECO1_SESSIONS),flow/handoff.tcl,$(ECO1_TOP)/6_final.odb,$(ECO1_SESSIONS)/handoff_$(5).odb) ) \
-	  || { rm -f $$@; exit 1; }
-endef
-
-$(foreach mode,$(HANDOFF_MODES),\
-  $(eval $(call handoff_eco1_session,xtc_top.$(mode).sdc,sdc,slow,constraints/xtc_top.$(mode).sdc,$(mode))))
-$(eval $(call handoff_eco1_session,xtc_top.lef,lef,slow,$(SDC_xtc_top),abstract))
-$(foreach corner,$(LANE_VIEW_CORNERS),\
-  $(eval $(call handoff_eco1_session,xtc_top_$(corner).lib,lib,$(corner),$(SDC_xtc_top),$(corner))))
-
-handoff-eco1: $(HANDOFF_ECO1_VIEWS) scripts/handoff_manifest.py
-	$(PYTHON) scripts/handoff_manifest.py --run $(HANDOFF_ECO1_RUN) --out $(HANDOFF_ECO1)/manifest.txt \
-	  --database xtc_lane=$(LANE)/5_final.odb --database xtc_top=$(ECO1_TOP)/6_final.odb \
-	  --released xtc_lane=$(HANDOFF_RUN) $(HANDOFF_ECO1_VIEWS)
-
-# =============================================================================
-# ECO 1 own checks
-# =============================================================================
-
-.PHONY: own-checks-eco1 flat-timing-eco1 clock-report-eco1 budgets-eco1 views-check-eco1 hold-area-eco1 \
-        floorplan-checks-eco1 xsim-eco1 counter-saturation-eco1 scan-sim-eco1
-
-own-checks-eco1: flat-timing-eco1 clock-report-eco1 budgets-eco1 views-check-eco1 hold-area-eco1 \
-  floorplan-checks-eco1 xsim-eco1 counter-saturation-eco1 scan-sim-eco1
-
-# Flat checks on the ECO's hand-off set, with the released lanes
-flat-timing-eco1 clock-report-eco1 budgets-eco1: signoff-lane signoff-eco1 handoff-eco1
-flat-timing-eco1:
-	XTC_HANDOFF=$(HANDOFF_ECO1) $(TIMER) -no_init -exit scripts/flat_timing.tcl
-clock-report-eco1:
-	XTC_HANDOFF=$(HANDOFF_ECO1) XTC_CLOCK_REPORT=$(BUILD)/clock_report_eco1 $(TIMER) -no_init -exit scripts/clock_report.tcl
-budgets-eco1:
-	XTC_HANDOFF=$(HANDOFF_ECO1) $(TIMER) -no_init -exit scripts/check_budgets.tcl
-
-views-check-eco1: handoff-eco1
-	$(PYTHON) scripts/check_views.py $(HANDOFF_ECO1) --timer $(TIMER) --work $(BUILD)/views_check_eco1
-
-hold-area-eco1: $(LANE)/final.v $(ECO1_TOP)/final.v
-	$(PYTHON) scripts/hold_buffer_area.py --top $(ECO1_TOP)/final.v --lane $(LANE)/final.v
-
-# The ECO keeps the release's floorplan and places its cells into the routed
-# top, so the outline is read from the release's floorplan and the rest from
-# the ECO's final layout. Utilisation is a target of the lane's floorplan
-# alone, which is released.
-floorplan-checks-eco1: $(TOP)/1_floorplan.def $(ECO1_TOP)/final.def
-	$(PYTHON) scripts/check_floorplan.py xtc_top $(TOP)/1_floorplan.def $(ECO1_TOP)/final.def
-
-# Four-state runs of the patched copy's bench and RTL
-xsim-eco1: $(ECO1)/design.json
-	$(PYTHON) scripts/xsim.py --simulator "$(XSIM_SIMULATOR)" --out $(BUILD)/xsim_eco1 --design $(ECO1)/design.json
-
-# The patched register file's counters through saturation, which needs more
-# skips than the top's bench can time out
-COUNTERS_ECO1 = tb/unit/xtc_counters_tb.sv $(ECO1_SRC)/rtl/top/xtc_regs.sv $(ECO1_SRC)/rtl/common/xtc_clock_gate.sv
-
-counter-saturation-eco1: $(ECO1)/design.json
-	$(call unit_bench,xtc_counters_tb,$(COUNTERS_ECO1),$(BUILD)/counter_saturation_eco1/run.log)
-
-# The final netlist is shifted, because the ECO's repair may put cells on a
-# chain link. No flip-flop changes, so the release's chain lengths hold.
-scan-sim-eco1: $(LANE)/2_2_chains.odb $(TOP)/2_2_chains.odb $(LANE)/final.v $(ECO1_TOP)/final.v
-	$(PYTHON) scripts/scan_shift.py --simulator "$(SCAN_SIMULATOR)" --level xtc_top --stage final \
-	  --netlist $(ECO1_TOP)/final.v --out $(BUILD)/scan_shift/xtc_top_eco1
-
-# =============================================================================
-# ECO 2: scan enable port buffer on ECO 1's top
-# =============================================================================
-
-# Release 1.2 is ECO 1's routed top with one buffer between the scan_en port
-# and the flip-flop that its net reached unbuffered, and release 1.0's lanes.
-# The RTL, synthesis and lanes are ECO 1's.
-ECO2     := $(BUILD)/eco2
-ECO2_TOP := $(ECO2)/xtc_top
-
-.PHONY: eco2 signoff-eco2 handoff-eco2
-
-$(ECO2_TOP)/keys/6_1_eco.key: $(ECO1_TOP)/6_final.odb FORCE
-	@$(KEY) $@ $< flow/eco2.tcl $(ECO1_STAGES_SCRIPTS)
-
-$(ECO2_TOP)/6_1_eco.odb: export ECO_DIR := $(ECO2_TOP)
-$(ECO2_TOP)/6_1_eco.odb: $(ECO2_TOP)/keys/6_1_eco.key
-	$(call layout_at,xtc_top,$(ECO2_TOP),flow/eco2.tcl,$(ECO1_TOP)/6_final.odb,$@)
-
-$(ECO2_TOP)/keys/6_final.key: $(ECO2_TOP)/6_1_eco.odb FORCE
-	@$(KEY) $@ $< flow/finish.tcl $(ECO1_STAGES_SCRIPTS)
-
-$(ECO2_TOP)/6_final.odb: $(ECO2_TOP)/keys/6_final.key
-	$(call layout_at,xtc_top,$(ECO2_TOP),flow/finish.tcl,$(ECO2_TOP)/6_1_eco.odb,$@,$(ECO2_TOP)/final.def)
-
-$(ECO2_TOP)/final.def $(ECO2_TOP)/final.v: $(ECO2_TOP)/6_final.odb
-
-$(ECO2_TOP)/final.gds: $(ECO2_TOP)/final.def $(LANE)/final.gds scripts/merge_gds.py
-	klayout -zz -r scripts/merge_gds.py -rd input_def=$< -rd output_gds=$@ \
-	  -rd macros="$(TOP_MACRO_GDS)" -rd lefs="$(abspath $(LANE_VIEWS)/xtc_lane.lef)" \
-	  > $(ECO2_TOP)/logs/gds.log 2>&1 || { tail -20 $(ECO2_TOP)/logs/gds.log; rm -f $@; exit 1; }
-
-runs/xtc_top_eco2.png: $(ECO2_TOP)/final.def scripts/layout_image.tcl
-	DEF=$< IMAGE=$@ LEFS="$(TOP_MACRO_LEFS)" QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_image.tcl \
-	  > $(ECO2_TOP)/logs/image.log 2>&1 || { tail -20 $(ECO2_TOP)/logs/image.log; exit 1; }
-
-eco2: $(ECO1)/design.json $(ECO1_TOP)/synth.v $(ECO2_TOP)/final.gds $(ECO2_TOP)/final.v runs/xtc_top_eco2.png
-
-signoff-eco2: eco2
-	$(call signoff_run,signoff/xtc_top_eco2.toml,$(SIGNOFF_FLAGS),$(BUILD)/signoff/xtc_top_eco2)
-
-# =============================================================================
-# ECO 2 hand-off
-# =============================================================================
-
-HANDOFF_ECO2     := $(BUILD)/handoff_eco2
-HANDOFF_ECO2_RUN ?= 015
-ECO2_SIGNOFF     ?= $(BUILD)/signoff/xtc_top_eco2
-ECO2_SESSIONS    := $(HANDOFF_ECO2)/sessions/xtc_top
-
-HANDOFF_ECO2_VIEWS := $(addprefix $(HANDOFF_ECO2)/xtc_lane/,$(call handoff_files,xtc_lane)) \
-  $(addprefix $(HANDOFF_ECO2)/xtc_top/,$(call handoff_files,xtc_top))
-
-# Released lane
-$(foreach file,$(call handoff_files,xtc_lane),\
-  $(eval $(call handoff_copy,$(HANDOFF_ECO2)/xtc_lane/$(file),$(HANDOFF)/xtc_lane/$(file))))
-
-# Layout, netlist and parasitics of the ECO top
-$(eval $(call handoff_copy,$(HANDOFF_ECO2)/xtc_top/xtc_top.gds,$(ECO2_TOP)/final.gds))
-$(eval $(call handoff_copy,$(HANDOFF_ECO2)/xtc_top/xtc_top.v,$(ECO2_TOP)/final.v))
-$(foreach corner,$(LANE_VIEW_CORNERS),\
-  $(eval $(call handoff_copy,$(HANDOFF_ECO2)/xtc_top/xtc_top_$(corner).spef,$(ECO2_SIGNOFF)/parasitics/$(SPEF_CORNER_$(corner)).spef)))
-
-$(HANDOFF_ECO2)/xtc_top/xtc_top_pin_order.csv: $(ECO2_TOP)/final.def scripts/pin_order.py
-	@mkdir -p $(@D)
-	$(PYTHON) scripts/pin_order.py $< > $@ || { rm -f $@; exit 1; }
-
-$(HANDOFF_ECO2)/keys/xtc_top.key: $(ECO2_TOP)/6_final.odb $(HANDOFF_BLOCKS_xtc_top) FORCE
-	@$(KEY) $@ $< flow/handoff.tcl flow/report.tcl flow/xtc_top.tcl $(foreach mode,$(HANDOFF_MODES),constraints/xtc_top.$(mode).sdc) \
-	  constraints/xtc_top.common.sdc $(HANDOFF_BLOCKS_xtc_top)
-
-# $(call handoff_eco2_session,view file,view,corner,constraints,session)
-define handoff_eco2_session
-$(HANDOFF_ECO2)/xtc_top/$(1): export HANDOFF_VIEW := $(2)
-$(HANDOFF_ECO2)/xtc_top/$(1): export HANDOFF_FILE := $(HANDOFF_ECO2)/xtc_top/$(1)
-$(HANDOFF_ECO2)/xtc_top/$(1): export HANDOFF_CORNER := $(3)
-$(HANDOFF_ECO2)/xtc_top/$(1): export HANDOFF_CONSTRAINTS := $(4)
-$(HANDOFF_ECO2)/xtc_top/$(1): export LANE_VIEWS := $(LANE)
-$(HANDOFF_ECO2)/xtc_top/$(1): $(HANDOFF_ECO2)/keys/xtc_top.key
-	@mkdir -p $$(@D)
-	( $$(call layout_at,xtc_top,$(ECO2_SESSIONS),flow/handoff.tcl,$(ECO2_TOP)/6_final.odb,$(ECO2_SESSIONS)/handoff_$(5).odb) ) \
-	  || { rm -f $$@; exit 1; }
-endef
-
-$(foreach mode,$(HANDOFF_MODES),\
-  $(eval $(call handoff_eco2_session,xtc_top.$(mode).sdc,sdc,slow,constraints/xtc_top.$(mode).sdc,$(mode))))
-$(eval $(call handoff_eco2_session,xtc_top.lef,lef,slow,$(SDC_xtc_top),abstract))
-$(foreach corner,$(LANE_VIEW_CORNERS),\
-  $(eval $(call handoff_eco2_session,xtc_top_$(corner).lib,lib,$(corner),$(SDC_xtc_top),$(corner))))
-
-handoff-eco2: $(HANDOFF_ECO2_VIEWS) scripts/handoff_manifest.py
-	$(PYTHON) scripts/handoff_manifest.py --run $(HANDOFF_ECO2_RUN) --out $(HANDOFF_ECO2)/manifest.txt \
-	  --database xtc_lane=$(LANE)/5_final.odb --database xtc_top=$(ECO2_TOP)/6_final.odb \
-	  --released xtc_lane=$(HANDOFF_RUN) $(HANDOFF_ECO2_VIEWS)
-
-# =============================================================================
-# ECO 2 own checks
-# =============================================================================
-
-.PHONY: own-checks-eco2 flat-timing-eco2 clock-report-eco2 budgets-eco2 views-check-eco2 hold-area-eco2 \
-        floorplan-checks-eco2 scan-sim-eco2 scan-capture-eco2 scan-capture-bad
-
-# The RTL is ECO 1's, so its four-state runs stand for both.
-own-checks-eco2: flat-timing-eco2 clock-report-eco2 budgets-eco2 views-check-eco2 hold-area-eco2 \
-  floorplan-checks-eco2 xsim-eco1 counter-saturation-eco1 scan-sim-eco2 scan-capture-eco2
-
-flat-timing-eco2 clock-report-eco2 budgets-eco2: signoff-lane signoff-eco2 handoff-eco2
-flat-timing-eco2:
-	XTC_HANDOFF=$(HANDOFF_ECO2) $(TIMER) -no_init -exit scripts/flat_timing.tcl
-clock-report-eco2:
-	XTC_HANDOFF=$(HANDOFF_ECO2) XTC_CLOCK_REPORT=$(BUILD)/clock_report_eco2 $(TIMER) -no_init -exit scripts/clock_report.tcl
-budgets-eco2:
-	XTC_HANDOFF=$(HANDOFF_ECO2) $(TIMER) -no_init -exit scripts/check_budgets.tcl
-
-views-check-eco2: handoff-eco2
-	$(PYTHON) scripts/check_views.py $(HANDOFF_ECO2) --timer $(TIMER) --work $(BUILD)/views_check_eco2
-
-hold-area-eco2: $(LANE)/final.v $(ECO2_TOP)/final.v
-	$(PYTHON) scripts/hold_buffer_area.py --top $(ECO2_TOP)/final.v --lane $(LANE)/final.v
-
-floorplan-checks-eco2: $(TOP)/1_floorplan.def $(ECO2_TOP)/final.def
-	$(PYTHON) scripts/check_floorplan.py xtc_top $(TOP)/1_floorplan.def $(ECO2_TOP)/final.def
-
-scan-sim-eco2: $(LANE)/2_2_chains.odb $(TOP)/2_2_chains.odb $(LANE)/final.v $(ECO2_TOP)/final.v
-	$(PYTHON) scripts/scan_shift.py --simulator "$(SCAN_SIMULATOR)" --level xtc_top --stage final \
-	  --netlist $(ECO2_TOP)/final.v --out $(BUILD)/scan_shift/xtc_top_eco2
+.PHONY: scan-capture scan-capture-bad
 
 # A capture of each clock domain on the final netlist, unloaded and compared
 # with a run of the same netlist preset to the loaded state
-SCAN_CAPTURE_INPUTS := $(LANE)/2_2_chains.odb $(TOP)/2_2_chains.odb $(LANE)/final.v $(ECO2_TOP)/final.v
-SCAN_CAPTURE := $(PYTHON) scripts/scan_capture.py --simulator "$(SCAN_SIMULATOR)" --netlist $(ECO2_TOP)/final.v \
+SCAN_CAPTURE_INPUTS := $(LANE)/2_2_chains.odb $(TOP)/2_2_chains.odb $(LANE)/final.v $(TOP)/final.v
+SCAN_CAPTURE := $(PYTHON) scripts/scan_capture.py --simulator "$(SCAN_SIMULATOR)" --netlist $(TOP)/final.v \
   --lane-netlist $(LANE)/final.v --chains $(TOP)/scan_chains.rpt --lane-chains $(LANE)/scan_chains.rpt
 
-scan-capture-eco2: $(SCAN_CAPTURE_INPUTS)
-	$(SCAN_CAPTURE) --out $(BUILD)/scan_capture/xtc_top_eco2
+scan-capture: $(SCAN_CAPTURE_INPUTS)
+	$(SCAN_CAPTURE) --out $(BUILD)/scan_capture/xtc_top
 
 # The capture check must refuse a load of chain 9 that differs in one bit
 # from the reference's, and name that bit, so that a crash is no pass.
 scan-capture-bad: $(SCAN_CAPTURE_INPUTS)
 	mkdir -p $(BUILD)/scan_capture
-	! $(SCAN_CAPTURE) --alter-chain 9 --out $(BUILD)/scan_capture/xtc_top_eco2_bad > $(BUILD)/scan_capture/xtc_top_eco2_bad.txt
-	cat $(BUILD)/scan_capture/xtc_top_eco2_bad.txt
-	grep -q "mismatch: chain 9 " $(BUILD)/scan_capture/xtc_top_eco2_bad.txt
+	! $(SCAN_CAPTURE) --alter-chain 9 --out $(BUILD)/scan_capture/xtc_top_bad > $(BUILD)/scan_capture/xtc_top_bad.txt
+	cat $(BUILD)/scan_capture/xtc_top_bad.txt
+	grep -q "mismatch: chain 9 " $(BUILD)/scan_capture/xtc_top_bad.txt
 
 clean-lane:
 	rm -rf $(BUILD)/xtc_lane
@@ -818,3 +586,5 @@ clean-top:
 	rm -rf $(BUILD)/xtc_top
 
 FORCE:
+
+include release1/release1.mk

@@ -104,6 +104,37 @@ read_sdc $::env(SDC)
 estimate_parasitics -placement
 
 # =============================================================================
+# Spare flip-flops
+# =============================================================================
+
+# Each spare flip-flop must hang on a leaf net of the new tree, within the
+# kit's fanout limit of 8, so that a fix that uses it gets a balanced clock.
+set spare_flops 0
+set widest 0
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {![string match spare_* [$inst getName]] || $clock_pin eq "NULL"} {
+    continue
+  }
+  incr spare_flops
+  set net [$clock_pin getNet]
+  set loads 0
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    } elseif {[$iterm isOutputSignal]} {
+      set driver [[[$iterm getInst] getMaster] getName]
+    }
+  }
+  if {[lsearch -exact [concat $clock_buffers $clock_root_buffer] $driver] < 0 || $loads > $clock_cluster_size} {
+    error "clock: spare flip-flop [$inst getName] on [$net getName], driven by '$driver' with $loads loads"
+  }
+  set widest [expr {max($widest, $loads)}]
+}
+puts "clock: $spare_flops spare flip-flops on leaf nets of at most $widest loads"
+
+# =============================================================================
 # Trunk
 # =============================================================================
 

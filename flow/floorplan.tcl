@@ -81,9 +81,78 @@ make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
 make_tracks TopMetal2 -x_offset 2.0  -x_pitch 4.0  -y_offset 2.0  -y_pitch 4.0
 
 # =============================================================================
+# Version straps
+# =============================================================================
+
+# The ID register's version byte comes from one tie cell a bit in the top's
+# straps module. Each gets a tie cell of the other value beside it, with its
+# output open, so that a metal-only release changes a bit by moving its net
+# to the other cell.
+set straps {}
+foreach inst [$block getInsts] {
+  if {[regexp {u_version_straps/strap\\?\[([0-9]+)\\?\]} [$inst getName] -> bit]} {
+    lappend straps [list $bit [$inst getName] $inst]
+  }
+}
+set straps [lsort -integer -index 0 $straps]
+if {$level eq "xtc_top" && [llength $straps] != 8} {
+  error "straps: [llength $straps] strap cells found, 8 expected"
+}
+
+# The pairs stand in two rows of four near the west end of the strip, inside
+# the ring side's region and clear of the spare cluster grid. They are FIRM
+# from here on, so that global placement keeps each pair together. Rows that
+# hold a placed cell are not cut under the macros later, so the pairs keep
+# to rows below the history SRAMs and their halo (about 69 um above the
+# core's lower edge).
+set strap_x    [expr {[$core xMin] + round(200.0 * $dbu)}]
+set strap_y    [expr {[$core yMin] + round(30.0 * $dbu)}]
+set pair_pitch [expr {round(7.68 * $dbu)}]
+
+set strap_rows {}
+foreach row [$block getRows] {
+  lappend strap_rows [list [[$row getBBox] yMin] $row]
+}
+set strap_rows [lsort -integer -index 0 $strap_rows]
+set first_row 0
+for {set i 0} {$i < [llength $strap_rows]} {incr i} {
+  if {abs([lindex $strap_rows $i 0] - $strap_y) < abs([lindex $strap_rows $first_row 0] - $strap_y)} {
+    set first_row $i
+  }
+}
+
+foreach entry $straps {
+  lassign $entry bit name strap
+  set master [[$strap getMaster] getName]
+  set other  [expr {$master eq "sg13g2_tiehi" ? "sg13g2_tielo" : "sg13g2_tiehi"}]
+  set row    [lindex $strap_rows [expr {$first_row + $bit / 4}] 1]
+  set site   [[$row getSite] getWidth]
+  set x      [expr {$strap_x + ($bit % 4) * $pair_pitch}]
+  set x      [expr {[[$row getBBox] xMin] + (($x - [[$row getBBox] xMin]) / $site) * $site}]
+  set y      [[$row getBBox] yMin]
+  set orient [$row getOrient]
+
+  set partner [regsub {u_cell$} $name u_other]
+  place_inst -name $name -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -orientation $orient -status FIRM
+  place_inst -name $partner -cell $other -orientation $orient -status FIRM \
+    -location [list [expr {($x + [[$strap getMaster] getWidth]) / double($dbu)}] [expr {$y / double($dbu)}]]
+
+  $strap setDoNotTouch 1
+  [$block findInst $partner] setDoNotTouch 1
+  foreach iterm [$strap getITerms] {
+    if {[$iterm isOutputSignal]} {
+      [$iterm getNet] setDoNotTouch 1
+      puts "straps: bit $bit $master on [[$iterm getNet] getName], $other beside it"
+    }
+  }
+}
+
+# =============================================================================
 # Tie cells
 # =============================================================================
 
+# Tie cells under dont_touch, the straps among them, keep their nets whole.
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 

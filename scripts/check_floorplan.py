@@ -447,6 +447,45 @@ def check_chains(level, design, masters):
     loose = [name for name, c in components.items() if c["master"] in scan_cells and name not in stitched]
     if loose:
         miss(f"{len(loose)} scan flops on no chain, such as {loose[0]}")
+
+    # A scan enable that is tied, or inverted on its way from scan_en, loads
+    # D during shift and breaks the chain.
+    def enabled(net):
+        inverted = False
+        for _ in range(64):
+            if ("PIN", "scan_en") in design["nets"].get(net, []):
+                return not inverted
+            driver = driver_of.get(net)
+            if not driver:
+                return False
+            master = components[driver[0]]["master"]
+            if re.match(r"sg13g2_inv_\d+$", master):
+                inverted = not inverted
+            elif not re.match(r"sg13g2_buf_\d+$", master):
+                return False
+            net = net_of.get((driver[0], "A"))
+        return False
+
+    states = {}
+    for flop in stitched:
+        net = net_of.get((flop, "SCE"))
+        if net not in states:
+            states[net] = enabled(net)
+    off = sorted(flop for flop in stitched if not states[net_of.get((flop, "SCE"))])
+    if off:
+        miss(f"{len(off)} stitched flops without scan_en on their scan enable, such as {off[0]}")
+    else:
+        passed(f"all {len(stitched)} stitched flops take scan_en on their scan enable")
+
+    spares = [name for name, c in components.items() if c["master"] in scan_cells and name.startswith("spare_")]
+    if spares:
+        on_chain = sum(1 for name in spares if name in stitched)
+        text = f"{on_chain} of {len(spares)} spare flops stitched"
+        if on_chain == len(spares):
+            passed(text)
+        else:
+            miss(text)
+
     plain = [name for name, c in components.items()
              if re.match(r"sg13g2_df", c["master"])]
     if plain:

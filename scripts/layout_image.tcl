@@ -20,9 +20,32 @@ foreach lef [lsort -unique $macro_lefs] {
 }
 read_def $::env(DEF)
 
+# Picture of the spare clusters: the standard cells but the spares are taken
+# out of the design read here, and the signal wires are hidden.
+set show_nets true
+if {[info exists ::env(SPARES_ONLY)]} {
+  set show_nets false
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK" && ![string match spare_* [$inst getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+}
+
 # Cells and signal routing only; fill and the supply straps hide the floorplan.
-save_image -width 480 \
+# IMAGE_AREA (x0 y0 x1 y1 in um) and IMAGE_WIDTH frame a part of the die.
+set area_option {}
+if {[info exists ::env(IMAGE_AREA)]} {
+  set area_option [list -area $::env(IMAGE_AREA)]
+}
+set width 900
+if {[info exists ::env(IMAGE_WIDTH)]} {
+  set width $::env(IMAGE_WIDTH)
+}
+save_image -width $width {*}$area_option \
   -display_option {{Instances/Physical/Fill cell} false} \
+  -display_option [list Nets/Signal $show_nets] \
+  -display_option [list Nets/Clock $show_nets] \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   $::env(IMAGE)

@@ -171,23 +171,24 @@ def main():
     parser.add_argument("--stage", default="2_2_chains", help="stage whose netlist is shifted")
     parser.add_argument("--netlist", help="the level's netlist, in place of the stage's (the lane's stays the stage's)")
     parser.add_argument("--cut", type=int, help="cut one link of this chain in a copy of the netlist")
-    parser.add_argument("--out", help="work folder (default build/scan_shift/LEVEL)")
+    parser.add_argument("--build", default="build", help="build folder of both levels")
+    parser.add_argument("--out", help="work folder (default BUILD/scan_shift/LEVEL)")
     arguments = parser.parse_args()
     os.chdir(ROOT)
-    out = arguments.out or os.path.join("build", "scan_shift", arguments.level + ("_cut" if arguments.cut is not None
-                                                                                else ""))
+    out = arguments.out or os.path.join(arguments.build, "scan_shift",
+                                        arguments.level + ("_cut" if arguments.cut is not None else ""))
     os.makedirs(out, exist_ok=True)
 
     # Netlists and chains
-    lane_netlist = os.path.join("build", "xtc_lane", arguments.stage + ".v")
-    netlist = arguments.netlist or os.path.join("build", arguments.level, arguments.stage + ".v")
+    lane_netlist = os.path.join(arguments.build, "xtc_lane", arguments.stage + ".v")
+    netlist = arguments.netlist or os.path.join(arguments.build, arguments.level, arguments.stage + ".v")
     for path in {lane_netlist, netlist}:
         if not os.path.isfile(path):
             print("SCAN FAIL: netlist %s is missing" % path)
             return 1
-    lengths = chain_lengths(os.path.join("build", arguments.level, "scan_chains.rpt"))
+    lengths = chain_lengths(os.path.join(arguments.build, arguments.level, "scan_chains.rpt"))
     if arguments.level == "xtc_top":
-        for lane_chain, length in chain_lengths(os.path.join("build", "xtc_lane", "scan_chains.rpt")).items():
+        for lane_chain, length in chain_lengths(os.path.join(arguments.build, "xtc_lane", "scan_chains.rpt")).items():
             for lane in range(4):
                 lengths[5 + 2 * lane + lane_chain] = length
     text = open(netlist).read()

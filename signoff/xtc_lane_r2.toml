@@ -1,7 +1,8 @@
 # -----------------------------------------------------------------------------
-# xtc_lane.toml : lane partition sign-off configuration
+# xtc_lane_r2.toml : lane partition sign-off, release 2.0
 # -----------------------------------------------------------------------------
 include = "signoff/xtc_lane.limits.toml"
+name    = "xtc_lane-r2"
 design  = "designs/xtc_lane.json"
 
 [files]
