@@ -70,7 +70,7 @@ STAGES_xtc_top  := \
 DEF_STAGES := 1_floorplan 2_2_chains 2_place
 
 .PHONY: all synth-lane place-lane synth-top place-top ci ci-release1 ci-function ci-flow ci-early early-defs \
-        route-lane route-top gds-lane gds-top views-lane signoff-lane signoff-top signoff release-check own-checks flat-timing clock-report budgets views-check hold-area floorplan-checks own-check-faults pin-orders handoff clean-lane clean-top FORCE
+        route-lane route-top gds-lane gds-top views-lane signoff-lane signoff-top signoff release-check own-checks flat-timing clock-report budgets views-check hold-area floorplan-checks own-check-faults pin-orders pin-compare pin-compare-bad handoff clean-lane clean-top FORCE
 
 all: place-lane place-top
 
@@ -241,7 +241,7 @@ TIMER ?= sta
 signoff: signoff-lane signoff-top own-checks
 
 own-checks: flat-timing clock-report budgets views-check hold-area floorplan-checks xsim scan-sim scan-capture \
-  counter-saturation strap-check strap-trial spare-report
+  counter-saturation strap-check strap-trial spare-report pin-compare
 
 release-check:
 	$(MAKE) signoff-lane signoff-top SIGNOFF_FLAGS=--release
@@ -274,8 +274,24 @@ pin-orders: $(BUILD)/xtc_lane/pin_order.csv $(BUILD)/xtc_top/pin_order.csv
 $(BUILD)/%/pin_order.csv: $(BUILD)/%/final.def scripts/pin_order.py
 	$(PYTHON) scripts/pin_order.py $< > $@
 
+# Outline, pins and pin order of both levels' hand-off views equal release
+# 1.2's, read from its hand-off set by scripts/compare_pins.py --write.
+PIN_REFERENCE := tests/cases/release_1_2_pins/pins.txt
+PIN_LEVELS    := $(foreach level,$(HANDOFF_LEVELS),--level $(level) $(HANDOFF)/$(level)/$(level).lef $(HANDOFF)/$(level)/$(level)_pin_order.csv)
+
+pin-compare: handoff
+	$(PYTHON) scripts/compare_pins.py $(PIN_LEVELS) --reference $(PIN_REFERENCE)
+
+# The comparison must refuse a pin order with one pin moved to another layer.
+pin-compare-bad: handoff
+	mkdir -p $(BUILD)/pin_compare_bad
+	sed '2s/,Metal[0-9],/,Metal9,/' $(HANDOFF)/xtc_lane/xtc_lane_pin_order.csv > $(BUILD)/pin_compare_bad/xtc_lane_pin_order.csv
+	! $(PYTHON) scripts/compare_pins.py --reference $(PIN_REFERENCE) \
+	  --level xtc_lane $(HANDOFF)/xtc_lane/xtc_lane.lef $(BUILD)/pin_compare_bad/xtc_lane_pin_order.csv \
+	  --level xtc_top $(HANDOFF)/xtc_top/xtc_top.lef $(HANDOFF)/xtc_top/xtc_top_pin_order.csv
+
 # Each own check must refuse a bad input.
-own-check-faults: xsim-bad scan-sim-cut scan-capture-bad strap-check-bad spare-report-bad
+own-check-faults: xsim-bad scan-sim-cut scan-capture-bad strap-check-bad spare-report-bad pin-compare-bad
 	$(MAKE) -C tests/cases/bad_timing_inputs TIMER=$(TIMER)
 	$(MAKE) -C tests/cases/bad_floorplan
 	$(MAKE) -C tests/cases/bad_budgets TIMER=$(TIMER)
