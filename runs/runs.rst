@@ -50,4 +50,5 @@ run  level     stage reached     WNS     TNS    hold    overflow  DRC  area (um2
 015  ECO top   release 1.2       +1.260  0.00   +0.105  none      0    734,925     015_release_1_2.rst
 015  both      flat, own checks  +0.664  0.00   +0.078  none      0    -           015_release_1_2.rst
 016  ECO top   1.2, release bar  +1.260  0.00   +0.105  none      0    734,920     016_release_1_2_bars.rst
+017  all 1.x   rebuilt, frozen   -       -      -       -         -    -           017_release1_rebuild.rst
 ===  ========  ================  ======  =====  ======  ========  ===  ==========  =========================
