@@ -70,7 +70,7 @@ STAGES_xtc_top  := \
 DEF_STAGES := 1_floorplan 2_2_chains 2_place
 
 .PHONY: all synth-lane place-lane synth-top place-top ci ci-release1 ci-function ci-flow ci-early early-defs \
-        route-lane route-top gds-lane gds-top views-lane signoff-lane signoff-top signoff release-check own-checks flat-timing clock-report budgets views-check hold-area floorplan-checks own-check-faults pin-orders pin-compare pin-compare-bad handoff clean-lane clean-top FORCE
+        route-lane route-top gds-lane gds-top views-lane signoff-lane signoff-top signoff release-check own-checks flat-timing clock-report budgets views-check hold-area floorplan-checks own-check-faults pin-orders pin-compare pin-compare-bad exceptions-report handoff clean-lane clean-top FORCE
 
 all: place-lane place-top
 
@@ -241,7 +241,7 @@ TIMER ?= sta
 signoff: signoff-lane signoff-top own-checks
 
 own-checks: flat-timing clock-report budgets views-check hold-area floorplan-checks xsim scan-sim scan-capture \
-  counter-saturation strap-check strap-trial spare-report pin-compare
+  counter-saturation strap-check strap-trial spare-report pin-compare exceptions-report
 
 release-check:
 	$(MAKE) signoff-lane signoff-top SIGNOFF_FLAGS=--release
@@ -289,6 +289,10 @@ pin-compare-bad: handoff
 	! $(PYTHON) scripts/compare_pins.py --reference $(PIN_REFERENCE) \
 	  --level xtc_lane $(HANDOFF)/xtc_lane/xtc_lane.lef $(BUILD)/pin_compare_bad/xtc_lane_pin_order.csv \
 	  --level xtc_top $(HANDOFF)/xtc_top/xtc_top.lef $(HANDOFF)/xtc_top/xtc_top_pin_order.csv
+
+# The top's excepted endpoints by exception and mode, from its sign-off
+exceptions-report: signoff-top
+	$(PYTHON) scripts/excepted_endpoints.py $(BUILD)/signoff/xtc_top
 
 # Each own check must refuse a bad input.
 own-check-faults: xsim-bad scan-sim-cut scan-capture-bad strap-check-bad spare-report-bad pin-compare-bad
