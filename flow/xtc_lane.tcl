@@ -76,12 +76,14 @@ set scan_masters   {
 # lead their mean by a small margin only: the read path meets the slow corner
 # without a lead, and the lead serves the SRAM data inputs' hold at the fast
 # corner, where hold repair covers the rest (the specification's clocking
-# section gives the derivation).
+# section gives the derivation). The target is set 0.1 ns above that at
+# placement, because the routed tree comes out about 0.15 ns shorter than
+# its placement estimate, and the budget's window starts at 1.35 ns.
 set clock_port          core_clk
 set clock_root_buffer   sg13g2_buf_16
 set clock_buffers       {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_cluster_size  8
-set clock_flop_latency  1.50
+set clock_flop_latency  1.60
 set clock_trunk_step    0.12
 set sram_clock_buffer   sg13g2_buf_8
 set sram_clock_lead     0.10
