@@ -51,4 +51,7 @@ run  level     stage reached     WNS     TNS    hold    overflow  DRC  area (um2
 015  both      flat, own checks  +0.664  0.00   +0.078  none      0    -           015_release_1_2.rst
 016  ECO top   1.2, release bar  +1.260  0.00   +0.105  none      0    734,920     016_release_1_2_bars.rst
 017  all 1.x   rebuilt, frozen   -       -      -       -         -    -           017_release1_rebuild.rst
+018  xtc_lane  2.0, record       +0.682  0.00   +0.121  none      0    408,173     018_release_2_0.rst
+018  xtc_top   2.0, record       +0.967  0.00   +0.040  none      0    753,876     018_release_2_0.rst
+018  both      flat (skew fail)  +0.698  0.00   +0.007  none      0    -           018_release_2_0.rst
 ===  ========  ================  ======  =====  ======  ========  ===  ==========  =========================
