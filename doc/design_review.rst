@@ -314,3 +314,87 @@ The findings are listed in the following table.
        two mutants that need a skip to meet a SKIPPED write stay listed.
      - faults check of the ECO's sign-off
      - faults check of ``xtc_top-eco1``: 24 of 24 caught (run 015)
+
+2 Release 2.0
+=============
+
+The plan of release 2.0 (the base layers laid out again from the RTL with
+spare cells and version straps, ECO 1 folded into the RTL, and the port
+buffering of case-analysed inputs) got the same review, against the released
+Makefile, flow, synthesis script, scan stitching, floorplan check and ID
+register. It found four items, numbered R1 to R4 within this section. Each
+is covered by a run or an own check and its fault case, as the following
+table gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 31 12 10
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - state
+   * - R1
+     - Folding ECO 1 into ``rtl/`` breaks ``eco1.patch``, so "release 1.0"
+       builds with ECO 1's logic. Spare insertion, port buffering and the
+       kept straps change scripts that are stage keys of release 1.0's top,
+       which is ECO 1's frozen start, so that top is rebuilt with new gate
+       names and ECO 1's frozen except list matches nothing. A 2.0 lane built
+       into the 1.x folder replaces the views that releases 1.1 and 1.2 are
+       signed off with.
+     - high
+     - Releases 1.0 to 1.2 build from a copy of their sources as released
+       (``release1/``, with their tool commands in ``tools/release1/``) into
+       ``build/r1``. Release 2.0 has its own build folders, views and
+       configurations (``xtc_lane-r2``, ``xtc_top-r2``).
+     - a clean rebuild of the 1.x layouts, ``make release1-layouts
+       release1-compare release1-frozen``
+     - run 017: all four final DEFs byte-identical to run 015's; ECO 1's
+       frozen check 7 of 7, ECO 2's 6 of 6
+   * - R2
+     - The floorplan's tie fanout repair replaces every tie cell that is not
+       dont_touch in the database, and a synthesis keep does not reach the
+       database. If synthesis folds the constant into the read multiplexer,
+       the strap net feeds nothing and a metal change moves no read bit.
+     - high
+     - The straps are one tie cell a bit in ``u_regs.u_version_straps``,
+       kept by synthesis with its ports and with dont_touch outputs. The
+       floorplan stage marks them dont_touch ahead of tie repair and places
+       a tie cell of the other value beside each.
+     - ``make strap-check`` on the final netlist and its fault case
+       (``make strap-check-bad``); ``make strap-trial``, the straps moved to
+       0x04 in a copy of the final netlist and proven equal to the RTL at
+       0x04
+     - run 018: 8 bits read from their straps; the fault case fails; the
+       0x04 copy is equivalent to the RTL at 0x04
+   * - R3
+     - A spare flip-flop fails the scan checks whatever its clock: with its
+       clock tied it is never stitched and the floorplan and scan check
+       fails, and stitched with its scan enable tied it loads D during
+       shift and breaks the chain.
+     - high
+     - Every spare flip-flop sits on its domain's clock net before the tree
+       is built, with its scan enable on ``scan_en``, D tied low and reset
+       tied inactive, and is inserted before the chains are stitched. It is
+       not dont_touch, so the tree builder takes it.
+     - floorplan and scan check (every stitched flip-flop's enable traced
+       to ``scan_en``, every spare flip-flop stitched), scan shift and
+       capture simulations with the longer chains
+     - run 018: 28 of 28 (lane) and 53 of 53 (top) spare flip-flops
+       stitched, every enable on ``scan_en``; shift through 13 chains and
+       CAPTURE PASS over 18,935 flip-flops
+   * - R4
+     - Hold is the design's main risk, and a metal-only fix can add neither
+       a delay cell nor an antenna diode, so clusters of logic gates alone
+       cannot make the likeliest fix, and a long new net into a lane pin
+       cannot be protected.
+     - medium
+     - Every cluster holds the hold repair's delay cell
+       (sg13g2_dlygate4sd3_1) and an antenna diode (sg13g2_antennanp),
+       counted in the 1.5% to 3% share.
+     - ``make spare-report`` on both final DEFs, by type, and its fault case
+       (``make spare-report-bad``)
+     - run 018: lane 56 delay cells and 28 diodes in 28 clusters, top 52
+       and 52 in 52; the fault case fails

@@ -16,18 +16,56 @@ partition ``xtc_lane`` and 11 SRAM macros. The chip places and wires
 layout and timing are built on them and a chip-level flat timing run reads
 them.
 
-This is Release 1.2 (run 015): release 1.1's top with ECO 2, one buffer on
-the scan enable, made on release 1.1's routed top database, and release 1.0's
-lanes. Release 1.2 is the first release signed off in the scan capture mode
-as well as in the functional and shift modes (section 7). Releases 1.1 (run
-014, commit e4900d9) and 1.0 (run 013, commit 8cf9a25) still build as
-released with ``make signoff``, and their views stay valid for a chip that
-keeps those revisions and does not rely on the block's capture timing. The
-items still open are listed in section 9. The function, pipeline and
-floorplan are given in Crewel-XTC specification, and the behaviour at the
-ports and registers in Crewel-XTC interface.
+These notes describe release 2.0 (run 018), the second base-layer revision
+of the block. Its sign-offs pass at both levels, but two of the project's
+own checks miss (section 9.2), so it is not yet released, and release 1.2 is
+the block to hand off until it is.
+It has release 1.2's function, outline, pins, pin order, clocks and modes,
+and both levels are laid out again from the RTL with spare cells and version
+straps, so that a later fix can be made in the metal layers alone (section
+10). Release 2.0 passes sign-off in the functional, shift and scan capture
+modes at both levels. Releases 1.2 (run 015, commit c63a10f), 1.1 (run 014,
+commit e4900d9) and 1.0 (run 013, commit 8cf9a25) are kept buildable from a
+copy of their sources in ``release1/``, and their views stay valid for a
+chip that keeps those revisions. The items still open are listed in section
+9. The function, pipeline and floorplan are given in Crewel-XTC
+specification, and the behaviour at the ports and registers in Crewel-XTC
+interface.
 
-1.1 Changes in release 1.2
+1.1 Changes in release 2.0
+--------------------------
+
+Release 2.0 folds ECO 1 into the RTL and fixes the cause of ECO 2 in the
+flow, whose port buffering now covers the inputs that the constraints hold
+by case analysis. The changes that chip integration sees are given in the
+following table.
+
+=========================  ==========================  ==========================
+item                       release 1.2                 release 2.0
+=========================  ==========================  ==========================
+function                   writable event counters     unchanged
+ID register                0x5854_4302                 0x5854_4303, version byte
+                                                       from strap cells
+top and lane ports, pins,  as released                 unchanged
+pin order, outline
+GDS, netlist, placement,   ECO 2 on release 1.1's      new at both levels, with
+clock trees                routed top                  spare cells (section 10)
+scan chains                13 at the top, 2 a lane     the same chains, longer
+                                                       by the spare flip-flops
+constrained modes          functional, shift,          unchanged
+                           capture
+top views                  ``build/handoff_eco2/``     ``build/handoff/``
+                           ``xtc_top``                 ``xtc_top``
+lane views                 release 1.0's               new, ``build/handoff/``
+                                                       ``xtc_lane``
+=========================  ==========================  ==========================
+
+A chip that takes release 2.0 replaces every view of both levels. The LEF
+pins, the pin order and the outline equal release 1.2's (run 018 compares
+them), so the chip floorplan and its wiring to the block stay as they are.
+Firmware tells the revisions apart by the ID register.
+
+1.2 Changes in release 1.2
 --------------------------
 
 The scan_en port of the top reached the scan enable of one flip-flop of the
@@ -62,7 +100,7 @@ and the timing views read the same as release 1.1's apart from the added
 buffer, and the capture constraints of both levels are new. Firmware sees no
 difference.
 
-1.2 Changes in release 1.1
+1.3 Changes in release 1.1
 --------------------------
 
 The changes that chip integration sees are given in the following table. The
@@ -97,12 +135,11 @@ register file only. Firmware tells the revisions apart by the ID register.
 2.1 Files
 ---------
 
-The hand-off set of release 1.0 is written by ``make handoff`` from the
+The hand-off set of release 2.0 is written by ``make handoff`` from the
 routed, signed-off databases of both levels into ``build/handoff/xtc_top/``
-and ``build/handoff/xtc_lane/``. That of release 1.1 is written by ``make
-handoff-eco1`` into ``build/handoff_eco1/``, with the top's views from the
-ECO's database and the lane's copied from release 1.0's. Neither is
-committed. Its files are given in
+and ``build/handoff/xtc_lane/``. Those of releases 1.0 to 1.2 are written by
+``make -C release1 handoff``, ``handoff-eco1`` and ``handoff-eco2`` into
+``build/r1/``, each with release 1.0's lane. None is committed. Its files are given in
 the following table, with ``L`` standing for the level's name.
 
 =====================  ==============================  =========================================
@@ -459,21 +496,22 @@ interface, section 12.
 
 The block has full scan with 13 chains, which do not cross clocks or levels.
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The chains are listed in
-the following table, with their lengths in the present stitched netlists.
+the following table, with their lengths in release 2.0's stitched netlists,
+spare flip-flops included (release 1.2's in parentheses).
 
 =========  =============  ==========  ==========  =====================
 bits       level          clock       chains      flip-flops a chain
 =========  =============  ==========  ==========  =====================
-[3:0]      top            core_clk    4           1,697
-[4]        top            ring_clk    1           158
-[6:5]      u_lane0        core_clk    2           1,478
-[8:7]      u_lane1        core_clk    2           1,478
-[10:9]     u_lane2        core_clk    2           1,478
-[12:11]    u_lane3        core_clk    2           1,478
+[3:0]      top            core_clk    4           1,710 (1,697)
+[4]        top            ring_clk    1           159 (158)
+[6:5]      u_lane0        core_clk    2           1,492 (1,478)
+[8:7]      u_lane1        core_clk    2           1,492 (1,478)
+[10:9]     u_lane2        core_clk    2           1,492 (1,478)
+[12:11]    u_lane3        core_clk    2           1,492 (1,478)
 =========  =============  ==========  ==========  =====================
 
-The chains hold 18,770 flip-flops. A load of the longest chain takes
-1,697 x 40 ns = 67.9 us.
+The chains hold 18,935 flip-flops, 165 of them spares. A load of the longest
+chain takes 1,710 x 40 ns = 68.4 us.
 
 The block has three modes, set by ``test_mode`` and ``scan_en`` as given in
 the following table. Shift and capture run at the tester's period of 40 ns
@@ -531,7 +569,7 @@ The views are therefore exact in functional mode and for the data pins in
 every mode. The top's sign-off, which reads the views, times ``scan_en`` and
 ``core_rst_n`` only up to the lane pins in shift and capture. The lane's own
 capture sign-off times their paths inside the lane, and the flat timing check
-(``make flat-timing-eco2``) times them through the lane netlists of the
+(``make flat-timing``) times them through the lane netlists of the
 hand-off set: in capture it finds ``scan_en`` timed to all 2,974 enables of
 each lane and ``core_rst_n`` to all 65 reset flip-flops, against none and 2
 in functional mode.
@@ -649,7 +687,7 @@ protocol of section 7.2 with the constraints above and the capture
 constraints of both levels, and a black-box model of each SRAM macro.
 
 The project checks the protocol on the top's final netlist with its own
-capture simulation instead (``make scan-capture-eco2``, run 015), with one
+capture simulation instead (``make scan-capture``, run 018), with one
 capture of each domain.
 
 7.5 Transition patterns
@@ -709,7 +747,9 @@ route-top                the top from synthesis to its final database, netlist, 
 gds-top                  top GDS, with the lane and SRAM layouts merged, and picture
 signoff-top              sign-off of the top
 ci                       testbench, coverage and mutants, the lane through placement
-                         with equivalence and floorplan check, early sign-off runs
+                         with equivalence and floorplan check, the spare report of
+                         both placed levels, early sign-off runs, and the lock,
+                         design and bench checks of releases 1.0 to 1.2
 pin-orders               the signal pin order of each level
 handoff                  every hand-off view of both levels into ``build/handoff/``,
                          with the manifest
@@ -726,31 +766,31 @@ xsim                     four-state runs of the top's testbench with the SRAMs u
 scan-sim                 shift through all 13 chains of both levels' stitched netlists
 signoff                  every level from a clean checkout to GDS, sign-off and the
                          project's own checks
-eco1                     release 1.1's top: the patch in ``eco/`` applied to a copy of
-                         the tree, its synthesis, the ECO stages on release 1.0's
-                         routed top, fill, GDS and picture
-signoff-eco1             sign-off of the ECO top (``signoff/xtc_top_eco1.toml``)
-handoff-eco1             release 1.1's hand-off set into ``build/handoff_eco1/``
-own-checks-eco1          the own checks above on the ECO top with release 1.0's lanes
-ci-eco1                  the ECO's lock, design and bench checks on the patched copy
-counter-saturation-eco1  the patched register file's bench of its own, with
-                         SKIPPED and ERR_DROPPED through saturation
-eco2                     release 1.2's top: the ECO 2 stage on ECO 1's routed top,
-                         fill, GDS and picture
-signoff-eco2             sign-off of the ECO 2 top (``signoff/xtc_top_eco2.toml``)
-handoff-eco2             release 1.2's hand-off set into ``build/handoff_eco2/``
-own-checks-eco2          the own checks on the ECO 2 top with release 1.0's lanes,
-                         with the capture simulation
-scan-capture-eco2        a capture of each clock domain on the ECO 2 top's final
-                         netlist, against a preset reference
-release-check            the four sign-offs again under the release bars, against
-                         the record that ``make -k signoff SIGNOFF_FLAGS=--record``
+scan-capture             a capture of each clock domain on the top's final netlist,
+                         against a preset reference
+counter-saturation       the register file's bench of its own, with SKIPPED and
+                         ERR_DROPPED through saturation
+strap-check              each version bit of the final top netlist read from its
+                         own strap, with the tie cell of the other value beside it
+strap-trial              the straps moved to 0x04 in a copy of the final netlist,
+                         proven equal to the RTL at 0x04
+spare-report             spares by type, share and clusters, and the farthest logic
+                         cell from a full cluster, on both final DEFs
+pin-compare              outline, pins and pin order of both levels' hand-off views
+                         against release 1.2's
+own-check-faults         every own check on a bad input, each of which must fail
+release1-layouts         releases 1.0 to 1.2 rebuilt into ``build/r1``, with
+                         ``release1-compare`` (final DEFs against run 015's) and
+                         ``release1-frozen`` (both ECOs' frozen checks)
+signoff-release1         releases 1.0 to 1.2 signed off with their own checks
+release-check            both sign-offs again under the release bars, against the
+                         record that ``make -k signoff SIGNOFF_FLAGS=--record``
                          wrote
 =======================  ===============================================================
 
-``signoff`` runs the release 1.0 levels first, then ``signoff-eco1`` and
-``own-checks-eco1``, then ``signoff-eco2`` and ``own-checks-eco2``, so one
-clean run signs off every release.
+``signoff`` runs release 2.0's lane, then its top, then the own checks of
+both. Releases 1.0 to 1.2 keep the targets they were released with, run as
+``make -C release1 TARGET`` (``release1/README.rst``).
 
 9.2 Sign-off and open items
 ---------------------------
@@ -818,9 +858,32 @@ Release 1.2 is run 015, from a clean checkout with an empty build folder:
    +2.745 / +0.078 ns), the capture simulation (``CAPTURE PASS``, and its
    fault case fails) and ECO 1's faults check (24 of 24).
 
-``make release-check`` was not run whole in this release (section 7 of the
-record ``runs/015_release_1_2.rst`` gives what was). The verdict lines and
-figures are in that record.
+``make release-check`` was not run whole in this release. The lane's
+sign-off ran under the release bars on the record build (30 checks, record
+18 of 18), and ECO 2's ran in run 016 (SIGNOFF PASS, 32 checks, record 19 of
+19), so release 1.2's release check is complete. Run 017 rebuilt the layouts
+of releases 1.0 to 1.2 from ``release1/`` with final DEFs byte-identical to
+run 015's, and both ECOs' frozen checks passed on them.
+
+Release 2.0 is run 018, from a clean checkout of commit 74c3ac9 with an
+empty build folder. ``make -k signoff SIGNOFF_FLAGS=--record`` (117
+minutes) gave SIGNOFF PASS for ``xtc_lane-r2`` (29 checks) and
+``xtc_top-r2`` (31 checks, ECO 1's counter mutants caught as faults 24 of
+24), both in the three modes, and wrote the hand-off set. Every own check
+passed but two: the flat clock skew at the slow corner (0.706 ns against
+0.7 ns) and seven of the lane clock budgets (lane pins 2.136 to 2.171 ns
+against 2.15 ns, and the lanes' own tree latency 1.307 to 1.340 ns against
+1.35 ns). Release 2.0 is therefore not released, and its hand-off set is
+not for chip use. The sign-offs under the release bars and the comparison
+with release 1.2 are in ``runs/018_release_2_0.rst``.
+
+After the run, the lane's tree target was raised from 1.50 to 1.60 ns
+(``flow/xtc_lane.tcl``), which adds one trunk buffer. On a trial build with
+sign-off's extraction every lane budget passed (pins 2.024 to 2.074 ns,
+latency 1.417 to 1.434 ns, pin spread 0.050 ns), and the skew still missed
+(0.731 ns), because the top's tree branches over the alignment rows arrive
+late after detailed routing. That fix of the top and a new record run are
+open.
 
 The items that stay open for the hand-off are listed below.
 
@@ -852,9 +915,9 @@ The items that stay open for the hand-off are listed below.
 - The top's bench reaches a SKIPPED count of 1 at most, because each skip
   costs a timed-out access of 4,096 cycles, so sign-off's coverage leaves
   SKIPPED's saturation branches uncovered. The register file's own bench
-  (``make counter-saturation-eco1``) drives them, and catches the mutant of
-  the SKIPPED increment's saturation, which is now a fault of ECO 1's
-  configuration with the 23 other caught mutants of the counter logic. Two
+  (``make counter-saturation``) drives them, and catches the mutant of the
+  SKIPPED increment's saturation, which is a fault of ``xtc_top-r2`` with
+  the 23 other caught mutants of the counter logic, planted in ``rtl/``. Two
   mutants still survive: they change only the outcome of a skip meeting a
   SKIPPED write, which cannot happen (interface, section 7.3), and an
   assertion in the register file watches for it.
@@ -865,10 +928,16 @@ The items that stay open for the hand-off are listed below.
 - The lane's worst capture hold at its own sign-off is ``scan_en`` to a scan
   enable, +0.056 ns against a zero outside delay at the lane pin. The top's
   wire adds to it in the chip, and the flat check gives the path +0.600 ns.
-- ``make release-check`` has not been run whole for release 1.2. Of its
-  sign-offs only the lane's ran under the release bars (SIGNOFF PASS, 30
-  checks, record 18 of 18). ECO 2's has not run; release 1.0's and 1.1's
-  are runs 013 and 014, on the same databases.
+- Release 2.0 misses two own checks in run 018 (flat skew and lane clock
+  budgets), so it is not released. The lane's budgets pass on a trial with
+  the raised tree target; the top's late alignment-row branches, which also
+  give release 2.0's thinnest hold (+0.040 ns at sign-off, +0.007 ns
+  flat), are not mended.
+- Release 2.0's flow checks that every non-clock input drives one buffer in
+  its repair stage only; a diode added later on a port net is not judged
+  there (sign-off's port buffer rule passed in run 018).
+- The version strap pairs stand at a fixed offset from the top core's
+  corner, clear of the spare grid by its present pitch only.
 
 The figures of the recorded runs are given in the following table.
 
@@ -918,3 +987,175 @@ run      level     stage             figure
 015      both      own checks        all pass; flat capture +2.745 /
                                      +0.078 ns; CAPTURE PASS in both domains
 =======  ========  ================  ==========================================
+
+10 Metal-only fixes
+===================
+
+Release 2.0 is built so that a later fix can be made in the metal and via
+layers alone, on the same base layers. Spare cells stand in clusters on a
+regular grid over the standard-cell area of both levels, and the version
+byte of the ID register comes from strap cells whose connection a metal
+change can move. A release made this way keeps the outline, pins, pin order,
+cells and cell places of release 2.0, so the chip's floorplan and the
+block's abstract stay valid.
+
+10.1 Spare cells
+----------------
+
+Spare cells are inserted by the flow after global placement, before the
+scan chains are stitched and before the clock tree is built. Each level's
+standard-cell area (the core outside the macro halos) is cut into
+rectangular regions, and each region into equal tiles whose half width plus
+half height is at most 225 um. A cluster is placed at the centre of every
+tile that holds logic, or lies beside a tile that does, so every logic cell
+is within 250 um, Manhattan, of a full cluster. The grid of each region is
+given in the following table.
+
+=======  ===============================  =============  ===============  ========
+level    region                           tiles          pitch (um)       clusters
+=======  ===============================  =============  ===============  ========
+lane     band between the banks           4 x 3          201.2 x 203.9    12
+lane     east column                      2 x 10         247.5 x 190.5    16
+top      west end, ring slave included    7 x 3          197.9 x 242.0    21
+top      under history SRAM 0             3 x 1          271.5 x 69.2     3
+top      centre of the strip              2 x 4          249.9 x 181.5    8
+top      under the error-sign SRAM        1 x 2          266.8 x 179.7    2
+top      between the error-sign SRAM and  1 x 3          203.1 x 242.0    3
+         history SRAM 1
+top      under history SRAM 1             3 x 1          271.5 x 69.2     3
+top      east end                         7 x 3          197.9 x 242.0    12
+=======  ===============================  =============  ===============  ========
+
+The north end of the lane's east column and the east end of the top's strip
+hold no logic, so their tiles have no cluster. The contents of one cluster
+are given in the following table. Every cluster of the top holds one of
+each spare, and every cluster of the lane holds two inverters, two NAND2
+gates and two delay cells.
+
+======================  ====================  ==========  =========
+function                cell                  lane        top
+======================  ====================  ==========  =========
+inverter                sg13g2_inv_1          2           1
+buffer                  sg13g2_buf_2          1           1
+NAND2                   sg13g2_nand2_1        2           1
+NOR2                    sg13g2_nor2_1         1           1
+AOI21                   sg13g2_a21oi_1        1           1
+OAI21                   sg13g2_o21ai_1        1           1
+MUX2                    sg13g2_mux2_1         1           1
+XOR2                    sg13g2_xor2_1         1           1
+hold delay              sg13g2_dlygate4sd3_1  2           1
+antenna diode           sg13g2_antennanp      1           1
+scan flip-flop, reset   sg13g2_sdfrbpq_1      1           1
+tie high                sg13g2_tiehi          1           1
+tie low                 sg13g2_tielo          3           2
+cells                                         18          14
+======================  ====================  ==========  =========
+
+The cluster nearest the ring slave (``spare_0_0_1`` at the west end of the
+top) holds a second flip-flop, ``spare_0_0_1_ringflop_0``, on ``ring_clk``.
+Every other spare flip-flop is on ``core_clk``. The delay cell is the one
+that hold repair uses, and the diode is the one that antenna repair uses,
+because a metal-only fix can add neither.
+
+Each cell is named ``spare_<region>_<column>_<row>_<function>_<n>``. The
+gates, diodes and tie cells are dont_touch. The spare count of each level on
+the final layout of run 018 is given in the following table (fill and decap cells are
+not counted).
+
+=======  ========  ===========  ========================  ======  ===========================
+level    clusters  spare cells  placed standard cells     share   farthest logic cell
+=======  ========  ===========  ========================  ======  ===========================
+lane     28        504          26,245                    1.92%   216.5 um from its cluster
+top      52        729          38,332                    1.90%   219.9 um from its cluster
+=======  ========  ===========  ========================  ======  ===========================
+
+Every gate input and diode pin is tied to a tie cell of its own cluster,
+with at most 8 pins on each tie cell, and every gate output is open. The
+figures are printed by ``make spare-report`` from the final DEFs, which
+also lists every cluster with its centre.
+
+10.2 Layers of a metal-only fix
+-------------------------------
+
+A metal-only fix may change the signal layers and their vias, as the
+following table gives. The kit's layer list puts GatPoly and Cont below
+Metal1, and the wells, Activ and the implants below those.
+
+=======================================  ==============================
+layers                                   in a metal-only fix
+=======================================  ==============================
+NWell, nBuLay, Activ, GatPoly, pSD,      never changed
+nSD, SalBlock, ThickGateOx
+Cont                                     never changed
+Metal1 to Metal5, Via1 to Via4           may change
+TopVia1, TopMetal1, TopVia2, TopMetal2   not changed (power grid and
+                                         the lane's supply pins)
+=======================================  ==============================
+
+Cont joins Metal1 to Activ and GatPoly, so it belongs to the devices. Every
+contact of the block lies inside a standard cell, an SRAM or the lane, and
+every spare pin is a Metal1 shape, so a fix never needs a new contact and
+Cont is kept with the base layers. A fix routes its nets on Metal1 to Metal5
+in both levels, as the layout does. Within a lane, a change applies to all
+four instances, because they share one layout.
+
+10.3 Using a spare flip-flop
+----------------------------
+
+Each spare flip-flop is stitched into a scan chain and sits on a leaf of its
+domain's clock tree, like any other flip-flop. Its pins are connected as
+the following table gives.
+
+=======  ==================================  ===================================
+pin      in release 2.0                      in a fix
+=======  ==================================  ===================================
+CLK      leaf net of the domain's tree       unchanged
+SCE      a net of the scan_en tree           unchanged
+SCD      Q of the previous flip-flop in the  unchanged
+         chain, or ``scan_in``
+Q        SCD of the next flip-flop, or       kept, and joined to the new loads
+         ``scan_out``
+D        tie low of its cluster              moved to the new logic
+RESET_B  tie high of its cluster             moved to the domain's reset net
+                                             where the new register needs one
+=======  ==================================  ===================================
+
+A fix must keep the Q to SCD link and the SCE connection, so the chains
+keep their lengths and order. Chain lengths in release 2.0 include the
+spares. The top's core chains hold 1,710 flip-flops each, its ring chain
+159, and each lane chain 1,492, so the chains hold 18,935 flip-flops in
+all, of which 165 are spares. A pattern set for the fixed release is
+generated again from its netlist, with the changed flip-flop in the same
+chain position. The reset net of a domain is taken from a neighbouring
+flip-flop of the same domain, so that the reset synchroniser and its
+bypass in test mode cover the new register too.
+
+10.4 Version straps
+-------------------
+
+Each bit b of the ID register's version byte comes from its own strap cell
+in the kept module ``u_regs.u_version_straps``, the tie cell
+``strap[b].tie.u_cell``, whose output drives only that bit's read path. A
+tie cell of the other value, ``strap[b].tie.u_other``, is placed beside it
+with its output open. Release 2.0 reads 0x5854_4303, version byte 0x03, so
+bits 0 and 1 come from tie-high cells and bits 2 to 7 from tie-low cells. A
+metal-only release moves the connection of each bit that changes from one
+tie cell of its pair to the other, so 0x03 to 0x04 moves bits 0, 1 and 2.
+The strap cells and their nets are dont_touch from synthesis on, so no
+repair replaces them.
+
+10.5 Sign-off of a metal-only release
+-------------------------------------
+
+A metal-only release is signed off as an ECO of release 2.0 at the level
+that it changes. Its configuration includes the same locked limits and adds
+a ``[frozen]`` table whose start is release 2.0's final DEF of that level.
+The table keeps ``base_layers`` (the same cells in the same places, fill
+included), ``clock_tree``, ``pins``, ``pin_order`` and ``outline``. A spare
+flip-flop is a sink of the tree already, so a fix that uses it leaves the
+tree as it is. A fix that uses spare
+cells adds, removes and moves no cell, so the frozen check must report zero
+cells added, removed and moved, and ``nets_rerouted`` is bounded as a goal.
+The ID register's new value and the strap check on the final netlist are
+part of its own checks, with the floorplan and scan check, the spare report,
+and the scan shift and capture simulations.
