@@ -251,7 +251,7 @@ The findings are listed in the following table.
        functional constraints, and the capture constraints declare no clock
        groups.
      - capture mode of the sign-off of both levels, flat capture timing
-       (``make flat-timing-eco2``)
+       (``make -C release1 flat-timing-eco2``)
      - run 015: SIGNOFF PASS in capture for ``xtc_lane`` and
        ``xtc_top-eco2`` (setup +2.792 ns, hold +0.105 ns at the top);
        flat capture +2.745 / +0.078 ns (FLAT PASS)
@@ -267,7 +267,7 @@ The findings are listed in the following table.
        outputs are forced to the same values in both runs, or their read data
        registers are left out with that reason. An unknown expected bit fails.
      - capture simulation with a capture of each domain
-       (``make scan-capture-eco2``) and its fault case, one chain's pattern
+       (``make -C release1 scan-capture-eco2``) and its fault case, one chain's pattern
        altered after the expected bits are taken (``make scan-capture-bad``)
      - run 015: CAPTURE PASS on the ECO 2 top's final netlist, 18,770
        flip-flops compared in each capture, none unknown; the altered
