@@ -3,9 +3,7 @@
 # -----------------------------------------------------------------------------
 # Reads the detailed route, extracts it with the kit's rules (the same rules
 # and via resistances as the sign-off extraction), and then
-#  - at the top only: brings the four lane clock pins together again, and
-#    trims the latest top clock leaves down to a ceiling over the top
-#    flip-flops' mean;
+#  - at the top only: brings the four lane clock pins together again;
 #  - at both levels: repairs hold at both corners on the extracted wires;
 # and routes the touched nets again.
 
@@ -29,31 +27,6 @@ set block [ord::get_db_block]
 
 proc arrival {pin} {
   return [get_property [get_pins $pin] arrival_max_rise]
-}
-
-proc mean {values} {
-  set sum 0.0
-  foreach value $values {
-    set sum [expr {$sum + $value}]
-  }
-  return [expr {$sum / [llength $values]}]
-}
-
-proc flop_pins {} {
-  set pins {}
-  foreach pin [all_registers -clock $::clock_port -edge_triggered -clock_pins] {
-    set master [get_property [get_cells -of_objects $pin] ref_name]
-    if {[string match sg13g2_*gcp* $master] || $master eq "xtc_lane" || [lsearch -exact $::sram_cells $master] >= 0} {
-      continue
-    }
-    lappend pins $pin
-  }
-  return $pins
-}
-
-proc latest_flops {pins} {
-  set arrivals [lmap pin $pins {list [get_property $pin arrival_max_rise] $pin}]
-  return [lsort -real -index 0 -decreasing $arrivals]
 }
 
 proc clock_figures {when} {
@@ -163,73 +136,12 @@ if {[llength $lane_pins]} {
 # Latest flip-flops (top)
 # =============================================================================
 
-# The latest top leaves sit behind the alignment rows' clock gates. Each
-# buffer between such a leaf and its gate is upsized, leaf first, while that
-# brings the leaf's own latest flip-flop down and no other one later.
-if {[info exists clock_flop_ceiling]} {
-  set pins [flop_pins]
-  set flop_mean [mean [lmap pin $pins {get_property $pin arrival_max_rise}]]
-  set ceiling [expr {$flop_mean + $clock_flop_ceiling}]
-  puts [format "eco: top flip-flops mean %.3f ns, latest %.3f ns, ceiling %.3f ns" $flop_mean \
-    [lindex [latest_flops $pins] 0 0] $ceiling]
-
-  set resized 0
-  set finished {}
-  for {set round 0} {$round < 120} {incr round} {
-    set candidate ""
-    foreach entry [latest_flops $pins] {
-      lassign $entry late pin
-      if {$late <= $ceiling} {
-        break
-      }
-      set leaf [get_full_name [get_cells -of_objects \
-        [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]]
-      if {[lsearch -exact $finished $leaf] < 0} {
-        set candidate $leaf
-        break
-      }
-    }
-    if {$candidate eq ""} {
-      break
-    }
-
-    # Path from the leaf up to its gate, buffers only
-    set path {}
-    set cell $candidate
-    while {[lsearch -exact $clock_buffers [get_property [get_cells $cell] ref_name]] >= 0} {
-      lappend path $cell
-      set input [get_pins -of_objects [get_cells $cell] -filter "direction == input"]
-      set cell [get_full_name [get_cells -of_objects \
-        [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]]]
-    }
-
-    set improved 0
-    foreach cell $path {
-      set inst [$block findInst $cell]
-      set size [[$inst getMaster] getName]
-      set index [lsearch -exact $clock_buffers $size]
-      if {$index + 1 >= [llength $clock_buffers]} {
-        continue
-      }
-      set before [lindex [latest_flops $pins] 0 0]
-      $inst swapMaster [[ord::get_db] findMaster [lindex $clock_buffers [expr {$index + 1}]]]
-      set after [lindex [latest_flops $pins] 0 0]
-      if {[get_property $pin arrival_max_rise] < $late - 0.002 && $after <= $before} {
-        puts [format "eco: %s %s to %s, %.3f to %.3f ns" $cell $size \
-          [lindex $clock_buffers [expr {$index + 1}]] $late [get_property $pin arrival_max_rise]]
-        incr resized
-        set improved 1
-        break
-      }
-      $inst swapMaster [[ord::get_db] findMaster $size]
-    }
-    if {!$improved} {
-      lappend finished $candidate
-    }
-  }
-  puts [format "eco: %d clock buffers upsized, latest top flip-flop %.3f ns" $resized \
-    [lindex [latest_flops $pins] 0 0]]
-}
+# The latest top leaves are left as routed. Upsizing a leaf buffer here moves
+# its input pin, so the long net of the clock gate above it is routed again
+# after hold repair, and that new route cost more than the sizing gained:
+# the top's latest flip-flop went from 3.749 to 3.861 ns (release 2.0 record
+# run, run 018) and from 3.798 to 3.916 ns (its lane-tree trial), while the
+# same build without the step ends at 3.801 ns.
 
 clock_figures balanced
 
