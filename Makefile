@@ -499,7 +499,7 @@ signoff-top: gds-top $(TOP)/final.v
 # Every view of both levels from the routed databases, and a manifest of
 # their hashes, the commit and the run that the databases come from.
 HANDOFF        := $(BUILD)/handoff
-HANDOFF_RUN    ?= 018
+HANDOFF_RUN    ?= 019
 HANDOFF_LEVELS := xtc_lane xtc_top
 HANDOFF_MODES  := func shift capture
 
