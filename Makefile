@@ -277,7 +277,7 @@ $(BUILD)/%/pin_order.csv: $(BUILD)/%/final.def scripts/pin_order.py
 # Outline, pins and pin order of both levels' hand-off views equal release
 # 1.2's, read from its hand-off set by scripts/compare_pins.py --write.
 PIN_REFERENCE := tests/cases/release_1_2_pins/pins.txt
-PIN_LEVELS    := $(foreach level,$(HANDOFF_LEVELS),--level $(level) $(HANDOFF)/$(level)/$(level).lef $(HANDOFF)/$(level)/$(level)_pin_order.csv)
+PIN_LEVELS     = $(foreach level,$(HANDOFF_LEVELS),--level $(level) $(HANDOFF)/$(level)/$(level).lef $(HANDOFF)/$(level)/$(level)_pin_order.csv)
 
 pin-compare: handoff
 	$(PYTHON) scripts/compare_pins.py $(PIN_LEVELS) --reference $(PIN_REFERENCE)
