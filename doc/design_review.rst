@@ -367,8 +367,8 @@ table gives.
        (``make strap-check-bad``); ``make strap-trial``, the straps moved to
        0x04 in a copy of the final netlist and proven equal to the RTL at
        0x04
-     - run 018: 8 bits read from their straps; the fault case fails; the
-       0x04 copy is equivalent to the RTL at 0x04
+     - run 019: 8 bits read from their straps; the fault case fails on
+       its final netlist; the 0x04 copy is equivalent to the RTL at 0x04
    * - R3
      - A spare flip-flop fails the scan checks whatever its clock: with its
        clock tied it is never stitched and the floorplan and scan check
@@ -382,9 +382,9 @@ table gives.
      - floorplan and scan check (every stitched flip-flop's enable traced
        to ``scan_en``, every spare flip-flop stitched), scan shift and
        capture simulations with the longer chains
-     - run 018: 28 of 28 (lane) and 53 of 53 (top) spare flip-flops
+     - run 019: 28 of 28 (lane) and 52 of 52 (top) spare flip-flops
        stitched, every enable on ``scan_en``; shift through 13 chains and
-       CAPTURE PASS over 18,935 flip-flops
+       CAPTURE PASS over 18,934 flip-flops
    * - R4
      - Hold is the design's main risk, and a metal-only fix can add neither
        a delay cell nor an antenna diode, so clusters of logic gates alone
@@ -396,5 +396,5 @@ table gives.
        counted in the 1.5% to 3% share.
      - ``make spare-report`` on both final DEFs, by type, and its fault case
        (``make spare-report-bad``)
-     - run 018: lane 56 delay cells and 28 diodes in 28 clusters, top 52
-       and 52 in 52; the fault case fails
+     - run 019: lane 56 delay cells and 28 diodes in 28 clusters, top 51
+       and 51 in 51; the fault case fails on its final DEF

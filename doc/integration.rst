@@ -16,10 +16,9 @@ partition ``xtc_lane`` and 11 SRAM macros. The chip places and wires
 layout and timing are built on them and a chip-level flat timing run reads
 them.
 
-These notes describe release 2.0 (run 018), the second base-layer revision
-of the block. Its sign-offs pass at both levels, but two of the project's
-own checks miss (section 9.2), so it is not yet released, and release 1.2 is
-the block to hand off until it is.
+These notes describe release 2.0 (run 019), the second base-layer revision
+of the block and the block to hand off. Its sign-offs pass at both levels,
+and so does every own check of the project (section 9.2).
 It has release 1.2's function, outline, pins, pin order, clocks and modes,
 and both levels are laid out again from the RTL with spare cells and version
 straps, so that a later fix can be made in the metal layers alone (section
@@ -61,7 +60,7 @@ lane views                 release 1.0's               new, ``build/handoff/``
 =========================  ==========================  ==========================
 
 A chip that takes release 2.0 replaces every view of both levels. The LEF
-pins, the pin order and the outline equal release 1.2's (run 018 compares
+pins, the pin order and the outline equal release 1.2's (run 019 compares
 them), so the chip floorplan and its wiring to the block stay as they are.
 Firmware tells the revisions apart by the ID register.
 
@@ -502,7 +501,7 @@ spare flip-flops included (release 1.2's in parentheses).
 =========  =============  ==========  ==========  =====================
 bits       level          clock       chains      flip-flops a chain
 =========  =============  ==========  ==========  =====================
-[3:0]      top            core_clk    4           1,710 (1,697)
+[3:0]      top            core_clk    4           1,709 to 1,710 (1,697)
 [4]        top            ring_clk    1           159 (158)
 [6:5]      u_lane0        core_clk    2           1,492 (1,478)
 [8:7]      u_lane1        core_clk    2           1,492 (1,478)
@@ -510,7 +509,7 @@ bits       level          clock       chains      flip-flops a chain
 [12:11]    u_lane3        core_clk    2           1,492 (1,478)
 =========  =============  ==========  ==========  =====================
 
-The chains hold 18,935 flip-flops, 165 of them spares. A load of the longest
+The chains hold 18,934 flip-flops, 164 of them spares. A load of the longest
 chain takes 1,710 x 40 ns = 68.4 us.
 
 The block has three modes, set by ``test_mode`` and ``scan_en`` as given in
@@ -687,7 +686,7 @@ protocol of section 7.2 with the constraints above and the capture
 constraints of both levels, and a black-box model of each SRAM macro.
 
 The project checks the protocol on the top's final netlist with its own
-capture simulation instead (``make scan-capture``, run 018), with one
+capture simulation instead (``make scan-capture``, run 019), with one
 capture of each domain.
 
 7.5 Transition patterns
@@ -865,25 +864,26 @@ sign-off ran under the release bars on the record build (30 checks, record
 of releases 1.0 to 1.2 from ``release1/`` with final DEFs byte-identical to
 run 015's, and both ECOs' frozen checks passed on them.
 
-Release 2.0 is run 018, from a clean checkout of commit 74c3ac9 with an
-empty build folder. ``make -k signoff SIGNOFF_FLAGS=--record`` (117
+Release 2.0 is run 019, from a clean checkout of commit 02adf26 with an
+empty build folder. ``make -k signoff SIGNOFF_FLAGS=--record`` (102
 minutes) gave SIGNOFF PASS for ``xtc_lane-r2`` (29 checks) and
 ``xtc_top-r2`` (31 checks, ECO 1's counter mutants caught as faults 24 of
-24), both in the three modes, and wrote the hand-off set. Every own check
-passed but two: the flat clock skew at the slow corner (0.706 ns against
-0.7 ns) and seven of the lane clock budgets (lane pins 2.136 to 2.171 ns
-against 2.15 ns, and the lanes' own tree latency 1.307 to 1.340 ns against
-1.35 ns). Release 2.0 is therefore not released, and its hand-off set is
-not for chip use. The sign-offs under the release bars and the comparison
-with release 1.2 are in ``runs/018_release_2_0.rst``.
+24), both in the three modes, and wrote the hand-off set. Under the release bars, on the
+same build, both passed again (30 and 32 checks, records 18 of 18 and 19
+of 19).
+Every own check passed on the record build: flat timing (func +0.161 /
++0.098 ns), skew 0.616 ns against 0.7 ns, every lane budget (lane pins
+2.024 to 2.074 ns, lane tree latency 1.417 to 1.434 ns), spares, straps,
+scan and the rest. The pin comparison ran on the same hand-off set after
+its make recipe was fixed (commit d256c0a), since the record run had
+called it without its levels. The comparison with release 1.2 is in
+``runs/019_release_2_0.rst``.
 
-After the run, the lane's tree target was raised from 1.50 to 1.60 ns
-(``flow/xtc_lane.tcl``), which adds one trunk buffer. On a trial build with
-sign-off's extraction every lane budget passed (pins 2.024 to 2.074 ns,
-latency 1.417 to 1.434 ns, pin spread 0.050 ns), and the skew still missed
-(0.731 ns), because the top's tree branches over the alignment rows arrive
-late after detailed routing. That fix of the top and a new record run are
-open.
+Run 018 (commit 74c3ac9) had missed the flat skew (0.706 ns) and seven lane
+clock budgets. Two fixes followed. The lane's tree target went from 1.50 to
+1.60 ns, which adds one trunk buffer. The top's routed ECO no longer upsizes
+its latest clock leaves: each upsized buffer had its clock gate's long net
+routed again after hold repair, and that made the net slower.
 
 The items that stay open for the hand-off are listed below.
 
@@ -928,14 +928,16 @@ The items that stay open for the hand-off are listed below.
 - The lane's worst capture hold at its own sign-off is ``scan_en`` to a scan
   enable, +0.056 ns against a zero outside delay at the lane pin. The top's
   wire adds to it in the chip, and the flat check gives the path +0.600 ns.
-- Release 2.0 misses two own checks in run 018 (flat skew and lane clock
-  budgets), so it is not released. The lane's budgets pass on a trial with
-  the raised tree target; the top's late alignment-row branches, which also
-  give release 2.0's thinnest hold (+0.040 ns at sign-off, +0.007 ns
-  flat), are not mended.
+- Release 2.0's top has a thinner func setup margin than release 1.2's:
+  +0.336 ns at sign-off and +0.161 ns flat (run 019). The path runs from
+  ``u_pass_pipe.stage_tone[11][7]`` to ``u_error_store.flag_q``. On it, two
+  size-1 cells drive long nets with slews of 1.0 to 1.8 ns, and the flow's
+  own extraction reads the path 0.3 ns better than sign-off does.
+- The four lane clock pins of release 2.0 are 0.050 ns apart at sign-off,
+  at the limit of their spread.
 - Release 2.0's flow checks that every non-clock input drives one buffer in
   its repair stage only; a diode added later on a port net is not judged
-  there (sign-off's port buffer rule passed in run 018).
+  there (sign-off's port buffer rule passed in run 019).
 - The version strap pairs stand at a fixed offset from the top core's
   corner, clear of the spare grid by its present pitch only.
 
@@ -1059,14 +1061,14 @@ because a metal-only fix can add neither.
 
 Each cell is named ``spare_<region>_<column>_<row>_<function>_<n>``. The
 gates, diodes and tie cells are dont_touch. The spare count of each level on
-the final layout of run 018 is given in the following table (fill and decap cells are
+the final layout of run 019 is given in the following table (fill and decap cells are
 not counted).
 
 =======  ========  ===========  ========================  ======  ===========================
 level    clusters  spare cells  placed standard cells     share   farthest logic cell
 =======  ========  ===========  ========================  ======  ===========================
-lane     28        504          26,245                    1.92%   216.5 um from its cluster
-top      52        729          38,332                    1.90%   219.9 um from its cluster
+lane     28        504          26,240                    1.92%   216.5 um from its cluster
+top      51        715          38,829                    1.84%   221.1 um from its cluster
 =======  ========  ===========  ========================  ======  ===========================
 
 Every gate input and diode pin is tied to a tie cell of its own cluster,
@@ -1122,9 +1124,9 @@ RESET_B  tie high of its cluster             moved to the domain's reset net
 
 A fix must keep the Q to SCD link and the SCE connection, so the chains
 keep their lengths and order. Chain lengths in release 2.0 include the
-spares. The top's core chains hold 1,710 flip-flops each, its ring chain
-159, and each lane chain 1,492, so the chains hold 18,935 flip-flops in
-all, of which 165 are spares. A pattern set for the fixed release is
+spares. The top's core chains hold 1,709 or 1,710 flip-flops each, its ring
+chain 159, and each lane chain 1,492, so the chains hold 18,934 flip-flops
+in all, of which 164 are spares (run 019). A pattern set for the fixed release is
 generated again from its netlist, with the changed flip-flop in the same
 chain position. The reset net of a domain is taken from a neighbouring
 flip-flop of the same domain, so that the reset synchroniser and its

@@ -528,9 +528,12 @@ technology LEF's cut resistances back first, as the sign-off extraction does
 (run 009). A stage on the routed database then reads the
 extracted wires with the kit's extraction rules (those of sign-off) and, at
 the top, sizes each lane's buffer (and pads it where sizing is not enough) to
-bring every lane clock pin within 0.02 ns of the latest, and upsizes the
-buffers between the latest top leaves and their clock gate while that brings
-a leaf under the top flip-flops' mean plus 0.13 ns. At both levels it then
+bring every lane clock pin within 0.02 ns of the latest. Releases 1.0 to
+1.2 also upsized the buffers between the latest top leaves and their clock
+gate. Release 2.0 leaves those leaves as routed, because the upsized
+buffers' parent nets, routed again after hold repair, came out slower than
+before (run 018: latest top flip-flop 3.749 to 3.861 ns; run 019, without
+the step: 3.714 ns at sign-off). At both levels it then
 repairs slew and load with 20% in hand and hold at both corners, and routes
 the touched nets again.
 

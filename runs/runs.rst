@@ -54,4 +54,7 @@ run  level     stage reached     WNS     TNS    hold    overflow  DRC  area (um2
 018  xtc_lane  2.0, record       +0.682  0.00   +0.121  none      0    408,173     018_release_2_0.rst
 018  xtc_top   2.0, record       +0.967  0.00   +0.040  none      0    753,876     018_release_2_0.rst
 018  both      flat (skew fail)  +0.698  0.00   +0.007  none      0    -           018_release_2_0.rst
+019  xtc_lane  2.0, record       +0.663  0.00   +0.121  none      0    408,093     019_release_2_0.rst
+019  xtc_top   2.0, record       +0.336  0.00   +0.099  none      0    753,910     019_release_2_0.rst
+019  both      flat, own checks  +0.161  0.00   +0.098  none      0    -           019_release_2_0.rst
 ===  ========  ================  ======  =====  ======  ========  ===  ==========  =========================

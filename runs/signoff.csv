@@ -18,19 +18,19 @@ xtc_lane,wire_length_um,1.32615e+06
 xtc_lane-r2,bench_lane_multipliers,2
 xtc_lane-r2,bench_latency_cycles,11
 xtc_lane-r2,bench_symbol_cycles,4105
-xtc_lane-r2,cell_area_um2,408173
+xtc_lane-r2,cell_area_um2,408093
 xtc_lane-r2,core_area_um2,2.47635e+06
 xtc_lane-r2,die_area_um2,2.5447e+06
 xtc_lane-r2,excepted_endpoints,266
 xtc_lane-r2,exceptions,7
-xtc_lane-r2,hold_slack_ns,0.121224
+xtc_lane-r2,hold_slack_ns,0.120484
 xtc_lane-r2,max_delays_ns,6
 xtc_lane-r2,period_ns,11.428
-xtc_lane-r2,power_mw,21.0526
-xtc_lane-r2,setup_slack_ns,0.682448
+xtc_lane-r2,power_mw,21.0559
+xtc_lane-r2,setup_slack_ns,0.662607
 xtc_lane-r2,synth_cells,19578
 xtc_lane-r2,timed_endpoints,22032
-xtc_lane-r2,wire_length_um,1.34157e+06
+xtc_lane-r2,wire_length_um,1.34273e+06
 xtc_top,bench_lane_multipliers,2
 xtc_top,bench_latency_cycles,11
 xtc_top,bench_symbol_cycles,4105
@@ -85,17 +85,17 @@ xtc_top-eco2,wire_length_um,4.48188e+06
 xtc_top-r2,bench_lane_multipliers,2
 xtc_top-r2,bench_latency_cycles,11
 xtc_top-r2,bench_symbol_cycles,4105
-xtc_top-r2,cell_area_um2,753876
+xtc_top-r2,cell_area_um2,753910
 xtc_top-r2,core_area_um2,3.89681e+06
 xtc_top-r2,die_area_um2,1.458e+07
-xtc_top-r2,excepted_endpoints,31819
+xtc_top-r2,excepted_endpoints,31815
 xtc_top-r2,exceptions,12
-xtc_top-r2,hold_slack_ns,0.039815
+xtc_top-r2,hold_slack_ns,0.099103
 xtc_top-r2,max_delays_ns,61.088
 xtc_top-r2,period_ns,11.428
-xtc_top-r2,power_mw,115.643
-xtc_top-r2,setup_slack_ns,0.966754
+xtc_top-r2,power_mw,115.489
+xtc_top-r2,setup_slack_ns,0.336044
 xtc_top-r2,symbol_cycles_times_multipliers,8210
-xtc_top-r2,synth_cells,18636
-xtc_top-r2,timed_endpoints,61869
-xtc_top-r2,wire_length_um,4.61045e+06
+xtc_top-r2,synth_cells,18652
+xtc_top-r2,timed_endpoints,61864
+xtc_top-r2,wire_length_um,4.76067e+06

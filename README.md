@@ -9,16 +9,48 @@ hardened lane partition `xtc_lane`, with 11 SRAM macros in all.
 
 ![top layout of release 2.0: four lanes along the north, the strip with the history SRAMs along the south](runs/xtc_top_r2.png)
 
-**Release 2.0, not yet released: run 018 at commit 74c3ac9. Release 1.2's function, outline, pins and pin order, laid out again from the RTL at both levels with spare cells and version straps for metal-only fixes: SIGNOFF PASS for `xtc_lane-r2` (29 checks) and `xtc_top-r2` (31 checks) in the three modes on the record run, and again under the release bars (30 and 32 checks, records 18 of 18 and 19 of 19), but two own checks miss (flat clock skew 0.706 ns against 0.7 ns, and seven lane clock budgets), so release 1.2 stays the block to hand off.**
-The writable event counters of ECO 1 are in the RTL, and the ID register
-reads 0x5854_4303 with its version byte from one strap cell a bit, each with
-a tie cell of the other value beside it. Spare clusters (inverters, buffers,
-NAND2, NOR2, AOI21, OAI21, MUX2, XOR2, a hold delay cell, an antenna diode
-and a scan flip-flop) stand on a grid at both levels: 28 clusters and 504 cells in the lane (1.92% of its placed cells, every logic cell within 216.5 um of a full cluster) and 52 clusters and 729 cells in the top (1.90%, 219.9 um). The flow now
-buffers every non-clock input at the port, `scan_en` and `test_mode`
-included, so release 2.0 needs no ECO 2. Run 018 ran `make -k signoff SIGNOFF_FLAGS=--record` from a clean checkout with an empty build folder (117 minutes); every other own check passed, the outline, pins and pin order equal release 1.2's, and the strap trial at 0x04 is proven equivalent. Since then the lane's tree target is raised, which passed every lane budget on a trial build; the top's late clock branches over its alignment rows still set the skew (0.731 ns on the trial), and a new record run is open. The record is
-`runs/018_release_2_0.rst`, the metal-only fix procedure is in the
-integration notes, section 10, and what is open is in section 9.2.
+**Release 2.0: run 019, made at commit 02adf26, is the block to hand off.**
+Release 2.0 keeps release 1.2's function, outline, pins and pin order. Both
+levels are laid out again from the RTL, with spare cells and version straps
+for metal-only fixes. Sign-off results:
+
+- On the record run: SIGNOFF PASS for `xtc_lane-r2` (29 checks) and
+  `xtc_top-r2` (31 checks), in the three modes.
+- Under the release bars: SIGNOFF PASS again (30 and 32 checks, records 18 of 18 and 19 of 19).
+- Every own check passes on the record build.
+
+What release 2.0 contains:
+
+- **ECO 1 in the RTL.** The writable event counters are in the RTL.
+- **Version straps.** The ID register reads 0x5854_4303. Each bit of its
+  version byte comes from its own strap cell, with a tie cell of the other
+  value beside it.
+- **Spare clusters.** They stand on a grid at both levels. Each holds
+  inverters, buffers, NAND2, NOR2, AOI21, OAI21, MUX2, XOR2, a hold delay
+  cell, an antenna diode and a scan flip-flop.
+  - Lane: 28 clusters and 504 cells, 1.92% of its placed cells. Every logic
+    cell is within 216.5 um of a full cluster.
+  - Top: 51 clusters and 715 cells, 1.84%, 221.1 um.
+- **Port buffering.** The flow now buffers every non-clock input at the
+  port, `scan_en` and `test_mode` included, so release 2.0 needs no ECO 2.
+
+Run 019 ran `make -k signoff SIGNOFF_FLAGS=--record` from a clean checkout
+with an empty build folder (102 minutes).
+
+- The outline, pins and pin order equal release 1.2's. This comparison ran
+  after the run, once its make recipe had been fixed (commit d256c0a).
+- The strap trial at 0x04 is proven equivalent.
+
+Run 018 (commit 74c3ac9) had missed two own checks: the flat skew and seven
+lane clock budgets. A longer lane tree fixed the budgets. Leaving the top's
+latest clock leaves as routed fixed the skew (0.616 ns in run 019).
+
+The top's func setup margin is thinner than release 1.2's: +0.336 ns at
+sign-off and +0.161 ns flat. The cause is in the record.
+
+- Record: `runs/019_release_2_0.rst`.
+- Metal-only fix procedure: the integration notes, section 10.
+- Open items: the integration notes, section 9.2.
 
 ![spare clusters of the 2.0 lane (left) and of the top's strip (right)](runs/xtc_lane_r2_spares.png)
 ![](runs/xtc_top_r2_spares.png)
@@ -67,21 +99,21 @@ Each figure names the run that produced it; the records are in `runs/`, with
 the run table in `runs/runs.rst`. The figures of releases 1.0 to 1.2 are
 in their records and in the integration notes, section 9.2.
 
-| target | specification | release 2.0 (run 018) |
+| target | specification | release 2.0 (run 019) |
 |---|---|---|
-| sign-off, lane | SIGNOFF PASS in func, shift and capture | PASS, 29 checks; setup +0.682 ns, hold +0.121 ns |
-| sign-off, top | SIGNOFF PASS in func, shift and capture, lanes by their views | PASS, 31 checks; setup +0.967 ns, hold +0.040 ns; counter faults 24 of 24 |
-| flat timing, three modes | met at both corners | func +0.698 / +0.007 ns, shift and capture +2.050 / +0.007 ns |
-| flat core-clock insertion | at most 5.1 ns | 3.789 ns slow, 1.768 ns fast |
-| skew over flops and SRAM clock pins | at most 0.7 ns | **0.706 ns slow (missed)**, 0.473 ns fast |
-| lane clock budgets, each instance | pins 1.85 to 2.15 ns, lane latency 1.35 to 1.65 ns | **7 misses**: pins 2.136 to 2.171 ns, latency 1.307 to 1.340 ns |
-| lane port budgets | inputs at most 6.0 ns, returns within 6.0 ns | inputs at most 4.989 ns, returns at most 3.206 ns |
-| hold buffers | at most 10% of cell area | 4.65% |
-| spare cells | 1.5% to 3% of placed cells, every logic cell within 250 um of a full cluster | lane 1.92%, 216.5 um; top 1.90%, 219.9 um |
+| sign-off, lane | SIGNOFF PASS in func, shift and capture | PASS, 29 checks; setup +0.663 ns, hold +0.121 ns |
+| sign-off, top | SIGNOFF PASS in func, shift and capture, lanes by their views | PASS, 31 checks; setup +0.336 ns, hold +0.099 ns; counter faults 24 of 24 |
+| flat timing, three modes | met at both corners | func +0.161 / +0.098 ns, shift and capture +2.114 / +0.098 ns |
+| flat core-clock insertion | at most 5.1 ns | 3.714 ns slow, 1.630 ns fast |
+| skew over flops and SRAM clock pins | at most 0.7 ns | 0.616 ns slow, 0.340 ns fast |
+| lane clock budgets, each instance | pins 1.85 to 2.15 ns, lane latency 1.35 to 1.65 ns | pins 2.024 to 2.074 ns, latency 1.417 to 1.434 ns, pin spread 0.050 ns (limit 0.05) |
+| lane port budgets | inputs at most 6.0 ns, returns within 6.0 ns | inputs at most 5.239 ns, returns at most 3.117 ns |
+| hold buffers | at most 10% of cell area | 4.48% |
+| spare cells | 1.5% to 3% of placed cells, every logic cell within 250 um of a full cluster | lane 1.92%, 216.5 um; top 1.84%, 221.1 um |
 | version straps | each bit read from its own strap; 0x04 by moving connections | 8 of 8; the 0x04 copy is equivalent to the RTL at 0x04 |
 | pins | outline, pins and pin order as release 1.2 | equal (1,470 lines) |
-| scan | chains with the spares, shift and capture | 13 chains, 18,935 flip-flops; SCAN PASS, CAPTURE PASS |
-| power | - | lane 21.05 mW, top 115.64 mW (release 1.2: 20.95 and 114.02) |
+| scan | chains with the spares, shift and capture | 13 chains, 18,934 flip-flops; SCAN PASS, CAPTURE PASS |
+| power | - | lane 21.06 mW, top 115.49 mW (release 1.2: 20.95 and 114.02) |
 | latency, symbol_cycles x M | at most 14 cycles, at most 8,220 | 11 cycles, 4,105 x 2 = 8,210 |
 
 The top's DRC runs the kit's main rules only (`[decks] extra_rules = false`
