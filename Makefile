@@ -241,7 +241,7 @@ TIMER ?= sta
 signoff: signoff-lane signoff-top own-checks
 
 own-checks: flat-timing clock-report budgets views-check hold-area floorplan-checks xsim scan-sim scan-capture \
-  counter-saturation strap-check strap-trial spare-report pin-compare exceptions-report
+  counter-saturation strap-check strap-trial spare-report pin-compare exceptions-report release2-compare
 
 release-check:
 	$(MAKE) signoff-lane signoff-top SIGNOFF_FLAGS=--release
@@ -295,7 +295,7 @@ exceptions-report: signoff-top
 	$(PYTHON) scripts/excepted_endpoints.py $(BUILD)/signoff/xtc_top
 
 # Each own check must refuse a bad input.
-own-check-faults: xsim-bad scan-sim-cut scan-capture-bad strap-check-bad spare-report-bad pin-compare-bad
+own-check-faults: xsim-bad scan-sim-cut scan-capture-bad strap-check-bad spare-report-bad pin-compare-bad release2-compare-bad
 	$(MAKE) -C tests/cases/bad_timing_inputs TIMER=$(TIMER)
 	$(MAKE) -C tests/cases/bad_floorplan
 	$(MAKE) -C tests/cases/bad_budgets TIMER=$(TIMER)
@@ -599,6 +599,31 @@ scan-capture-bad: $(SCAN_CAPTURE_INPUTS)
 	! $(SCAN_CAPTURE) --alter-chain 9 --out $(BUILD)/scan_capture/xtc_top_bad > $(BUILD)/scan_capture/xtc_top_bad.txt
 	cat $(BUILD)/scan_capture/xtc_top_bad.txt
 	grep -q "mismatch: chain 9 " $(BUILD)/scan_capture/xtc_top_bad.txt
+
+# =============================================================================
+# Release 2.0 as released
+# =============================================================================
+
+.PHONY: release2-compare release2-compare-bad
+
+# Both levels' final DEFs must equal run 019's byte for byte, and their GDS
+# files its layouts. The GDS writer stamps the time, so the GDS sums are
+# taken with the time stamps cleared. A missing file fails.
+RELEASE2_DEF_SUMS := eco/run019_final_def.sha256
+RELEASE2_GDS_SUMS := eco/run019_final_gds.sha256
+RELEASE2_LAYOUTS  := $(LANE)/final.def $(TOP)/final.def $(LANE)/final.gds $(TOP)/final.gds
+
+release2-compare: $(RELEASE2_LAYOUTS)
+	grep -v '^#' $(RELEASE2_DEF_SUMS) | sha256sum --check --strict -
+	$(PYTHON) scripts/gds_sum.py --check $(RELEASE2_GDS_SUMS)
+
+# The comparison must refuse a top GDS whose sum differs in one digit.
+release2-compare-bad: $(RELEASE2_LAYOUTS)
+	mkdir -p $(BUILD)/release2_compare_bad
+	awk '/xtc_top\/final.gds/ { $$0 = (substr($$0, 1, 1) == "0" ? "1" : "0") substr($$0, 2) } { print }' \
+	  $(RELEASE2_GDS_SUMS) > $(BUILD)/release2_compare_bad/gds.sha256
+	! cmp -s $(RELEASE2_GDS_SUMS) $(BUILD)/release2_compare_bad/gds.sha256
+	! $(PYTHON) scripts/gds_sum.py --check $(BUILD)/release2_compare_bad/gds.sha256
 
 clean-lane:
 	rm -rf $(BUILD)/xtc_lane
