@@ -632,4 +632,5 @@ clean-top:
 
 FORCE:
 
+include eco/eco3.mk
 include release1/release1.mk
