@@ -13,6 +13,7 @@ export PDK_ROOT
 
 include tools/tools.mk
 include tools/unit.mk
+include tools/eco.mk
 
 # =============================================================================
 # Sources and constraints
