@@ -212,3 +212,73 @@ sources.VSS = [
   ["TopMetal2", 5.0, 2640.12], ["TopMetal2", 5395.0, 2640.12],
 ]
 
+# =============================================================================
+# Faults of the drop flag
+# =============================================================================
+# Each makes the patched copy, then plants its mutant of the drop flag there.
+[[fault]]
+name  = "drop_seen_set_stuck_0"
+build = "make eco3-src && patch -s -p1 -d build/eco3/src < tests/faults/eco3/drop_seen_set_stuck_0.patch"
+fails = "bench:run/test=ring_traffic,counters,cases="
+
+[[fault]]
+name  = "drop_seen_clear_stuck_0"
+build = "make eco3-src && patch -s -p1 -d build/eco3/src < tests/faults/eco3/drop_seen_clear_stuck_0.patch"
+fails = "bench:run/test=ring_traffic,counters,cases="
+
+[[fault]]
+name  = "drop_seen_clear_ignores_bit_31"
+build = "make eco3-src && patch -s -p1 -d build/eco3/src < tests/faults/eco3/drop_seen_clear_ignores_bit_31.patch"
+fails = "bench:run/test=ring_traffic,counters,cases="
+
+[[fault]]
+name  = "drop_seen_clear_bit_30"
+build = "make eco3-src && patch -s -p1 -d build/eco3/src < tests/faults/eco3/drop_seen_clear_bit_30.patch"
+fails = "bench:run/test=ring_traffic,counters,cases="
+
+[[fault]]
+name  = "drop_seen_clear_on_any_write"
+build = "make eco3-src && patch -s -p1 -d build/eco3/src < tests/faults/eco3/drop_seen_clear_on_any_write.patch"
+fails = "bench:run/test=ring_traffic,counters,cases="
+
+[[fault]]
+name  = "drop_seen_cleared_by_control_clear"
+build = "make eco3-src && patch -s -p1 -d build/eco3/src < tests/faults/eco3/drop_seen_cleared_by_control_clear.patch"
+fails = "bench:run/test=ring_traffic,counters,cases="
+
+[[fault]]
+name  = "drop_seen_clear_wins"
+build = "make eco3-src && patch -s -p1 -d build/eco3/src < tests/faults/eco3/drop_seen_clear_wins.patch"
+fails = "bench:run/test=ring_traffic,counters,cases="
+
+[[fault]]
+name  = "drop_seen_loaded_by_status_write"
+build = "make eco3-src && patch -s -p1 -d build/eco3/src < tests/faults/eco3/drop_seen_loaded_by_status_write.patch"
+fails = "bench:run/test=ring_traffic,counters,cases="
+
+[[fault]]
+name  = "drop_seen_not_reset"
+build = "make eco3-src && patch -s -p1 -d build/eco3/src < tests/faults/eco3/drop_seen_not_reset.patch"
+fails = "bench:run/test=ring_traffic,counters,cases="
+
+[[fault]]
+name  = "drop_seen_read_stuck_0"
+build = "make eco3-src && patch -s -p1 -d build/eco3/src < tests/faults/eco3/drop_seen_read_stuck_0.patch"
+fails = "bench:run/test=ring_traffic,counters,cases="
+
+[[fault]]
+name  = "drop_seen_read_into_skew_pending"
+build = "make eco3-src && patch -s -p1 -d build/eco3/src < tests/faults/eco3/drop_seen_read_into_skew_pending.patch"
+fails = "bench:run/test=ring_traffic,counters,cases="
+
+[[fault]]
+name  = "dropped_clearing_write_not_subtracted"
+build = "make eco3-src && patch -s -p1 -d build/eco3/src < tests/faults/eco3/dropped_clearing_write_not_subtracted.patch"
+fails = "bench:run/test=ring_traffic,counters,cases="
+
+# A write's poll carries no data, so only the register file's own bench sees this one.
+[[fault]]
+name    = "drop_seen_in_status_write_data"
+build   = "make eco3-src && patch -s -p1 -d build/eco3/src < tests/faults/eco3/drop_seen_in_status_write_data.patch"
+command = "make counter-saturation-eco3"
+says    = "STATUS write of 00000000"
