@@ -185,8 +185,8 @@ signoff_run = signoff run $(1) $(2) -j $(SIGNOFF_CORES) --out $(3)
 CI_TOP_CHECKS  := --only lock,design,bench,coverage,mutants
 CI_LANE_CHECKS := --only lock,design
 
-ci: ci-function ci-flow ci-early ci-release1
-	@echo "ci: 4 passed, 0 failed"
+ci: ci-function ci-flow ci-early ci-release1 ci-eco3
+	@echo "ci: 5 passed, 0 failed"
 
 ci-function:
 	$(call signoff_run,signoff/xtc_top_r2.toml,$(CI_TOP_CHECKS),$(CI_SIGNOFF)/ci_top)
@@ -234,18 +234,19 @@ counter-saturation:
 # =============================================================================
 
 # Release 2.0: every level from its sources to GDS and its sign-off, then the
-# project's own checks across both levels. Releases 1.0 to 1.2 have targets of
+# project's own checks across both levels; then release 2.1, ECO 3 on that
+# top (eco/eco3.mk), with its own checks. Releases 1.0 to 1.2 have targets of
 # their own (release1/release1.mk). Run it as 'make -k signoff' so that every
 # check reports even when an earlier one fails.
 TIMER ?= sta
 
-signoff: signoff-lane signoff-top own-checks
+signoff: signoff-lane signoff-top own-checks signoff-eco3 own-checks-eco3
 
 own-checks: flat-timing clock-report budgets views-check hold-area floorplan-checks xsim scan-sim scan-capture \
   counter-saturation strap-check strap-trial spare-report pin-compare exceptions-report release2-compare
 
 release-check:
-	$(MAKE) signoff-lane signoff-top SIGNOFF_FLAGS=--release
+	$(MAKE) signoff-lane signoff-top signoff-eco3 SIGNOFF_FLAGS=--release
 
 # The flat checks time the hand-off set: both routed netlists, sign-off's
 # parasitics and the top's stand-alone constraints (scripts/flat_inputs.tcl).
@@ -296,7 +297,8 @@ exceptions-report: signoff-top
 	$(PYTHON) scripts/excepted_endpoints.py $(BUILD)/signoff/xtc_top
 
 # Each own check must refuse a bad input.
-own-check-faults: xsim-bad scan-sim-cut scan-capture-bad strap-check-bad spare-report-bad pin-compare-bad release2-compare-bad
+own-check-faults: xsim-bad scan-sim-cut scan-capture-bad strap-check-bad spare-report-bad pin-compare-bad release2-compare-bad \
+  eco3-check-faults
 	$(MAKE) -C tests/cases/bad_timing_inputs TIMER=$(TIMER)
 	$(MAKE) -C tests/cases/bad_floorplan
 	$(MAKE) -C tests/cases/bad_budgets TIMER=$(TIMER)

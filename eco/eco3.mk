@@ -76,13 +76,16 @@ $(ECO3_TOP)/6_1_netlist.odb: $(ECO3_TOP)/keys/6_1_netlist.key
 
 $(ECO3_TOP)/6_1_netlist.def $(ECO3_TOP)/6_1_netlist.v $(ECO3_TOP)/changed_nets.txt: $(ECO3_TOP)/6_1_netlist.odb
 
-# The changed netlist is proven equal to the patched RTL before routing.
-$(ECO3_TOP)/equiv.ok: $(ECO3_TOP)/6_1_netlist.v $(ECO3_TOP)/synth.v
-	tools/equivalence_top.sh $< $(ECO3_TOP)/rtl.f $(ECO3_TOP)/equiv
+# The changed netlist is proven equal to the patched RTL's synthesis before
+# routing, register by register, so that the next state of the read data
+# register is compared too.
+$(ECO3_TOP)/equiv.ok: $(ECO3_TOP)/6_1_netlist.v $(ECO3_TOP)/synth.v $(LANE)/final.v
+	tools/equivalence_eco.sh $< $(ECO3_TOP)/synth.v $(ECO3_TOP)/register_map.txt $(LANE)/final.v $(ECO3_TOP)/equiv
 	touch $@
 
-# The same proof must refuse the flag ORed in after the read qualifier,
-# which loads it on a STATUS write.
+# The same proof must find a difference, not merely fail to answer, in the
+# netlist with the flag ORed in after the read qualifier, which loads it on
+# a STATUS write.
 ECO3_TRIAL := $(ECO3)/unqualified
 
 $(ECO3_TRIAL)/6_1_unqualified.v: export ECO_DIR := $(ECO3_TRIAL)
@@ -90,8 +93,10 @@ $(ECO3_TRIAL)/6_1_unqualified.v: export ECO3_READ_TERM := unqualified
 $(ECO3_TRIAL)/6_1_unqualified.v: $(ECO3_TOP)/keys/6_1_netlist.key
 	$(call layout_at,xtc_top,$(ECO3_TRIAL),flow/eco3.tcl,$(TOP)/5_final.odb,$(ECO3_TRIAL)/unused.odb)
 
-$(ECO3_TRIAL)/refused.ok: $(ECO3_TRIAL)/6_1_unqualified.v $(ECO3_TOP)/synth.v
-	! tools/equivalence_top.sh $< $(ECO3_TOP)/rtl.f $(ECO3_TRIAL)/equiv
+$(ECO3_TRIAL)/refused.ok: $(ECO3_TRIAL)/6_1_unqualified.v $(ECO3_TOP)/synth.v $(LANE)/final.v
+	status=0; tools/equivalence_eco.sh $< $(ECO3_TOP)/synth.v $(ECO3_TRIAL)/register_map.txt $(LANE)/final.v \
+	  $(ECO3_TRIAL)/equiv || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "eco3: the unqualified read term was not refused (exit $$status)" >&2; exit 1; fi
 	touch $@
 
 .PHONY: eco3-netlist eco3-equivalence
@@ -145,3 +150,147 @@ eco3: $(ECO3)/design.json $(ECO3_TOP)/synth.v $(ECO3_TOP)/final.gds $(ECO3_TOP)/
 # The ECO's levels check reads the lane's own sign-off report of this build.
 signoff-eco3: eco3
 	$(call signoff_run,signoff/xtc_top_eco3.toml,$(SIGNOFF_FLAGS),$(BUILD)/signoff/xtc_top_eco3)
+
+# =============================================================================
+# Hand-off
+# =============================================================================
+
+# The release's views of the top, written from the ECO's final database and
+# its own sign-off parasitics. Release 2.0's lane views are copied beside
+# them, so that the flat checks read one set.
+HANDOFF_ECO3     := $(BUILD)/handoff_eco3
+HANDOFF_ECO3_RUN ?= 020
+ECO3_SIGNOFF     ?= $(BUILD)/signoff/xtc_top_eco3
+ECO3_SESSIONS    := $(HANDOFF_ECO3)/sessions/xtc_top
+
+HANDOFF_ECO3_VIEWS := $(addprefix $(HANDOFF_ECO3)/xtc_lane/,$(call handoff_files,xtc_lane)) \
+  $(addprefix $(HANDOFF_ECO3)/xtc_top/,$(call handoff_files,xtc_top))
+
+$(foreach file,$(call handoff_files,xtc_lane),\
+  $(eval $(call handoff_copy,$(HANDOFF_ECO3)/xtc_lane/$(file),$(HANDOFF)/xtc_lane/$(file))))
+
+$(eval $(call handoff_copy,$(HANDOFF_ECO3)/xtc_top/xtc_top.gds,$(ECO3_TOP)/final.gds))
+$(eval $(call handoff_copy,$(HANDOFF_ECO3)/xtc_top/xtc_top.v,$(ECO3_TOP)/final.v))
+$(foreach corner,$(LANE_VIEW_CORNERS),\
+  $(eval $(call handoff_copy,$(HANDOFF_ECO3)/xtc_top/xtc_top_$(corner).spef,$(ECO3_SIGNOFF)/parasitics/$(SPEF_CORNER_$(corner)).spef)))
+
+$(HANDOFF_ECO3)/xtc_top/xtc_top_pin_order.csv: $(ECO3_TOP)/final.def scripts/pin_order.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/pin_order.py $< > $@ || { rm -f $@; exit 1; }
+
+# Timing views and abstract, one session each as in release 2.0's hand-off
+$(HANDOFF_ECO3)/keys/xtc_top.key: $(ECO3_TOP)/6_final.odb $(HANDOFF_BLOCKS_xtc_top) FORCE
+	@mkdir -p $(@D)
+	@$(KEY) $@ $< flow/handoff.tcl flow/report.tcl flow/xtc_top.tcl $(foreach mode,$(HANDOFF_MODES),constraints/xtc_top.$(mode).sdc) \
+	  constraints/xtc_top.common.sdc $(HANDOFF_BLOCKS_xtc_top)
+
+# $(call handoff_eco3_session,view file,view,corner,constraints,session)
+define handoff_eco3_session
+$(HANDOFF_ECO3)/xtc_top/$(1): export HANDOFF_VIEW := $(2)
+$(HANDOFF_ECO3)/xtc_top/$(1): export HANDOFF_FILE := $(HANDOFF_ECO3)/xtc_top/$(1)
+$(HANDOFF_ECO3)/xtc_top/$(1): export HANDOFF_CORNER := $(3)
+$(HANDOFF_ECO3)/xtc_top/$(1): export HANDOFF_CONSTRAINTS := $(4)
+$(HANDOFF_ECO3)/xtc_top/$(1): export LANE_VIEWS := $(LANE)
+$(HANDOFF_ECO3)/xtc_top/$(1): $(HANDOFF_ECO3)/keys/xtc_top.key
+	@mkdir -p $$(@D)
+	( $$(call layout_at,xtc_top,$(ECO3_SESSIONS),flow/handoff.tcl,$(ECO3_TOP)/6_final.odb,$(ECO3_SESSIONS)/handoff_$(5).odb) ) \
+	  || { rm -f $$@; exit 1; }
+endef
+
+$(foreach mode,$(HANDOFF_MODES),\
+  $(eval $(call handoff_eco3_session,xtc_top.$(mode).sdc,sdc,slow,constraints/xtc_top.$(mode).sdc,$(mode))))
+$(eval $(call handoff_eco3_session,xtc_top.lef,lef,slow,$(SDC_xtc_top),abstract))
+$(foreach corner,$(LANE_VIEW_CORNERS),\
+  $(eval $(call handoff_eco3_session,xtc_top_$(corner).lib,lib,$(corner),$(SDC_xtc_top),$(corner))))
+
+.PHONY: handoff-eco3
+handoff-eco3: $(HANDOFF_ECO3_VIEWS) scripts/handoff_manifest.py
+	$(PYTHON) scripts/handoff_manifest.py --run $(HANDOFF_ECO3_RUN) --out $(HANDOFF_ECO3)/manifest.txt \
+	  --database xtc_lane=$(LANE)/5_final.odb --database xtc_top=$(ECO3_TOP)/6_final.odb \
+	  --released xtc_lane=$(HANDOFF_RUN) $(HANDOFF_ECO3_VIEWS)
+
+# =============================================================================
+# Own checks
+# =============================================================================
+
+.PHONY: own-checks-eco3 flat-timing-eco3 clock-report-eco3 budgets-eco3 views-check-eco3 hold-area-eco3 \
+        floorplan-checks-eco3 xsim-eco3 counter-saturation-eco3 scan-sim-eco3 scan-capture-eco3 \
+        strap-check-eco3 spare-report-eco3 pin-compare-eco3 eco3-check-faults
+
+own-checks-eco3: eco3-equivalence flat-timing-eco3 clock-report-eco3 budgets-eco3 views-check-eco3 hold-area-eco3 \
+  floorplan-checks-eco3 xsim-eco3 counter-saturation-eco3 scan-sim-eco3 scan-capture-eco3 strap-check-eco3 \
+  spare-report-eco3 pin-compare-eco3
+
+# Flat checks on the ECO's hand-off set, with release 2.0's lanes
+flat-timing-eco3 clock-report-eco3 budgets-eco3: signoff-lane signoff-eco3 handoff-eco3
+flat-timing-eco3:
+	XTC_HANDOFF=$(HANDOFF_ECO3) $(TIMER) -no_init -exit scripts/flat_timing.tcl
+clock-report-eco3:
+	XTC_HANDOFF=$(HANDOFF_ECO3) XTC_CLOCK_REPORT=$(BUILD)/clock_report_eco3 $(TIMER) -no_init -exit scripts/clock_report.tcl
+budgets-eco3:
+	XTC_HANDOFF=$(HANDOFF_ECO3) $(TIMER) -no_init -exit scripts/check_budgets.tcl
+
+views-check-eco3: handoff-eco3
+	$(PYTHON) scripts/check_views.py $(HANDOFF_ECO3) --timer $(TIMER) --work $(BUILD)/views_check_eco3
+
+hold-area-eco3: $(LANE)/final.v $(ECO3_TOP)/final.v
+	$(PYTHON) scripts/hold_buffer_area.py --top $(ECO3_TOP)/final.v --lane $(LANE)/final.v
+
+# The outline is read from release 2.0's floorplan, the rest from the ECO's
+# final layout.
+floorplan-checks-eco3: $(TOP)/1_floorplan.def $(ECO3_TOP)/final.def
+	$(PYTHON) scripts/check_floorplan.py xtc_top $(TOP)/1_floorplan.def $(ECO3_TOP)/final.def
+
+# Four-state runs of the patched copy's bench and RTL
+xsim-eco3: $(ECO3)/design.json
+	$(PYTHON) scripts/xsim.py --simulator "$(XSIM_SIMULATOR)" --out $(BUILD)/xsim_eco3 --design $(ECO3)/design.json
+
+# The patched register file's counters through saturation
+COUNTERS_ECO3 = $(ECO3_SRC)/tb/unit/xtc_counters_tb.sv $(ECO3_SRC)/rtl/top/xtc_regs.sv \
+  $(ECO3_SRC)/rtl/top/xtc_version_straps.sv $(ECO3_SRC)/rtl/common/xtc_clock_gate.sv
+
+counter-saturation-eco3: $(ECO3)/design.json
+	$(call unit_bench,xtc_counters_tb,$(COUNTERS_ECO3),$(BUILD)/counter_saturation_eco3/run.log)
+
+# Shift and capture through the final netlist, whose chains must be release
+# 2.0's: the flag flip-flop keeps its place in its chain.
+scan-sim-eco3: $(LANE)/2_2_chains.odb $(TOP)/2_2_chains.odb $(LANE)/final.v $(ECO3_TOP)/final.v
+	$(PYTHON) scripts/scan_shift.py --simulator "$(SCAN_SIMULATOR)" --level xtc_top --stage final \
+	  --netlist $(ECO3_TOP)/final.v --out $(BUILD)/scan_shift/xtc_top_eco3
+
+scan-capture-eco3: $(SCAN_CAPTURE_INPUTS) $(ECO3_TOP)/final.v
+	$(PYTHON) scripts/scan_capture.py --simulator "$(SCAN_SIMULATOR)" --netlist $(ECO3_TOP)/final.v \
+	  --lane-netlist $(LANE)/final.v --chains $(TOP)/scan_chains.rpt --lane-chains $(LANE)/scan_chains.rpt \
+	  --out $(BUILD)/scan_capture/xtc_top_eco3
+
+strap-check-eco3: $(ECO3_TOP)/final.v
+	$(STRAP_CHECK) $< --version 0x04
+
+spare-report-eco3: $(ECO3_TOP)/final.def
+	$(SPARE_REPORT) --used $<
+
+# Outline, pins and pin order of the ECO's hand-off views against release
+# 2.0's own hand-off set
+pin-compare-eco3: handoff handoff-eco3
+	$(PYTHON) scripts/compare_pins.py $(PIN_LEVELS) --write $(BUILD)/pins_release_2_0.txt
+	$(PYTHON) scripts/compare_pins.py \
+	  $(foreach level,$(HANDOFF_LEVELS),--level $(level) $(HANDOFF_ECO3)/$(level)/$(level).lef $(HANDOFF_ECO3)/$(level)/$(level)_pin_order.csv) \
+	  --reference $(BUILD)/pins_release_2_0.txt
+
+# Each of ECO 3's own checks must refuse a bad input.
+eco3-check-faults: $(ECO3_TRIAL)/refused.ok
+	$(MAKE) -C tests/cases/bad_splice check WORK=$(abspath $(BUILD)/bad_splice)
+	$(MAKE) -C tests/cases/bad_spares_used DEF=$(abspath $(ECO3_TOP)/final.def) WORK=$(abspath $(BUILD)/bad_spares_used)
+
+# =============================================================================
+# Continuous integration
+# =============================================================================
+
+# Lock, design and bench of the patched copy, and the splice's refusals.
+# None needs a layout.
+CI_ECO3_CHECKS := --only lock,design,bench
+
+.PHONY: ci-eco3
+ci-eco3: $(ECO3)/design.json
+	$(call signoff_run,signoff/xtc_top_eco3.toml,$(CI_ECO3_CHECKS),$(CI_SIGNOFF)/ci_eco3)
+	$(MAKE) -C tests/cases/bad_splice check WORK=$(abspath $(BUILD)/bad_splice)

@@ -245,6 +245,7 @@ set register_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
 puts [format "eco3: register file %d flip-flops, centre (%.1f, %.1f)" [llength $register_flops] $register_x $register_y]
 
 set flag [take_spare flop $register_x $register_y drop_seen]
+set flag_register u_regs.drop_seen
 set flag_q [pin_net $flag Q]
 lassign [inst_centre $flag] flag_x flag_y
 
@@ -412,6 +413,11 @@ puts "eco3: [llength $spares_used] spares used, [dict size $changed_nets] nets c
 # =============================================================================
 # Outputs
 # =============================================================================
+
+# The register that each used spare flip-flop becomes, for the proof
+set register_map [open $eco_build/register_map.txt w]
+puts $register_map "[$flag getName] $flag_register"
+close $register_map
 
 if {$read_term eq "unqualified"} {
   write_verilog -remove_cells $fill_cells $eco_build/6_1_unqualified.v

@@ -2,10 +2,12 @@
 # -----------------------------------------------------------------------------
 # spare_report.py : spare cell clusters of a placed or routed level
 # -----------------------------------------------------------------------------
-"""Usage: spare_report.py DEF [LEF...]
+"""Usage: spare_report.py [--used] DEF [LEF...]
 
 Exits 1 when a target is missed, a cluster lacks a type, no spare is found
-or an input is missing."""
+or an input is missing. With --used, spares that a change has wired into the
+logic are listed by name, counted out of the share, and a cluster lacking a
+type only because it is used is no miss."""
 
 import os
 import re
@@ -35,6 +37,11 @@ TYPES = [
     ("scan flop", re.compile(r"sg13g2_sdfrbpq?_\d+$")),
 ]
 TIE = re.compile(r"sg13g2_tie(hi|lo)$")
+TIE_NET = re.compile(r"spare_\d+_\d+_\d+_tie(hi|lo)_\d+_net$")
+
+# Pins of a spare that stay wired while it is unused: a flip-flop's clock and
+# scan pins, an unused gate's inputs on tie nets, and a tie cell's output.
+STITCHED_PINS = {"CLK", "SCE", "SCD", "Q"}
 NOT_COUNTED = re.compile(r"sg13g2_(fill|decap|tap)")
 SPARE = re.compile(r"spare_(\d+)_(\d+)_(\d+)_")
 
@@ -87,6 +94,45 @@ def read_components(path):
     return design.group(1) if design else "?", components
 
 
+def read_net_pins(path):
+    """Net of each (instance, pin), read from the DEF's NETS section."""
+    with open(path) as handle:
+        text = handle.read()
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
+    pins = {}
+    if not section:
+        return None
+    for statement in section.group(1).split(";"):
+        found = re.match(r"\s*- (\S+)(.*)", statement, re.S)
+        if not found:
+            continue
+        net, body = found.groups()
+        body = body.split("+", 1)[0]
+        for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", body):
+            pins[(instance, pin)] = net
+    return pins
+
+
+def used_spares(spares, net_pins):
+    """Spares with a pin on a net that is no tie net, clock or scan link."""
+    used = []
+    wired = {}
+    for (instance, pin), net in net_pins.items():
+        wired.setdefault(instance, []).append((pin, net))
+    for cells in spares.values():
+        for cell in cells:
+            name, master = cell[0], cell[1]
+            if TIE.match(master):
+                continue
+            for pin, net in wired.get(name, []):
+                if pin in STITCHED_PINS and master.startswith("sg13g2_sdfrbpq"):
+                    continue
+                if not TIE_NET.match(net.replace("\\", "")):
+                    used.append((name, master, pin, net))
+                    break
+    return used
+
+
 def type_of(master):
     for name, pattern in TYPES:
         if pattern.match(master):
@@ -99,10 +145,14 @@ def type_of(master):
 # =============================================================================
 
 def main():
-    if len(sys.argv) < 2:
+    arguments = sys.argv[1:]
+    report_used = bool(arguments) and arguments[0] == "--used"
+    if report_used:
+        arguments = arguments[1:]
+    if not arguments:
         sys.exit(__doc__)
-    path = sys.argv[1]
-    lefs = sys.argv[2:] or [LEF]
+    path = arguments[0]
+    lefs = arguments[1:] or [LEF]
     absent = [name for name in [path] + lefs if not os.path.isfile(name)]
     if absent:
         print(f"MISS  missing input {absent[0]}")
@@ -133,6 +183,25 @@ def main():
         print(f"{level}: SPARES FAIL")
         return 1
 
+    # Spares in use
+    used = set()
+    used_types = {}
+    if report_used:
+        net_pins = read_net_pins(path)
+        if net_pins is None:
+            miss("no NETS section to find the spares in use")
+            print(f"{level}: SPARES FAIL")
+            return 1
+        print(f"{'used spare':<30}{'master':<24}{'on':<6}net")
+        for name, master, pin, net in sorted(used_spares(spares, net_pins)):
+            used.add(name)
+            used_types.setdefault("_".join(SPARE.match(name).groups()), set()).add(type_of(master))
+            print(f"{name:<30}{master:<24}{pin:<6}{net}")
+        print(f"used {len(used)} spares")
+        for key in spares:
+            spares[key] = [cell for cell in spares[key] if cell[0] not in used]
+        count -= len(used)
+
     # Types
     by_type = {}
     for cells in spares.values():
@@ -146,9 +215,11 @@ def main():
     if "other" in by_type:
         miss(f"spares of no known type: {', '.join(sorted(by_type['other']))}")
 
-    standard = count + len(logic)
+    standard = count + len(used) + len(logic)
     share = 100.0 * count / standard
-    text = f"share {count} of {standard} placed standard cells, {share:.2f}% (target {MIN_SHARE}% to {MAX_SHARE}%)"
+    left = " left unused" if report_used else ""
+    text = (f"share {count}{left} of {standard} placed standard cells, {share:.2f}% "
+            f"(target {MIN_SHARE}% to {MAX_SHARE}%)")
     if MIN_SHARE <= share <= MAX_SHARE:
         print(f"pass  {text}")
     else:
@@ -163,12 +234,15 @@ def main():
         centre_x = (min(cell[2] for cell in cells) + max(cell[4] for cell in cells)) / 2
         centre_y = (min(cell[3] for cell in cells) + max(cell[5] for cell in cells)) / 2
         lacking = [name for name, _ in TYPES if not any(type_of(cell[1]) == name for cell in cells)]
+        in_use = [name for name in lacking if name in used_types.get(key, set())]
         regions.setdefault(key.split("_")[0], []).append(not lacking)
-        print(f"{key:<12}{centre_x:>9.1f}{centre_y:>9.1f}{len(cells):>7}  "
-              f"{'full' if not lacking else 'lacks ' + ', '.join(lacking)}")
-        if lacking:
-            miss(f"cluster {key} lacks {', '.join(lacking)}")
-        else:
+        state = "full" if not lacking else "lacks " + ", ".join(lacking)
+        if in_use:
+            state += f" ({', '.join(in_use)} in use)"
+        print(f"{key:<12}{centre_x:>9.1f}{centre_y:>9.1f}{len(cells):>7}  {state}")
+        if [name for name in lacking if name not in in_use]:
+            miss(f"cluster {key} lacks {', '.join(name for name in lacking if name not in in_use)}")
+        if not lacking:
             full[key] = (centre_x, centre_y)
     for region, states in sorted(regions.items(), key=lambda item: int(item[0])):
         print(f"region {region}: {len(states)} clusters, {sum(states)} full")
@@ -193,6 +267,10 @@ def main():
                 f"(target {MAX_DISTANCE_UM:.0f} um, Manhattan, over {len(logic)} cells)")
         if distance <= MAX_DISTANCE_UM:
             print(f"pass  {text}")
+        elif report_used:
+            # The reach is a target of the base layers. Spares used by a
+            # metal change lower it, and the figure is reported as it stands.
+            print(f"note  {text}, after the spares in use")
         else:
             miss(text)
 
