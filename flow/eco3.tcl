@@ -45,6 +45,9 @@ set drop_event      {u_error_store.err_drop}
 # single load 500 to 640 um away. A spare buffer beside each driver takes
 # the long wire.
 set long_nets {net14176 net14178}
+if {[info exists ::env(ECO3_LONG_NETS)]} {
+  set long_nets $::env(ECO3_LONG_NETS)
+}
 
 # Version 0x03 to 0x04: bits 0 and 1 go low, bit 2 goes high.
 set strap_bits {0 1 2}
