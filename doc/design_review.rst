@@ -398,3 +398,80 @@ table gives.
        (``make spare-report-bad``)
      - run 019: lane 56 delay cells and 28 diodes in 28 clusters, top 51
        and 51 in 51; the fault case fails on its final DEF
+
+3 Release 2.1
+=============
+
+The plan of release 2.1 (ECO 3: the STATUS drop flag, version 0x04 and
+spare buffers on the top's worst func path, made in the metal and via
+layers of release 2.0's routed top) was reviewed against release 2.0's
+netlist, its routed database, the router's behaviour on a routed design and
+the Makefile's stage keys. It found four items, numbered M1 to M4 within
+this section. Each is covered by a bench check, a proof or a run, as the
+following table gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 31 12 10
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - state
+   * - M1
+     - Firmware reads ERR_DROPPED and writes the value back about 84 core
+       cycles later. A drop in that window stays in the count, but a flag
+       cleared by any write to ERR_DROPPED reads 0, so the next status poll
+       reports nothing lost.
+     - high
+     - The flag is cleared only by a write to ERR_DROPPED with data bit 31
+       set, which firmware sends before it reads the count (Crewel-XTC
+       interface, section 7.3). A drop at the clearing edge sets it again.
+     - the patched copy's ``ring_traffic`` run: drops 1, 40 and 80 cycles
+       after the count's read edge, then STATUS and ERR_DROPPED; the
+       ``drop_seen_clear_on_any_write`` and ``drop_seen_clear_wins`` faults
+     - run 021: bench PASS, faults 13 of 13
+   * - M2
+     - The router on a routed database moves neighbouring wires and clock
+       trunks to make way, and the frozen clock tree keeps cells, places
+       and sinks but not wires. Flat skew had 0.084 ns of headroom and the
+       lane clock pin spread none, and no metal-only fix can resize a clock
+       buffer to win either back.
+     - high
+     - Only the changed nets are routed. Every other net's wiring is held
+       as fixed shapes in a scratch session, the routed nets are spliced
+       into the changed design, and every other net's wiring is compared
+       with release 2.0's final DEF. A clock net among the changed nets
+       stops the stage.
+     - the routing stage's own checks (changed nets listed, held shapes
+       unchanged, 37,234 other nets identical); clock report and lane
+       budgets on the ECO top
+     - run 021: 20 nets rerouted, none a clock; skew and pin spread as
+       the record gives
+   * - M3
+     - The net that selects STATUS for bits 0 to 2 is the address decode
+       alone, so a flag ORed in there is loaded into the read data on a
+       STATUS write. Nothing shows at the ring, but the read data
+       register's next state differs from the RTL's.
+     - medium
+     - The flag term enters bit 3 ahead of the gate that qualifies every
+       read data bit as a register read, so a write loads 0.
+     - the pre-route proof of the changed netlist against the patched RTL's
+       synthesis, register by register, and its trial with the term after
+       the qualifier, which must end NOT-EQUIVALENT; the
+       ``drop_seen_in_status_write_data`` fault in the register file's own
+       bench
+     - run 021: EQUIVALENT, and the trial NOT-EQUIVALENT
+   * - M4
+     - The frozen check compares ECO 3 with the start that the same make has
+       just rebuilt, so a changed release 2.0 stage key rebuilds a different
+       base and the check still passes.
+     - medium
+     - Run 019's final DEF sums and its GDS sums with the writer's time
+       stamps cleared are committed ahead of ECO 3's files and checked ahead
+       of the ECO stage. No release 2.0 stage key reads an ECO 3 file.
+     - ``make release2-compare`` and its fault case
+       (``make release2-compare-bad``), and the check ahead of the ECO stage
+     - run 021: both DEFs and both GDS files equal to run 019's

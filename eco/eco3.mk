@@ -159,7 +159,7 @@ signoff-eco3: eco3
 # its own sign-off parasitics. Release 2.0's lane views are copied beside
 # them, so that the flat checks read one set.
 HANDOFF_ECO3     := $(BUILD)/handoff_eco3
-HANDOFF_ECO3_RUN ?= 020
+HANDOFF_ECO3_RUN ?= 021
 ECO3_SIGNOFF     ?= $(BUILD)/signoff/xtc_top_eco3
 ECO3_SESSIONS    := $(HANDOFF_ECO3)/sessions/xtc_top
 

@@ -42,9 +42,12 @@ set write_data_31   {u_ring_bridge.host_wdata[31]}
 set drop_event      {u_error_store.err_drop}
 
 # The top's worst func path runs through two size-1 gates that each drive a
-# single load 500 to 640 um away. A spare buffer beside each driver takes
-# the long wire.
-set long_nets {net14176 net14178}
+# single load 500 to 640 um away (net14176 and net14178). A spare buffer
+# beside each driver, given here as ECO3_LONG_NETS, raised the sign-off func
+# setup from +0.336 to +0.450 ns, but the new wires' coupling moved the
+# latest clock arrival and the flat skew by 0.001 ns, so the release leaves
+# them out (run 020).
+set long_nets {}
 if {[info exists ::env(ECO3_LONG_NETS)]} {
   set long_nets $::env(ECO3_LONG_NETS)
 }
