@@ -277,8 +277,24 @@ pin-compare-eco3: handoff handoff-eco3
 	  $(foreach level,$(HANDOFF_LEVELS),--level $(level) $(HANDOFF_ECO3)/$(level)/$(level).lef $(HANDOFF_ECO3)/$(level)/$(level)_pin_order.csv) \
 	  --reference $(BUILD)/pins_release_2_0.txt
 
+# The routing stage must refuse a list that names a clock net: a leaf of the
+# core clock tree is added to the changed nets.
+ECO3_CLOCK_TRIAL := $(ECO3)/clock_trial
+
+.PHONY: eco3-route-clock-bad
+eco3-route-clock-bad: export ECO_DEF := $(ECO3_TOP)/6_1_netlist.def
+eco3-route-clock-bad: export ECO_NETS := $(ECO3_CLOCK_TRIAL)/nets.txt
+eco3-route-clock-bad: export ECO_ROUTE_HOOKS := tools/eco_route_hooks.tcl
+eco3-route-clock-bad: $(ECO3_TOP)/6_1_netlist.def
+	rm -rf $(ECO3_CLOCK_TRIAL) && mkdir -p $(ECO3_CLOCK_TRIAL)
+	clock_net=$$(grep -o -m 1 "clknet_leaf_[0-9]*_core_clk" $(ECO3_TOP)/6_1_netlist.v | head -1); \
+	  test -n "$$clock_net" && { cat $(ECO3_TOP)/changed_nets.txt; echo "$$clock_net"; } > $(ECO3_CLOCK_TRIAL)/nets.txt
+	if ( $(call layout_at,xtc_top,$(ECO3_CLOCK_TRIAL),flow/eco_route.tcl,,$(ECO3_CLOCK_TRIAL)/unused.odb,$(ECO3_CLOCK_TRIAL)/unused.def) ) \
+	  > $(ECO3_CLOCK_TRIAL)/run.txt 2>&1; then echo "eco3: a clock net was routed" >&2; exit 1; fi
+	grep "eco_route: FAIL .*: clock net" $(ECO3_CLOCK_TRIAL)/logs/unused.log
+
 # Each of ECO 3's own checks must refuse a bad input.
-eco3-check-faults: $(ECO3_TRIAL)/refused.ok
+eco3-check-faults: $(ECO3_TRIAL)/refused.ok eco3-route-clock-bad
 	$(MAKE) -C tests/cases/bad_splice check WORK=$(abspath $(BUILD)/bad_splice)
 	$(MAKE) -C tests/cases/bad_spares_used DEF=$(abspath $(ECO3_TOP)/final.def) WORK=$(abspath $(BUILD)/bad_spares_used)
 
