@@ -446,10 +446,10 @@ following table gives.
        with release 2.0's final DEF. A clock net among the changed nets
        stops the stage.
      - the routing stage's own checks (changed nets listed, held shapes
-       unchanged, 37,234 other nets identical); clock report and lane
+       unchanged, 37,238 other nets identical); clock report and lane
        budgets on the ECO top
-     - run 021: 20 nets rerouted, none a clock; skew and pin spread as
-       the record gives
+     - run 021: 20 nets rerouted, none a clock; flat skew 0.616 ns and
+       lane pin spread 0.050 ns, as in release 2.0
    * - M3
      - The net that selects STATUS for bits 0 to 2 is the address decode
        alone, so a flag ORed in there is loaded into the read data on a

@@ -16,22 +16,66 @@ partition ``xtc_lane`` and 11 SRAM macros. The chip places and wires
 layout and timing are built on them and a chip-level flat timing run reads
 them.
 
-These notes describe release 2.0 (run 019), the second base-layer revision
-of the block and the block to hand off. Its sign-offs pass at both levels,
-and so does every own check of the project (section 9.2).
-It has release 1.2's function, outline, pins, pin order, clocks and modes,
-and both levels are laid out again from the RTL with spare cells and version
-straps, so that a later fix can be made in the metal layers alone (section
-10). Release 2.0 passes sign-off in the functional, shift and scan capture
-modes at both levels. Releases 1.2 (run 015, commit c63a10f), 1.1 (run 014,
+These notes describe release 2.1 (run 021), the block to hand off. It is
+release 2.0 (run 019) with a fix made in the metal and via layers alone,
+ECO 3, on release 2.0's base layers: STATUS gains the drop flag
+``drop_seen`` and the ID register reads 0x5854_4304. The lane, the top's
+outline, pins, pin order, cells and cell places, clock trees and scan chains
+are release 2.0's. Release 2.1's sign-offs pass at both levels in the
+functional, shift and scan capture modes, and so does every own check of the
+project (section 9.2). Release 2.0 stays buildable as a target of its own,
+and its final DEFs and GDS files are checked against run 019's before ECO 3
+is made on them. Releases 1.2 (run 015, commit c63a10f), 1.1 (run 014,
 commit e4900d9) and 1.0 (run 013, commit 8cf9a25) are kept buildable from a
 copy of their sources in ``release1/``, and their views stay valid for a
 chip that keeps those revisions. The items still open are listed in section
 9. The function, pipeline and floorplan are given in Crewel-XTC
 specification, and the behaviour at the ports and registers in Crewel-XTC
-interface.
+interface, whose release 2.1 text is part of ECO 3's patch.
 
-1.1 Changes in release 2.0
+1.1 Changes in release 2.1
+--------------------------
+
+Release 2.1 adds a sticky flag that tells firmware from one STATUS poll
+that an error return was dropped. Firmware clears it by a write of
+0x8000_0000 to ERR_DROPPED before it reads and writes back the count, so a
+drop in that window sets it again (Crewel-XTC interface, release 2.1,
+section 7.3). The changes that chip integration sees are given in the
+following table.
+
+=========================  ==========================  ==========================
+item                       release 2.0                 release 2.1
+=========================  ==========================  ==========================
+function                   writable event counters     STATUS bit 3 ``drop_seen``,
+                                                       cleared by ERR_DROPPED
+                                                       bit 31
+ID register                0x5854_4303                 0x5854_4304
+top and lane ports, pins,  as released                 unchanged
+pin order, outline
+base layers (cells, cell   release 2.0's               unchanged
+places, fill, contacts)
+Metal1 to Metal5, Via1 to  release 2.0's               20 nets routed again,
+Via4                                                   every other wire held
+TopMetal1, TopMetal2 and   release 2.0's               unchanged
+their vias
+top netlist, GDS, SPEF     release 2.0's               new (6 spare cells and 3
+                                                       strap cells rewired)
+lane views                 ``build/handoff/xtc_lane``  the same files
+top views                  ``build/handoff/xtc_top``   ``build/handoff_eco3/``
+                                                       ``xtc_top``
+scan chains                13 at the top, 2 a lane     the same, the flag in the
+                                                       place of its spare
+constrained modes          functional, shift, capture  unchanged
+=========================  ==========================  ==========================
+
+A chip that takes release 2.1 keeps release 2.0's floorplan, abstract,
+pins and lane views, and replaces the top's netlist, GDS, parasitics and
+timing views. The masks that change are those of Metal1 to Metal5 and Via1
+to Via4. A pattern set for release 2.1 is generated again from its netlist:
+the chains keep their lengths and order, but the flag flip-flop now captures
+the new logic. Firmware tells the revisions apart by the ID register.
+
+1.2 Changes in release 2.0
 --------------------------
 
 Release 2.0 folds ECO 1 into the RTL and fixes the cause of ECO 2 in the
@@ -64,7 +108,7 @@ pins, the pin order and the outline equal release 1.2's (run 019 compares
 them), so the chip floorplan and its wiring to the block stay as they are.
 Firmware tells the revisions apart by the ID register.
 
-1.2 Changes in release 1.2
+1.3 Changes in release 1.2
 --------------------------
 
 The scan_en port of the top reached the scan enable of one flip-flop of the
@@ -99,7 +143,7 @@ and the timing views read the same as release 1.1's apart from the added
 buffer, and the capture constraints of both levels are new. Firmware sees no
 difference.
 
-1.3 Changes in release 1.1
+1.4 Changes in release 1.1
 --------------------------
 
 The changes that chip integration sees are given in the following table. The
@@ -763,8 +807,9 @@ views-check              the hand-off views of each level agree on their pins, e
 hold-area                hold-buffer share of the flat cell area
 xsim                     four-state runs of the top's testbench with the SRAMs unknown
 scan-sim                 shift through all 13 chains of both levels' stitched netlists
-signoff                  every level from a clean checkout to GDS, sign-off and the
-                         project's own checks
+signoff                  every level of release 2.0 from a clean checkout to GDS,
+                         sign-off and the project's own checks, then ECO 3 on that
+                         top with its sign-off and own checks
 scan-capture             a capture of each clock domain on the top's final netlist,
                          against a preset reference
 counter-saturation       the register file's bench of its own, with SKIPPED and
@@ -782,13 +827,26 @@ release1-layouts         releases 1.0 to 1.2 rebuilt into ``build/r1``, with
                          ``release1-compare`` (final DEFs against run 015's) and
                          ``release1-frozen`` (both ECOs' frozen checks)
 signoff-release1         releases 1.0 to 1.2 signed off with their own checks
-release-check            both sign-offs again under the release bars, against the
-                         record that ``make -k signoff SIGNOFF_FLAGS=--record``
+release-check            the three sign-offs again under the release bars, against
+                         the record that ``make -k signoff SIGNOFF_FLAGS=--record``
                          wrote
+release2-compare         release 2.0's final DEFs and GDS files against run 019's
+                         sums
+eco3                     ECO 3: the patched copy and its synthesis, the netlist
+                         change, its proof, the routing of the changed nets, the
+                         final views, GDS and picture
+signoff-eco3             sign-off of ECO 3's top (``xtc_top-eco3``)
+handoff-eco3             release 2.1's hand-off set into ``build/handoff_eco3/``,
+                         the lane's views copied from release 2.0's
+own-checks-eco3          the own checks on ECO 3's top with release 2.0's lanes,
+                         the proof before routing and its failing trial included
+eco3-check-faults        ECO 3's own checks on bad inputs: the proof's trial, a
+                         clock net in the routing list, the splice and the spare
+                         report
 =======================  ===============================================================
 
 ``signoff`` runs release 2.0's lane, then its top, then the own checks of
-both. Releases 1.0 to 1.2 keep the targets they were released with, run as
+both, then ECO 3's top and its own checks. Releases 1.0 to 1.2 keep the targets they were released with, run as
 ``make -C release1 TARGET`` (``release1/README.rst``).
 
 9.2 Sign-off and open items
@@ -885,6 +943,37 @@ clock budgets. Two fixes followed. The lane's tree target went from 1.50 to
 its latest clock leaves: each upsized buffer had its clock gate's long net
 routed again after hold repair, and that made the net slower.
 
+Release 2.1 is run 021, from a clean checkout of commit ddee78d with an
+empty build folder. ``make -k signoff SIGNOFF_FLAGS=--record`` (181
+minutes, exit 0) rebuilt release 2.0 with final DEFs and GDS files equal to
+run 019's, signed it off again, and then made ECO 3 on that top. It gave
+SIGNOFF PASS for ``xtc_lane-r2`` (29 checks) and ``xtc_top-r2`` (31), with
+run 019's figures, and for ``xtc_top-eco3`` (32 checks), in the three
+modes. ECO 3's
+frozen check against the rebuilt release 2.0 found no change to the base
+layers, the clock tree, the pins, the outline or the top metals, no cell
+moved or resized, 20 nets rerouted, and 3 tie cells counted as added and 3
+as removed, which are the three version bits moved between the tie cells of
+their strap pairs. Its faults check caught the 13 mutants of the drop flag.
+Every own check of both releases passed on the record build. Those of
+release 2.1 gave release 2.0's figures: flat func +0.161 / +0.098 ns,
+insertion 3.714 ns, skew 0.616 ns, lane pin spread 0.050 ns, hold buffers
+4.48%. The strap check read 0x04, the spare report listed the six spares in
+use, and the pin comparison found release 2.1's hand-off views equal to
+release 2.0's.
+``make handoff handoff-eco3`` wrote both hand-off sets with their
+manifests. Under the release bars, on the record build,
+``xtc_top-eco3`` passed again (33 checks, record 19 of 19, faults 13 of 13)
+and so did ``xtc_lane-r2`` (30 checks, record 18 of 18). ``xtc_top-r2``
+under the bars was still running when this was written; run 019 passed it
+on the same layout.
+
+Sign-off's electrical check asks for a buffer or pad at each switching port
+of the final layout, and it passed on release 2.0's top in run 019 and on
+release 2.1's in run 021. A diode or cell added after the flow's repair
+stage is therefore judged at sign-off, and the port-buffer item that release
+2.0 listed is closed.
+
 The items that stay open for the hand-off are listed below.
 
 - No chip-level design has read the top's abstract into a floorplan. The
@@ -928,18 +1017,29 @@ The items that stay open for the hand-off are listed below.
 - The lane's worst capture hold at its own sign-off is ``scan_en`` to a scan
   enable, +0.056 ns against a zero outside delay at the lane pin. The top's
   wire adds to it in the chip, and the flat check gives the path +0.600 ns.
-- Release 2.0's top has a thinner func setup margin than release 1.2's:
-  +0.336 ns at sign-off and +0.161 ns flat (run 019). The path runs from
-  ``u_pass_pipe.stage_tone[11][7]`` to ``u_error_store.flag_q``. On it, two
-  size-1 cells drive long nets with slews of 1.0 to 1.8 ns, and the flow's
-  own extraction reads the path 0.3 ns better than sign-off does.
-- The four lane clock pins of release 2.0 are 0.050 ns apart at sign-off,
-  at the limit of their spread.
-- Release 2.0's flow checks that every non-clock input drives one buffer in
-  its repair stage only; a diode added later on a port net is not judged
-  there (sign-off's port buffer rule passed in run 019).
+- The top of releases 2.0 and 2.1 has a thinner func setup margin than
+  release 1.2's: +0.336 ns at sign-off and +0.161 ns flat (runs 019 and
+  021). The path runs from ``u_pass_pipe.stage_tone[11][7]`` to
+  ``u_error_store.flag_q``, where two size-1 cells drive long nets with
+  slews of 1.0 to 1.8 ns. Spare buffers on those nets gave +0.450 and
+  +0.316 ns, but moved the flat skew by 0.001 ns, so release 2.1 leaves
+  them out (run 020, section 10.6).
+- The flow's own extraction reads that path about 0.3 ns better than
+  sign-off's does. This stays for the next base-layer revision, whose flow
+  can close on sign-off's extraction.
+- The four lane clock pins of releases 2.0 and 2.1 are 0.050 ns apart at
+  sign-off, at the limit of their spread.
 - The version strap pairs stand at a fixed offset from the top core's
-  corner, clear of the spare grid by its present pitch only.
+  corner, clear of the spare grid by its present pitch only. This stays for
+  the next base-layer revision too.
+- ECO 3 used six spares of clusters ``0_1_1`` and ``0_1_2``, near the
+  register file, so the farthest logic cell of release 2.1's top is 315.6 um
+  from a full cluster, against the 250 um that the base layers were built
+  to.
+- The proof before routing ties the candidate's scan data pins low, because
+  it holds ``scan_en`` at 0 and the unused spare flip-flops have no partner
+  in the golden. The scan paths of release 2.1 are checked by the scan
+  shift and capture simulations instead, as at release 2.0.
 
 The figures of the recorded runs are given in the following table.
 
@@ -988,6 +1088,17 @@ run      level     stage             figure
                                      rerouted
 015      both      own checks        all pass; flat capture +2.745 /
                                      +0.078 ns; CAPTURE PASS in both domains
+019      xtc_lane  release 2.0       SIGNOFF PASS; setup +0.663 ns, hold
+                                     +0.121 ns, 21.06 mW
+019      xtc_top   release 2.0       SIGNOFF PASS; setup +0.336 ns, hold
+                                     +0.099 ns, 115.49 mW
+019      both      own checks        all pass; flat func +0.161 / +0.098 ns;
+                                     insertion 3.714 ns, skew 0.616 ns
+021      ECO top   release 2.1       SIGNOFF PASS; setup +0.336 ns, hold
+                                     +0.099 ns, 115.49 mW; 20 nets rerouted,
+                                     no cell moved or resized
+021      both      own checks        all pass; release 2.0's flat figures;
+                                     straps read 0x04
 =======  ========  ================  ==========================================
 
 10 Metal-only fixes
@@ -1157,7 +1268,98 @@ included), ``clock_tree``, ``pins``, ``pin_order`` and ``outline``. A spare
 flip-flop is a sink of the tree already, so a fix that uses it leaves the
 tree as it is. A fix that uses spare
 cells adds, removes and moves no cell, so the frozen check must report zero
-cells added, removed and moved, and ``nets_rerouted`` is bounded as a goal.
+cells moved and resized, and ``nets_rerouted`` is bounded as a goal. Its
+netlist comparison counts a version bit that moves to the other tie cell of
+its pair as one tie cell removed and one added, so a version change of n
+bits reports n added and n removed while ``base_layers`` shows no cell
+changed (section 10.6).
 The ID register's new value and the strap check on the final netlist are
 part of its own checks, with the floorplan and scan check, the spare report,
 and the scan shift and capture simulations.
+
+10.6 Release 2.1, the first metal-only fix
+------------------------------------------
+
+Release 2.1 (ECO 3) is the first fix made this way. It adds the STATUS drop
+flag and moves the version to 0x04 on release 2.0's routed top, and leaves
+the lane as released. The make steps are given in the following table, with
+the time each took in run 021, read from the times of their outputs. The
+ECO's layout steps took 80 s in all, and its sign-off most of the rest.
+
+==========================  =================================================  ========
+step                        what it does                                       time
+==========================  =================================================  ========
+``release2-compare``        release 2.0's rebuilt final DEFs and GDS files     19 s
+                            against run 019's sums, ahead of any ECO stage
+``eco3-src``, synthesis     the patch applied to a copy of the sources, and    5 s
+                            the copy synthesised as the proof's golden
+netlist change              ``flow/eco3.tcl`` on release 2.0's final           3 s
+                            database: spares rewired, straps moved
+proof before routing        ``tools/equivalence_eco.sh``, register by          3 s and 3 s
+                            register, and its trial that must fail
+routing                     ``flow/eco_route.tcl``: the changed nets routed    14 s
+                            with every other wire held, then spliced and
+                            compared with release 2.0's final DEF
+final views                 ``flow/eco3_finish.tcl``: database, DEF,           29 s
+                            netlist, SPEF, then the GDS
+sign-off                    ``xtc_top-eco3``, of record                        62 min
+==========================  =================================================  ========
+
+The netlist change took its cells as the following table gives. Each gate
+comes from the cluster nearest the median of its input drivers, and the
+flag flip-flop is the spare nearest the register file's flip-flops.
+
+===========================  ================  ===========================================
+spare                        cell              function
+===========================  ================  ===========================================
+``spare_0_1_1_flop_0``       sg13g2_sdfrbpq_1  ``drop_seen``: D from the next-state
+                                               inverter, RESET_B from ``net11191``, the
+                                               reset of the register file flip-flop
+                                               nearest it with room under the fanout
+                                               limit; CLK, SCE, SCD and the Q to SCD
+                                               link as routed
+``spare_0_1_2_mux2_0``       sg13g2_mux2_1     keep = !(write to ERR_DROPPED with D[31]):
+                                               S from ``u_ring_bridge.host_wdata[31]``,
+                                               A1 from the decoded write (low active),
+                                               A0 from its cluster's tie high
+``spare_0_1_1_aoi21_0``      sg13g2_a21oi_1    !(drop | flag & keep)
+``spare_0_1_1_inv_0``        sg13g2_inv_1      the flag's next state
+``spare_0_1_2_aoi21_0``      sg13g2_a21oi_1    !(bit 3 value | STATUS select & flag),
+                                               ahead of the read qualifier
+``spare_0_1_2_inv_0``        sg13g2_inv_1      read data bit 3 into its a21o
+===========================  ================  ===========================================
+
+The STATUS select in the netlist is the address decode alone, so the flag
+term enters bit 3 ahead of the gate that qualifies every read data bit as a
+register read, and a STATUS write loads 0. The version straps of bits 0 and
+1 moved to their tie-low cells and that of bit 2 to its tie-high cell. The
+stage changed 20 nets, the inputs and outputs of the used cells, the tie
+nets they left, the reset net, the flag's Q net and the three version nets.
+None is a clock net, and the stage stops if one is. The flag's Q net keeps
+its link to the next flip-flop's SCD but is routed again, because it gains
+two loads. 709 spares of the top (1.83% of its cells) stay unused. Cluster
+``0_1_1`` has lost its flip-flop, AOI21 and inverter and cluster ``0_1_2``
+its MUX2, AOI21 and inverter, so a next fix near the register file takes
+those from clusters farther out: with the two clusters no longer full, the
+farthest logic cell is 315.6 um from a full cluster.
+
+Two steps needed more than the plan of section 10.5:
+
+- The router on a routed database moves sound wires of other nets and clock
+  trunks to make way, whatever their wire type or dont_touch mark. The
+  changed nets are therefore routed in a scratch session read from DEF, in
+  which every other net's wiring is held as fixed special wires, and only
+  their wiring is spliced into the changed DEF. The splice compares every
+  other net with release 2.0's final DEF, and run 021 found all 37,238
+  identical.
+- A proof with free registers passes the fix but cannot refuse the read
+  term placed after the qualifier, because a STATUS write's read data never
+  reaches a port (run 020). The proof pairs registers one to one against
+  the patched RTL's synthesis, with the flag flip-flop named as
+  ``u_regs.drop_seen`` and the scan data pins tied low while ``scan_en`` is
+  held at 0.
+
+The spare buffers tried on the top's worst func path raised the sign-off
+func setup from +0.336 to +0.450 ns and the flat one from +0.161 to
++0.316 ns, but the coupling of their new wires moved the flat skew and the
+insertion by 0.001 ns, so release 2.1 leaves them out (run 020).

@@ -57,4 +57,10 @@ run  level     stage reached     WNS     TNS    hold    overflow  DRC  area (um2
 019  xtc_lane  2.0, record       +0.663  0.00   +0.121  none      0    408,093     019_release_2_0.rst
 019  xtc_top   2.0, record       +0.336  0.00   +0.099  none      0    753,910     019_release_2_0.rst
 019  both      flat, own checks  +0.161  0.00   +0.098  none      0    -           019_release_2_0.rst
+020  ECO top   3 trial, buffers  +0.450  0.00   +0.099  none      -    753,910     020_eco3_trials.rst
+020  both      flat, buffers     +0.316  0.00   +0.098  none      -    -           020_eco3_trials.rst
+021  xtc_lane  2.0 again         +0.663  0.00   +0.121  none      0    408,093     021_release_2_1.rst
+021  xtc_top   2.0 again         +0.336  0.00   +0.099  none      0    753,910     021_release_2_1.rst
+021  ECO top   2.1, record       +0.336  0.00   +0.099  none      0    753,910     021_release_2_1.rst
+021  both      flat, own checks  +0.161  0.00   +0.098  none      0    -           021_release_2_1.rst
 ===  ========  ================  ======  =====  ======  ========  ===  ==========  =========================

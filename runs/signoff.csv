@@ -82,6 +82,23 @@ xtc_top-eco2,symbol_cycles_times_multipliers,8210
 xtc_top-eco2,synth_cells,18634
 xtc_top-eco2,timed_endpoints,61656
 xtc_top-eco2,wire_length_um,4.48188e+06
+xtc_top-eco3,bench_lane_multipliers,2
+xtc_top-eco3,bench_latency_cycles,11
+xtc_top-eco3,bench_symbol_cycles,4105
+xtc_top-eco3,cell_area_um2,753910
+xtc_top-eco3,core_area_um2,3.89681e+06
+xtc_top-eco3,die_area_um2,1.458e+07
+xtc_top-eco3,excepted_endpoints,31819
+xtc_top-eco3,exceptions,12
+xtc_top-eco3,hold_slack_ns,0.099123
+xtc_top-eco3,max_delays_ns,61.088
+xtc_top-eco3,period_ns,11.428
+xtc_top-eco3,power_mw,115.49
+xtc_top-eco3,setup_slack_ns,0.336044
+xtc_top-eco3,symbol_cycles_times_multipliers,8210
+xtc_top-eco3,synth_cells,18795
+xtc_top-eco3,timed_endpoints,61870
+xtc_top-eco3,wire_length_um,4.76221e+06
 xtc_top-r2,bench_lane_multipliers,2
 xtc_top-r2,bench_latency_cycles,11
 xtc_top-r2,bench_symbol_cycles,4105
