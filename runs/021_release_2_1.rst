@@ -59,18 +59,18 @@ The netlist stage took six spares and three strap cells, as the following
 table gives, and changed 20 nets. No cell was added, removed, moved or
 resized.
 
-=========================  ================  ==========================================
-cell                       master            use
-=========================  ================  ==========================================
-``spare_0_1_1_flop_0``     sg13g2_sdfrbpq_1  ``drop_seen``, reset from ``net11191``
-``spare_0_1_2_mux2_0``     sg13g2_mux2_1     keep = !(ERR_DROPPED write with D[31])
-``spare_0_1_1_aoi21_0``    sg13g2_a21oi_1    !(drop | flag & keep)
-``spare_0_1_1_inv_0``      sg13g2_inv_1      flag next state
-``spare_0_1_2_aoi21_0``    sg13g2_a21oi_1    !(bit 3 value | STATUS select & flag)
-``spare_0_1_2_inv_0``      sg13g2_inv_1      read data bit 3, ahead of the qualifier
+==========================  ================  ==========================================
+cell                        master            use
+==========================  ================  ==========================================
+``spare_0_1_1_flop_0``      sg13g2_sdfrbpq_1  ``drop_seen``, reset from ``net11191``
+``spare_0_1_2_mux2_0``      sg13g2_mux2_1     keep = !(ERR_DROPPED write with D[31])
+``spare_0_1_1_aoi21_0``     sg13g2_a21oi_1    !(drop | flag & keep)
+``spare_0_1_1_inv_0``       sg13g2_inv_1      flag next state
+``spare_0_1_2_aoi21_0``     sg13g2_a21oi_1    !(bit 3 value | STATUS select & flag)
+``spare_0_1_2_inv_0``       sg13g2_inv_1      read data bit 3, ahead of the qualifier
 ``strap[0]``, ``strap[1]``  sg13g2_tielo      version bits 0 and 1 to 0
-``strap[2]``               sg13g2_tiehi      version bit 2 to 1
-=========================  ================  ==========================================
+``strap[2]``                sg13g2_tiehi      version bit 2 to 1
+==========================  ================  ==========================================
 
 Before routing, the changed netlist was proven equal to the patched RTL's
 synthesis register by register, and the same proof refused the netlist with
@@ -149,7 +149,7 @@ views check            release 2.1's hand-off views, release 2.0's lane views   
 hold buffers           4.48% of the flat cell area (limit 10%)                     pass
 floorplan and scan     release 2.0's floorplan, ECO 3's final layout               pass
 four-state simulation  3 runs of the patched copy's bench                          pass
-counter saturation     the patched register file, BENCH PASS                      pass
+counter saturation     the patched register file, BENCH PASS                       pass
 scan shift, capture    13 chains of the final netlist with their stitched          pass
                        lengths; 18,934 flip-flops match after a capture on each
                        clock
