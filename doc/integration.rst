@@ -964,9 +964,8 @@ release 2.0's.
 ``make handoff handoff-eco3`` wrote both hand-off sets with their
 manifests. Under the release bars, on the record build,
 ``xtc_top-eco3`` passed again (33 checks, record 19 of 19, faults 13 of 13)
-and so did ``xtc_lane-r2`` (30 checks, record 18 of 18). ``xtc_top-r2``
-under the bars was still running when this was written; run 019 passed it
-on the same layout.
+and so did ``xtc_lane-r2`` (30 checks, record 18 of 18) and ``xtc_top-r2``
+(32 checks, record 19 of 19).
 
 Sign-off's electrical check asks for a buffer or pad at each switching port
 of the final layout, and it passed on release 2.0's top in run 019 and on

@@ -48,9 +48,9 @@ begun, and a first start of it beside the record run was stopped::
 
   SIGNOFF PASS xtc_lane-r2: 30 passed; not applicable: frozen, rebuilt, levels, faults   (record 18 of 18, 21 min)
   SIGNOFF PASS xtc_top-eco3: 33 passed; not applicable: rebuilt                         (record 19 of 19, faults 13 of 13, 54 min)
+  SIGNOFF PASS xtc_top-r2: 32 passed; not applicable: frozen, rebuilt                   (record 19 of 19, faults 24 of 24, 53 min)
 
-``xtc_top-r2`` under the bars was still running when this record was
-written; run 019 passed it on the same layout.
+The release bars ran from 04:13 to 06:17.
 
 2. The change
 =============

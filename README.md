@@ -41,9 +41,9 @@ folder (181 minutes):
   the proof of the changed netlist before routing and its refusal of the
   read term placed after the read qualifier.
 - Under the release bars: `xtc_top-eco3` SIGNOFF PASS (33 checks, record 19 of 19,
-  faults 13 of 13) and `xtc_lane-r2` SIGNOFF PASS (30 checks, record 18 of
-  18), on the record build. `xtc_top-r2` under the bars was still running
-  when this was written; run 019 passed it on the same layout.
+  faults 13 of 13), `xtc_lane-r2` SIGNOFF PASS (30 checks, record 18 of 18)
+  and `xtc_top-r2` SIGNOFF PASS (32 checks, record 19 of 19), on the record
+  build.
 
 Spare buffers on the top's worst func path raised its setup from +0.336 to
 +0.450 ns at sign-off, but their new wires moved the flat skew and insertion
