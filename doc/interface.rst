@@ -21,9 +21,10 @@ All rules below count core clock rising edges, unless a ring clock is named. An
 edge "captures" an input when the input pin register takes it, and "launches"
 an output when the output pin register changes.
 
-This document describes release 2.0, whose ID register reads 0x5854_4303.
-Earlier releases differ only in the ID value, and release 1.0 also in the
-event counters (section 7.4).
+This document describes release 2.1, whose ID register reads 0x5854_4304.
+Earlier releases differ in the ID value, releases 1.0 to 2.0 also in
+STATUS.drop_seen and the clear by bit 31 of ERR_DROPPED, and release 1.0 also
+in the event counters (section 7.4).
 
 2 Ports of xtc_top
 ==================
@@ -241,7 +242,8 @@ cycles.
 Accepted returns enter a two-entry write buffer in front of the error-sign
 store, which writes the oldest entry in every cycle without a read. A return
 that finds the buffer full after that cycle's write is dropped, the tone's flag
-and signs are left as they were, and ERR_DROPPED counts it. Reads come at most
+and signs are left as they were, ERR_DROPPED counts it and STATUS.drop_seen is
+set (section 7.3). Reads come at most
 every second cycle, so at the stated rate the buffer does not fill, and a
 count in ERR_DROPPED shows returns faster than the stated rate. N returns in
 consecutive cycles at the full input rate lose between N/2 - 3 and N/2 of
@@ -297,16 +299,17 @@ following table.
 ==============  ===========  ======  ============  ==============================
 address         name         access  reset         content
 ==============  ===========  ======  ============  ==============================
-0x0000          ID           RO      0x5854_4303   design and version
+0x0000          ID           RO      0x5854_4304   design and version
 0x0004          CONTROL      RW      0x0000_0000   adaptation enables, clear
-0x0008          STATUS       RO      0x0000_0001   clear and change status
+0x0008          STATUS       RO      0x0000_0001   clear, change and drop status
 0x000C          PORT_MAP     RW      0x0000_00E4   line to port map
 0x0010          SKEW         RW      0x0000_0000   per-port skew
 0x0020 + 4b     BAND_b       RW      0x0008_07FF   band b = 0 to 7, edge and shift
 0x0040          SKIPPED      RW      0x0000_0000   skipped updates, a write
                                                    subtracts
 0x0044          ERR_DROPPED  RW      0x0000_0000   dropped error returns, a write
-                                                   subtracts
+                                                   subtracts, bit 31 clears
+                                                   STATUS.drop_seen
 0x8000-0xFFFF   COEF         RW      none          coefficient c_vj(t)
 ==============  ===========  ======  ============  ==============================
 
@@ -324,13 +327,15 @@ The fields of the registers are given in the following table.
 register        bits       reset     field
 ==============  =========  ========  =====================================================
 ID              [31:8]     0x585443  design code, "XTC" in ASCII
-ID              [7:0]      3         version
+ID              [7:0]      4         version
 CONTROL         [3:0]      0         adapt: adaptation enable of lines 0 to 3
 CONTROL         [8]        0         clear: writing 1 starts a clear, reads 0, ignored
                                      while a clear runs
 STATUS          [0]        1         clear_busy: a clear is running
 STATUS          [1]        0         map_pending: a written PORT_MAP waits for fft_first
 STATUS          [2]        0         skew_pending: a written SKEW waits for fft_first
+STATUS          [3]        0         drop_seen: an error return was dropped since the
+                                     last write of ERR_DROPPED with bit 31 set
 PORT_MAP        [2v+1:2v]  v         port that line v takes, v = 0 to 3
 SKEW            [5p+4:5p]  0         skew of port p in tones, 0 to 16
 BAND_b          [10:0]     2047      E_b, upper tone edge of band b, inclusive
@@ -338,6 +343,7 @@ BAND_b          [19:16]    8         K_b, step shift of band b
 SKIPPED         [15:0]     0         updates skipped for timed-out coefficient accesses,
                                      every lane's skip counted
 ERR_DROPPED     [15:0]     0         error returns dropped with the write buffer full
+ERR_DROPPED     [31]       none      write only: 1 clears STATUS.drop_seen, reads 0
 COEF            [31:16]    none      I part of c_vj(t), Q2.14
 COEF            [15:0]     none      Q part of c_vj(t), Q2.14
 ==============  =========  ========  =====================================================
@@ -418,6 +424,39 @@ and including the edge of the write (about 84 core cycles later with frames
 sent back to back). None of them is lost, unless the counter reached 0xFFFF
 in between.
 
+STATUS.drop_seen shows that ERR_DROPPED has counted since firmware last
+cleared it. It is set at every core clock edge that counts an ERR_DROPPED
+event, 0xFFFF reached or not, and cleared by a ring write to ERR_DROPPED with
+bit 31 of the data set. That write still subtracts D[15:0] from the count as
+above. The value that drop_seen takes at a core clock edge is given in the
+following table.
+
+=================  ================================  =============
+ERR_DROPPED event  write to ERR_DROPPED, D[31] = 1   new drop_seen
+=================  ================================  =============
+yes                no                                1
+yes                yes                               1
+no                 yes                               0
+no                 no                                unchanged
+=================  ================================  =============
+
+A write to ERR_DROPPED with D[31] = 0, a write to any other register, a write
+to STATUS (which ends with ERROR) and a clear leave drop_seen as it is. The
+core reset sets it to 0.
+
+Firmware that polls for drops uses the following sequence:
+
+1. Read STATUS. While drop_seen is 0, no return was dropped since step 2 was
+   last done.
+2. On drop_seen = 1, write 0x8000_0000 to ERR_DROPPED. This clears the flag
+   and leaves the count.
+3. Read ERR_DROPPED, and write the value read back to it.
+
+A drop counted in the edge of the write of step 2, or after it, sets
+drop_seen again. So does a drop counted between the read and the write-back
+of step 3, which the count keeps. The next poll therefore reports every drop
+that the count still holds.
+
 7.4 Releases
 ------------
 
@@ -430,14 +469,18 @@ release  ID            version  event counters
 1.1      0x5854_4302   2        writable (section 7.3)
 1.2      0x5854_4302   2        writable, function as release 1.1
 2.0      0x5854_4303   3        writable, function as release 1.2
+2.1      0x5854_4304   4        writable, function as release 2.0 plus
+                                STATUS.drop_seen (section 7.3)
 =======  ============  =======  =============================================
 
 From release 2.0 on, the version byte comes from strap cells that a
-metal-only revision can change, while the design code stays fixed.
+metal-only revision can change, while the design code stays fixed. Release
+2.1 is such a revision of release 2.0 (ECO 3).
 
 In release 1.0, SKIPPED and ERR_DROPPED are read-only. A write to either ends
 with ERROR and changes neither counter, and only the core reset clears them.
-Everything else in this document applies to every release.
+In releases 1.0 to 2.0, STATUS bit 3 reads 0 and a write to ERR_DROPPED
+ignores bit 31. Everything else in this document applies to every release.
 
 8 Register ring protocol
 ========================
@@ -533,7 +576,7 @@ poll       C1 00 00 00 00 00 00 00             05 (IDLE)
 =========  ==================================  ======================
 
 A read of ID is the frame 81 00 00 00 00 00 00 00, and its DONE poll returns
-58 54 43 03 in B3 to B6. A COEF access waits for its tone to pass, which can
+58 54 43 04 in B3 to B6. A COEF access waits for its tone to pass, which can
 take up to the timeout of section 9 (about 47 us), and is held while a clear
 runs.
 

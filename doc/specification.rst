@@ -182,6 +182,29 @@ with coefficient-access sequencing (``xtc_regs``). The event counters SKIPPED
 and ERR_DROPPED in ``xtc_regs`` count up and are lowered by a ring write of
 the amount to subtract, as the interface notes give in section 7.3.
 
+STATUS and ERR_DROPPED of ``xtc_regs`` are given in the following table.
+
+==============  ======  ========================================================
+register        bits    function
+==============  ======  ========================================================
+STATUS          [0]     clear_busy of the clear engine, read as it is
+STATUS          [2:1]   map_pending and skew_pending of the alignment
+STATUS          [3]     drop_seen: one flip-flop on core_clk, reset to 0 by the
+                        core reset. At each edge it takes err_drop OR (drop_seen
+                        AND NOT clear), where clear is a write of ERR_DROPPED
+                        with bit 31 set, so a drop in the edge of that write
+                        wins. CONTROL.clear does not change it. A STATUS write
+                        ends with ERROR, loads nothing and returns data 0
+ERR_DROPPED     [15:0]  count, C + err_drop - D at an edge with a write of data
+                        D, else C + err_drop, floored at 0 and saturated at
+                        0xFFFF after the sum. Bit 31 of a write clears
+                        drop_seen and does not change the subtraction
+==============  ======  ========================================================
+
+``err_drop`` comes from the error-sign store's write buffer, one edge after the
+return that found it full, so a drop is counted and flagged at the second edge
+after the return is captured.
+
 The ID register holds the design code 0x585443 in its upper 24 bits. Its
 version byte comes from strap cells in the kept module ``xtc_version_straps``,
 so that a metal-only revision can change it. Each release's ID is given in the
@@ -194,6 +217,8 @@ release  ID            function
 1.1      0x5854_4302   writable event counters
 1.2      0x5854_4302   as release 1.1
 2.0      0x5854_4303   as release 1.2, version byte from strap cells
+2.1      0x5854_4304   as release 2.0 plus STATUS.drop_seen, a metal-only revision
+                       of release 2.0 (ECO 3)
 =======  ============  ===========================================================
 
 4 Pipeline and latency
@@ -848,7 +873,11 @@ checks every corrected vector in order, every ring response and the final
 coefficients. The model brackets the timing that the interface leaves free
 (the arrival of a ring access, the moment an update is formed and the
 write-back), and a case is kept only if its results are the same across that
-range.
+range. The model also holds the error-sign store's two-entry write buffer,
+which drains in every cycle without a sign read, so that returns in
+consecutive cycles drop, count in ERR_DROPPED and set STATUS.drop_seen as in
+the design. Only the case ``drop_seen`` sends such returns. Every other case
+keeps its returns two cycles apart, loses none, and reads STATUS bit 3 as 0.
 
 The testbench drives inputs at the falling edge of ``core_clk``, and the ring
 at the falling edge of ``ring_clk``. The two clocks drift against each other.
@@ -868,7 +897,10 @@ through all 13 chains of the stitched netlists of both levels and checks the
 length of every chain at ``scan_out``. The counter saturation bench drives
 ``xtc_regs`` alone through the saturation of both counters, with writes at
 and around 0xFFFF, because SKIPPED reaches 0xFFFF only after 65,535 timed-out
-coefficient accesses, about 268 million core cycles of the top's bench.
+coefficient accesses, about 268 million core cycles of the top's bench. It
+also checks drop_seen at single edges and the read data register after a
+STATUS write, which must be 0 with the flag set. No poll carries the data of
+a write, so the top's bench cannot see that register then.
 
 The bench runs are listed in the following table.
 
@@ -887,7 +919,7 @@ signs          early, late, repeated and missing signs, short symbols, a clear
                with a coefficient write held behind it
 ring_traffic   ring reads and writes at the full rate, a tone missing from the
                first symbol, timeouts, protocol errors and BUSY, and with
-               ``+counters`` the counter writes below
+               ``+counters`` the counter writes and the drop flag below
 adapt_gate     adaptation enable cleared in mid-symbol, coefficients loaded,
                enable set again
 spacing        tones three cycles apart, one port at 16 tones of skew
@@ -905,7 +937,7 @@ The ring_traffic run goes on with the counter cases of the interface notes,
 section 7.3. Each counter is written alone, with data larger
 than its count, at 0xFFFF with 0xFFFF and with 0, and written back with the
 value read while ERR_DROPPED counts. ID and STATUS writes end with ERROR, and
-ID reads 0x5854_4303. An ERR_DROPPED drop is placed in the write's own edge and
+ID reads 0x5854_4304. An ERR_DROPPED drop is placed in the write's own edge and
 one edge either side from the ports alone. The bench locks the ring clock's
 phase so that the write takes effect a fixed number of core edges after a
 chosen edge, and sweeps a burst that loses exactly one return from two edges
@@ -916,3 +948,18 @@ of a timed-out coefficient access. A SKIPPED read must equal the last read,
 less the writes since, unless a coefficient access or a core reset came
 between, and an assertion in the register file fails if a skip meets a
 SKIPPED write.
+
+The run also checks STATUS.drop_seen. Drops set it and reads hold it. Writes
+of ERR_DROPPED with data 0 and 0x7FFF_FFFF, bit 31 written to SKIPPED and
+CONTROL, and STATUS writes of 0x0000_0000, 0x8000_0000 and 0xFFFF_FFFF (each
+ended with ERROR and data 0) leave it, and a write of ERR_DROPPED with bit 31
+clears it and still subtracts D[15:0]. With the ring clock locked as above, a
+drop one edge before the clearing write's edge is cleared, and one in that
+edge or one edge after it leaves the flag set. Firmware's sequence (Crewel-XTC
+interface, section 7.3) is run with drops 1, 40 and 80 core edges after the edge
+that reads the count, and the next poll must see each. A clear leaves the
+flag and the count, and STATUS reads exactly 0x0000_0009 while it runs and
+0x0000_0008 after it. The core reset clears the flag. The replay case
+``drop_seen`` then checks the flag and the count against the model's write
+buffer, with bursts of five and nine returns, bursts of four started on
+either phase of the sign reads, and a burst ignored during a clear.

@@ -59,6 +59,9 @@ class Case:
         self.last_beat = {}
         self.summary = {}
 
+        # error returns faster than the stated rate, which the write buffer drops
+        self.bursts = False
+
     def sample(self):
         return pack(self.rng.randint(-AMPLITUDE, AMPLITUDE - 1),
                     self.rng.randint(-AMPLITUDE, AMPLITUDE - 1))
@@ -98,7 +101,7 @@ class Case:
     # -------------------------------------------------------------------------
 
     def simulate(self, variant, returns=None):
-        model = Canceller(**variant)
+        model = Canceller(bursts=self.bursts, **variant)
         model.configure(self.config)
         model.run(self.beats, self.returns if returns is None else returns,
                   [(start, op, address, data) for start, op, address, data in self.accesses])
@@ -636,6 +639,96 @@ def case_counters(case):
     case.summary.update(missing=missing, skipped=skipped)
 
 
+def case_drop_seen(case):
+    # STATUS.drop_seen against drops from bursts of returns in consecutive
+    # cycles under full-rate traffic. Five returns lose exactly one and nine
+    # lose three, whichever phase of the sign reads a burst starts on. Four
+    # lose one where the first meets no read and none where it meets one,
+    # which checks the model's buffer against the design's. The returns are
+    # for tones that never pass, and no lane adapts, so a drop changes
+    # nothing but ERR_DROPPED and the flag. Each burst falls between two ring
+    # accesses, clear of both at every ring latency, and the clear runs with
+    # traffic, so that a burst inside it is ignored.
+    tones = case.rng.sample(range(TONES), 1024)
+    absent = sorted(set(range(TONES)) - set(tones))
+    case.config = [band(0, 2047, 4)]
+    for _ in range(9):
+        case.add_symbol(tones)
+    case.bursts = True
+    reads = {current.launch - 1 for current in case.passes()}
+
+    steps = [
+        ("read", REG_STATUS, 0),
+        ("burst", 5, 0),
+        ("read", REG_STATUS, 0),
+        ("read", REG_STATUS, 0),
+        ("read", REG_ERR_DROPPED, 0),
+        ("write", REG_ERR_DROPPED, 0x00000000),
+        ("read", REG_STATUS, 0),
+        ("write", REG_ERR_DROPPED, 0x7FFF0000),
+        ("read", REG_STATUS, 0),
+        ("write", REG_SKIPPED, 0x80000000),
+        ("write", REG_CONTROL, 0x80000000),
+        ("read", REG_STATUS, 0),
+        ("read", REG_ERR_DROPPED, 0),
+        ("write", REG_ERR_DROPPED, 0x80000000),
+        ("read", REG_STATUS, 0),
+        ("read", REG_ERR_DROPPED, 0),
+        ("burst", 9, 0),
+        ("read", REG_STATUS, 0),
+        ("read", REG_ERR_DROPPED, 0),
+        ("write", REG_ERR_DROPPED, 0x80000002),
+        ("read", REG_STATUS, 0),
+        ("read", REG_ERR_DROPPED, 0),
+        ("burst", 5, 0),
+        ("write", REG_CONTROL, 0x00000100),
+        ("read", REG_STATUS, 0),
+        ("burst", 5, 0),
+        ("read", REG_ERR_DROPPED, 0),
+        ("wait", 3600, 0),
+        ("read", REG_STATUS, 0),
+        ("read", REG_SKIPPED, 0),
+        ("write", REG_ERR_DROPPED, 0x8000FFFF),
+        ("read", REG_STATUS, 0),
+        ("burst", 4, "read"),
+        ("read", REG_STATUS, 0),
+        ("read", REG_ERR_DROPPED, 0),
+        ("burst", 4, "free"),
+        ("read", REG_STATUS, 0),
+        ("read", REG_ERR_DROPPED, 0),
+    ]
+    accesses = []
+    returns = []
+    start = 200
+    previous = None
+    for kind, first, second in steps:
+        if kind == "burst":
+            at = previous + 250
+            if second and (at in reads) != (second == "read"):
+                at += 1
+            for offset in range(first):
+                returns.append((at + offset, case.rng.choice(absent), case.random_sign()))
+            continue
+        if kind == "wait":
+            start += first
+            continue
+        accesses.append((start, 1 if kind == "write" else 0, first, second))
+        previous = start
+        start = done_estimate("register", start) + RING_GAP
+    if start > case.next_cycle:
+        raise ModelError("drop_seen: traffic ends before the last access")
+    case.accesses = accesses
+    case.returns = returns
+    case.after_reads = [REG_STATUS, REG_ERR_DROPPED, REG_SKIPPED]
+
+    model = case.simulate(VARIANTS[1])
+    status = [access.result for access in model.accesses if access.op == 0 and access.address == REG_STATUS]
+    dropped = [access.result for access in model.accesses if access.op == 0 and access.address == REG_ERR_DROPPED]
+    if status != [0, 8, 8, 8, 8, 8, 0, 8, 0, 9, 8, 0, 0, 8] or dropped != [1, 1, 1, 4, 2, 3, 0, 1]:
+        raise ModelError("drop_seen: STATUS reads %s, ERR_DROPPED reads %s" % (status, dropped))
+    case.summary.update(status=status, dropped=dropped)
+
+
 CASE_LIST = [
     ("workload", case_workload, 101),
     ("skew", case_skew, 102),
@@ -648,6 +741,7 @@ CASE_LIST = [
     ("map_change", case_map_change, 109),
     ("random", case_random, 110),
     ("counters", case_counters, 111),
+    ("drop_seen", case_drop_seen, 112),
 ]
 
 

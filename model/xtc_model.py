@@ -30,9 +30,16 @@ REG_SKIPPED = 0x0040
 REG_ERR_DROPPED = 0x0044
 REG_COEF = 0x8000
 
-ID_VALUE = 0x58544303
+ID_VALUE = 0x58544304
 IDENTITY_MAP = 0xE4
 BAND_RESET = (8 << 16) | 2047
+
+# A write to ERR_DROPPED with this bit set clears STATUS.drop_seen.
+DROP_SEEN_CLEAR = 0x80000000
+
+# A return captured at edge c that finds the write buffer full is counted
+# in ERR_DROPPED, and sets STATUS.drop_seen, at edge c + DROP_DELAY.
+DROP_DELAY = 2
 
 
 class ModelError(Exception):
@@ -187,14 +194,18 @@ class Canceller:
     """
 
     EVENT_RING, EVENT_ERROR, EVENT_BEAT, EVENT_READ, EVENT_OUTPUT, \
-        EVENT_FORM, EVENT_WRITEBACK, EVENT_TIMEOUT = range(8)
+        EVENT_FORM, EVENT_WRITEBACK, EVENT_TIMEOUT, EVENT_DROP = range(9)
 
-    def __init__(self, ring_latency=90, form_offset=3, writeback_offset=20):
+    def __init__(self, ring_latency=90, form_offset=3, writeback_offset=20, bursts=False):
         if writeback_offset <= LATENCY + form_offset:
             raise ModelError("write-back must follow the update decision")
         self.ring_latency = ring_latency
         self.form_offset = form_offset
         self.writeback_offset = writeback_offset
+
+        # With bursts, error returns may come in consecutive cycles, faster
+        # than the stated rate, so that the write buffer fills and drops.
+        self.bursts = bursts
 
         # registers
         self.adapt = 0
@@ -206,6 +217,7 @@ class Canceller:
         self.skew_pending = False
         self.skipped = 0
         self.err_dropped = 0
+        self.drop_seen = False
         self.skipped_write = None
 
         # stores
@@ -215,6 +227,14 @@ class Canceller:
         self.sign_store = [0] * TONES
         self.sign_epoch = [0] * TONES
         self.flag = [False] * TONES
+
+        # error-sign write buffer: entries held, the last cycle applied, the
+        # cycles in which a pass reads the sign store, and drops by the edge
+        # that counts them
+        self.buffer_count = 0
+        self.buffer_cycle = None
+        self.sign_reads = set()
+        self.drops = {}
 
         # clear engine
         self.clear_start = None
@@ -277,8 +297,9 @@ class Canceller:
 
         previous = None
         for cycle, tone, sign in returns:
-            if previous is not None and cycle - previous < 2:
-                raise ModelError("error returns closer than two cycles at %d" % cycle)
+            if previous is not None and cycle - previous < (1 if self.bursts else 2):
+                raise ModelError("error returns closer than %s at %d"
+                                 % ("one cycle" if self.bursts else "two cycles", cycle))
             previous = cycle
             self.schedule(cycle, self.EVENT_ERROR, (tone, sign))
 
@@ -296,6 +317,7 @@ class Canceller:
             self.EVENT_FORM: self.on_form,
             self.EVENT_WRITEBACK: self.on_writeback,
             self.EVENT_TIMEOUT: self.on_timeout,
+            self.EVENT_DROP: self.on_drop,
         }
         while self.queue:
             cycle, kind, _, payload = heapq.heappop(self.queue)
@@ -338,6 +360,8 @@ class Canceller:
         self.history_certain = [True] * TONES
         self.sign_store = [0] * TONES
         self.flag = [False] * TONES
+        self.buffer_count = 0
+        self.buffer_cycle = cycle
 
     # -------------------------------------------------------------------------
     # Registers
@@ -373,14 +397,18 @@ class Canceller:
             self.bands[(address - REG_BAND) // 4] = data & 0x000F07FF
             return False
 
-        # A counter write takes its data off the count, stopping at zero. No
-        # error return is dropped in a case, and a skip cannot meet the write.
+        # A counter write takes its data off the count, stopping at zero. A
+        # skip cannot meet the write.
         if address == REG_SKIPPED:
             self.skipped = max(0, self.skipped - (data & 0xFFFF))
             self.skipped_write = cycle
             return False
+        # A drop counted in the write's own edge is taken into the same sum,
+        # and sets drop_seen even where bit 31 clears it.
         if address == REG_ERR_DROPPED:
-            self.err_dropped = max(0, self.err_dropped - (data & 0xFFFF))
+            dropped = self.drops.pop(cycle, 0) if cycle is not None else 0
+            self.err_dropped = min(0xFFFF, max(0, self.err_dropped + dropped - (data & 0xFFFF)))
+            self.drop_seen = dropped > 0 or (self.drop_seen and not data & DROP_SEEN_CLEAR)
             return False
         return True
 
@@ -391,7 +419,8 @@ class Canceller:
             return self.adapt
         if address == REG_STATUS:
             busy = 1 if self.clear_running(cycle) else 0
-            return busy | (int(self.map_pending) << 1) | (int(self.skew_pending) << 2)
+            return (busy | (int(self.map_pending) << 1) | (int(self.skew_pending) << 2)
+                    | (int(self.drop_seen) << 3))
         if address == REG_PORT_MAP:
             return self.port_map
         if address == REG_SKEW:
@@ -462,13 +491,41 @@ class Canceller:
     # Error returns
     # -------------------------------------------------------------------------
 
+    def buffer_accepts(self, cycle):
+        """Write buffer at the cycle of a return: the oldest entry is written
+        in every cycle without a read, and a return that finds both entries
+        still held after that write is dropped."""
+        if self.buffer_cycle is None:
+            self.buffer_cycle = cycle - 1
+        while self.buffer_cycle < cycle - 1 and self.buffer_count:
+            self.buffer_cycle += 1
+            if self.buffer_cycle not in self.sign_reads:
+                self.buffer_count -= 1
+        drain = self.buffer_count > 0 and cycle not in self.sign_reads
+        self.buffer_cycle = cycle
+        if self.buffer_count == 2 and not drain:
+            return False
+        self.buffer_count += 1 - int(drain)
+        return True
+
     def on_error(self, cycle, payload):
         tone, sign = payload
         if self.clear_running(cycle):
             return
+        if not self.buffer_accepts(cycle):
+            self.drops[cycle + DROP_DELAY] = self.drops.get(cycle + DROP_DELAY, 0) + 1
+            self.schedule(cycle + DROP_DELAY, self.EVENT_DROP, None)
+            return
         self.sign_store[tone] = sign
         self.sign_epoch[tone] = self.last_pass_epoch
         self.flag[tone] = True
+
+    def on_drop(self, cycle, _):
+        # A drop already taken by a write to ERR_DROPPED in this edge is gone.
+        dropped = self.drops.pop(cycle, 0)
+        if dropped:
+            self.err_dropped = min(0xFFFF, self.err_dropped + dropped)
+            self.drop_seen = True
 
     # -------------------------------------------------------------------------
     # Input, skew alignment and port map
@@ -537,6 +594,9 @@ class Canceller:
         self.history_certain[entry.tone] = not self.clear_running(cycle)
 
         self.passes.append(current)
+        # The error-sign store's read at E11 takes the write port from the
+        # return captured at E10, one edge before the pass's deadline.
+        self.sign_reads.add(current.launch - 1)
         self.broadcast_busy.add(cycle + 2)
         self.schedule(cycle + 4, self.EVENT_READ, current)
         self.schedule(current.launch, self.EVENT_OUTPUT, current)

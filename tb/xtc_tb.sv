@@ -57,7 +57,7 @@ module xtc_tb;
   localparam logic [15:0] SKIPPED_ADDRESS  = 16'h0040;
   localparam logic [15:0] DROPPED_ADDRESS  = 16'h0044;
 
-  localparam logic [31:0] ID_VALUE       = 32'h5854_4303;
+  localparam logic [31:0] ID_VALUE       = 32'h5854_4304;
   localparam logic [31:0] PORT_MAP_RESET = 32'h0000_00E4;
   localparam logic [31:0] BAND_RESET     = 32'h0008_07FF;
   localparam logic [31:0] UNITY          = 32'h4000_0000;
@@ -1187,14 +1187,15 @@ module xtc_tb;
   endtask
 
   // The request's B0 is sampled LOCK_FRACTION of a period after core edge
-  // lock_edge, so the write always takes effect at the same distance from
-  // that edge. A burst moved by offset moves its loss by offset cycles.
-  task automatic locked_write(input logic [31:0] data, input int offset);
+  // lock_edge, so the access always takes effect at the same distance from
+  // that edge. A burst moved by offset moves its loss by offset cycles. A
+  // read returns the data of its DONE poll.
+  task automatic locked_access(input logic [1:0] op, input logic [31:0] data, input int offset,
+                               output int lock_edge, output logic [31:0] read_data);
     logic [63:0] response;
     bit          returned;
     logic [7:0]  status;
     realtime     earliest;
-    int          lock_edge;
     int          polls;
 
     repeat (8) @(posedge ring_clk);
@@ -1205,18 +1206,28 @@ module xtc_tb;
     ring_stretch = (lock_edge - 0.5 + LOCK_FRACTION) * period_ns - earliest;
     drop_burst(lock_edge + DROP_LEAD + offset);
 
+    read_data = '0;
     last_request_edge = core_edge;
-    ring_frame(frame(OP_WRITE, NODE, DROPPED_ADDRESS, data), response, returned);
+    ring_frame(frame(op, NODE, DROPPED_ADDRESS, data), response, returned);
     status = returned ? response[7:0] : NO_FRAME;
     if (status == ACCEPTED) begin
       polls = 0;
       do begin
-        ring_poll(status);
+        ring_frame(frame(OP_POLL, NODE, 16'h0, 32'h0), response, returned);
+        status = returned ? response[7:0] : NO_FRAME;
         polls++;
       end while (status == BUSY && polls < POLL_LIMIT);
+      read_data = response[39:8];
     end
     if (status != DONE)
-      fail($sformatf("locked write of %h to ERR_DROPPED ended with status %h", data, status));
+      fail($sformatf("locked %s ERR_DROPPED ended with status %h", op == OP_WRITE ? $sformatf("write of %h to", data)
+                     : "read of", status));
+  endtask
+
+  task automatic locked_write(input logic [31:0] data, input int offset);
+    int          lock_edge;
+    logic [31:0] unused;
+    locked_access(OP_WRITE, data, offset, lock_edge, unused);
     wait_returns();
   endtask
 
@@ -1344,15 +1355,143 @@ module xtc_tb;
     ring_read(DROPPED_ADDRESS, value);
     repeat (3) free_drop();
     expect_locked(value, same, 32'd4);
+    run_drop_seen(same);
     ring_expect(SKIPPED_ADDRESS, 32'h0);
     drain();
 
-    // SKIPPED from timed-out coefficient accesses
+    // SKIPPED from timed-out coefficient accesses. The core reset also
+    // clears STATUS.drop_seen, which the drops above left set.
     pulse_resets(1'b1, 1'b1);
     skew_pending = '0;
     settle_after_release();
     wait_clear_end();
+    ring_expect(STATUS_ADDRESS, 32'h0);
+    ring_expect(DROPPED_ADDRESS, 32'h0);
     replay_case("counters");
+
+    // STATUS.drop_seen against the drops of the model's write buffer
+    pulse_resets(1'b1, 1'b1);
+    skew_pending = '0;
+    settle_after_release();
+    wait_clear_end();
+    replay_case("drop_seen");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Drop flag
+  // ---------------------------------------------------------------------------
+  localparam logic [31:0] DROP_SEEN       = 32'h0000_0008;
+  localparam logic [31:0] DROP_SEEN_CLEAR = 32'h8000_0000;
+
+  // A write to STATUS ends with ERROR, with data 0, and loads nothing.
+  task automatic status_write_refused(input logic [31:0] data);
+    logic [7:0]  status;
+    logic [31:0] value;
+    ring_access(OP_WRITE, STATUS_ADDRESS, data, status, value);
+    if (status != ERROR || value !== 32'h0)
+      fail($sformatf("write of %h to STATUS ended with status %h data %h, expected ERROR and 0", data, status, value));
+  endtask
+
+  task automatic expect_status(input logic [31:0] expected, input string step);
+    logic [31:0] value;
+    ring_read(STATUS_ADDRESS, value);
+    if (value !== expected)
+      fail($sformatf("%s: STATUS reads %h, expected %h", step, value, expected));
+  endtask
+
+  // Firmware's sequence: poll STATUS; on drop_seen write bit 31 to
+  // ERR_DROPPED, then read the count and write back the value read. A drop
+  // after_read edges after the read's edge must show in the next poll, and
+  // stay in the count.
+  task automatic drop_after_read(input int same, input int after_read);
+    logic [31:0] value;
+    int          lock_edge;
+    int          gap;
+
+    free_drop();
+    expect_status(DROP_SEEN, "poll after a drop");
+    ring_write(DROPPED_ADDRESS, DROP_SEEN_CLEAR);
+    expect_status(32'h0, "after the clearing write");
+    locked_access(OP_READ, 32'h0, same + after_read, lock_edge, value);
+    ring_write(DROPPED_ADDRESS, value);
+    gap = last_request_edge - lock_edge;
+    wait_returns();
+    $display("drop_seen: drop %0d edges after the read, write-back requested %0d edges after it", after_read, gap);
+    if (gap <= after_read)
+      fail($sformatf("write-back requested %0d edges after the read, before the drop %0d edges after it", gap, after_read));
+    expect_status(DROP_SEEN, $sformatf("poll after a drop %0d edges after the read", after_read));
+    ring_expect(DROPPED_ADDRESS, 32'd1);
+  endtask
+
+  task automatic run_drop_seen(input int same);
+    int          count;
+    int          reads;
+    logic [31:0] value;
+
+    // Set by the drops before, and held by reads
+    expect_status(DROP_SEEN, "after drops");
+    expect_status(DROP_SEEN, "read again");
+
+    // Writes without bit 31, with data 0 and with every other bit, leave it
+    ring_write(DROPPED_ADDRESS, 32'h0000_0000);
+    expect_status(DROP_SEEN, "after ERR_DROPPED written with 0");
+    ring_expect(DROPPED_ADDRESS, 32'd4);
+    ring_write(DROPPED_ADDRESS, 32'h7FFF_FFFF);
+    expect_status(DROP_SEEN, "after ERR_DROPPED written with 0x7FFF_FFFF");
+    ring_expect(DROPPED_ADDRESS, 32'd0);
+
+    // So do bit 31 written to other registers, and STATUS writes
+    ring_write(SKIPPED_ADDRESS, DROP_SEEN_CLEAR);
+    ring_write(CONTROL_ADDRESS, DROP_SEEN_CLEAR);
+    ring_expect(CONTROL_ADDRESS, 32'h0);
+    status_write_refused(32'h0000_0000);
+    status_write_refused(DROP_SEEN_CLEAR);
+    expect_status(DROP_SEEN, "after writes of other registers");
+
+    // Bit 31 clears it, and the write still subtracts D[15:0]
+    free_drop();
+    free_drop();
+    ring_write(DROPPED_ADDRESS, DROP_SEEN_CLEAR);
+    expect_status(32'h0, "after ERR_DROPPED written with 0x8000_0000");
+    ring_expect(DROPPED_ADDRESS, 32'd2);
+    status_write_refused(32'hFFFF_FFFF);
+    expect_status(32'h0, "after STATUS written with 0xFFFF_FFFF");
+    free_drop();
+    expect_status(DROP_SEEN, "after a drop");
+    ring_write(DROPPED_ADDRESS, DROP_SEEN_CLEAR | 32'd2);
+    expect_status(32'h0, "after ERR_DROPPED written with 0x8000_0002");
+    ring_expect(DROPPED_ADDRESS, 32'd1);
+
+    // A drop one edge before the clearing write is cleared; one in its edge,
+    // or one edge after it, leaves the flag set.
+    count = 1;
+    for (int offset = same - 1; offset <= same + 1; offset++) begin
+      locked_write(DROP_SEEN_CLEAR, offset);
+      count++;
+      expect_status(offset < same ? 32'h0 : DROP_SEEN,
+                    $sformatf("drop %0d edges from the clearing write's edge", offset - same));
+      ring_expect(DROPPED_ADDRESS, 32'(count));
+      ring_write(DROPPED_ADDRESS, DROP_SEEN_CLEAR);
+      expect_status(32'h0, "after the clearing write");
+    end
+
+    // Drops in firmware's window between reading the count and writing it back
+    drop_after_read(same, 1);
+    drop_after_read(same, 40);
+    drop_after_read(same, 80);
+
+    // A clear leaves the flag and the count
+    ring_write(CONTROL_ADDRESS, 32'h0000_0100);
+    expect_status(DROP_SEEN | 32'h1, "while a clear runs");
+    reads = 0;
+    do begin
+      ring_read(STATUS_ADDRESS, value);
+      reads++;
+      if (value !== DROP_SEEN && value !== (DROP_SEEN | 32'h1))
+        fail($sformatf("STATUS reads %h during a clear, expected %h or %h", value, DROP_SEEN | 32'h1, DROP_SEEN));
+    end while (value[0] === 1'b1 && reads < POLL_LIMIT);
+    expect_status(DROP_SEEN, "after a clear");
+    ring_expect(DROPPED_ADDRESS, 32'd1);
   endtask
 
   // ---------------------------------------------------------------------------

@@ -125,6 +125,7 @@ module xtc_regs (
   logic [31:0] read_value;
   logic [15:0] skipped_count;
   logic [15:0] dropped_count;
+  logic        drop_seen;
 
   assign register_access = host_req && !is_coef;
   assign write_control   = register_access && host_write && is_control;
@@ -144,7 +145,7 @@ module xtc_regs (
       read_value   = {28'd0, adapt};
     end else if (is_status) begin
       access_error = host_write;
-      read_value   = {29'd0, skew_pending, map_pending, clear_busy};
+      read_value   = {28'd0, drop_seen, skew_pending, map_pending, clear_busy};
     end else if (is_port_map) begin
       access_error = host_write && !map_valid;
       read_value   = {24'd0, port_map};
@@ -278,6 +279,24 @@ module xtc_regs (
     end else begin
       skipped_count <= skipped_next;
       dropped_count <= dropped_next;
+    end
+  end
+
+  // ===========================================================================
+  // Drop flag
+  // ===========================================================================
+  logic clear_drop_seen;
+
+  // Firmware clears the flag with bit 31 before it reads ERR_DROPPED and
+  // writes the count back, so a drop in between sets it again. A write
+  // without bit 31 leaves it, and a drop at the clearing edge wins.
+  assign clear_drop_seen = write_dropped && host_wdata[31];
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      drop_seen <= 1'b0;
+    end else begin
+      drop_seen <= err_drop || (drop_seen && !clear_drop_seen);
     end
   end
 

@@ -9,9 +9,10 @@ module xtc_counters_tb;
   localparam realtime     RESET_LENGTH     = 160.0;
   localparam int          WATCHDOG_EDGES   = 400000;
   localparam logic [15:0] ID_ADDRESS       = 16'h0000;
+  localparam logic [15:0] STATUS_ADDRESS   = 16'h0008;
   localparam logic [15:0] SKIPPED_ADDRESS  = 16'h0040;
   localparam logic [15:0] DROPPED_ADDRESS  = 16'h0044;
-  localparam logic [31:0] ID_VALUE         = 32'h5854_4303;
+  localparam logic [31:0] ID_VALUE         = 32'h5854_4304;
   localparam int          FULL             = 16'hFFFF;
 
   // ===========================================================================
@@ -190,6 +191,28 @@ module xtc_counters_tb;
     err_drop = 1'b0;
   endtask
 
+  // STATUS writes end with ERROR, and the read data register takes 0 even
+  // where drop_seen is set.
+  task automatic status_write(input logic [31:0] data);
+    @(negedge core_clk);
+    host_req     = 1'b1;
+    host_write   = 1'b1;
+    host_address = STATUS_ADDRESS;
+    host_wdata   = data;
+    @(negedge core_clk);
+    host_req = 1'b0;
+    if (host_done !== 1'b1 || host_error !== 1'b1 || host_rdata !== 32'h0)
+      fail($sformatf("STATUS write of %h: done %b, error %b, data %h, expected 1, 1 and 0", data, host_done,
+                     host_error, host_rdata));
+  endtask
+
+  task automatic check_status(input logic [31:0] expected, input string step);
+    logic [31:0] value;
+    access(1'b0, STATUS_ADDRESS, 32'h0, 4'h0, 1'b0, value);
+    if (value !== expected)
+      fail($sformatf("%s: STATUS reads %h, expected %h", step, value, expected));
+  endtask
+
   // ===========================================================================
   // Cases
   // ===========================================================================
@@ -204,6 +227,7 @@ module xtc_counters_tb;
     if (value !== ID_VALUE)
       fail($sformatf("ID reads %h, expected %h", value, ID_VALUE));
     check_both("after reset");
+    check_status(32'h0, "after reset");
 
     // SKIPPED to 0xFFFC, lanes at random
     while (skipped_expected < FULL - 64)
@@ -277,6 +301,24 @@ module xtc_counters_tb;
     check_both("SKIPPED written, drop in the edge");
     write_counter(DROPPED_ADDRESS, 32'h0000_0100, 4'h1, 1'b0);
     check_both("ERR_DROPPED written, skip in the edge");
+
+    // Drop flag
+    check_status(32'h8, "after drops");
+    write_counter(DROPPED_ADDRESS, 32'h8000_0000, 4'h0, 1'b0);
+    check_status(32'h0, "ERR_DROPPED written with bit 31");
+    drop_events(1);
+    check_status(32'h8, "one drop");
+    status_write(32'h0000_0000);
+    check_status(32'h8, "STATUS written with 0");
+    write_counter(DROPPED_ADDRESS, 32'h8000_0001, 4'h0, 1'b1);
+    check_status(32'h8, "ERR_DROPPED written with bit 31, drop in the edge");
+    write_counter(DROPPED_ADDRESS, 32'h0000_0001, 4'h0, 1'b0);
+    check_status(32'h8, "ERR_DROPPED written without bit 31");
+    write_counter(DROPPED_ADDRESS, 32'h8000_0001, 4'h0, 1'b0);
+    check_status(32'h0, "ERR_DROPPED written with 0x8000_0001");
+    status_write(32'hFFFF_FFFF);
+    check_status(32'h0, "STATUS written with ones");
+    check_both("after the drop flag");
 
     $display("skip events %0d, drops %0d, edges %0d", skips_driven, drops_driven, edges);
     if (skips_driven < FULL)
