@@ -17,7 +17,7 @@ module xtc_align (
   output logic [10:0]  vec_tone,
   output logic [127:0] vec_data,
   output logic [7:0]   vec_map,
-  output logic         vec_new_map
+  output logic         vec_map_start
 );
 
   localparam logic [7:0] MAP_IDENTITY = 8'hE4;
@@ -259,34 +259,33 @@ module xtc_align (
   logic [7:0] start_map;
   logic       start_new_map;
   logic [7:0] current_map;
-  logic       current_new_map;
   logic [7:0] map_used;
-  logic       new_map_used;
+  logic       map_start;
 
   assign input_start   = in_valid && in_first;
   assign start_map     = input_start ? port_map : staged_map;
   assign start_new_map = input_start ? (port_map != staged_map) : staged_new_map;
   assign symbol_start  = emit && aligned_first;
   assign map_used      = symbol_start ? start_map : current_map;
-  assign new_map_used  = symbol_start ? start_new_map : current_new_map;
+  assign map_start     = symbol_start && start_new_map;
   assign map_pending   = (port_map != staged_map);
 
   // The map is taken at the input fft_first beat and put in force when that
-  // symbol's first vector leaves the FIFOs.
+  // symbol's first vector leaves the FIFOs. That vector is marked when the
+  // map changes with it, so that the sign flags can tell each tone's first
+  // pass under the new map.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      staged_map      <= MAP_IDENTITY;
-      staged_new_map  <= 1'b0;
-      current_map     <= MAP_IDENTITY;
-      current_new_map <= 1'b0;
+      staged_map     <= MAP_IDENTITY;
+      staged_new_map <= 1'b0;
+      current_map    <= MAP_IDENTITY;
     end else begin
       if (input_start) begin
         staged_map     <= port_map;
         staged_new_map <= (port_map != staged_map);
       end
       if (symbol_start) begin
-        current_map     <= map_used;
-        current_new_map <= new_map_used;
+        current_map <= map_used;
       end
     end
   end
@@ -325,8 +324,8 @@ module xtc_align (
   always_ff @(posedge vector_clk) begin
     vec_tone    <= aligned_tone;
     vec_data    <= line_data;
-    vec_map     <= map_used;
-    vec_new_map <= new_map_used;
+    vec_map       <= map_used;
+    vec_map_start <= map_start;
   end
 
 endmodule

@@ -9,7 +9,7 @@ module xtc_broadcast (
   input  logic [10:0]  vec_tone,
   input  logic [127:0] vec_data,
   input  logic [7:0]   vec_map,
-  input  logic         vec_new_map,
+  input  logic         vec_map_start,
   input  logic         clear_level_next,
   input  logic         clear_we_next,
   input  logic [10:0]  clear_addr,
@@ -33,6 +33,7 @@ module xtc_broadcast (
   output logic [127:0] bc_data,
   output logic [7:0]   bc_map,
   output logic         bc_hold,
+  output logic         bc_map_start,
   output logic         bc_clear,
   output logic         bc_clear_we,
   output logic [10:0]  bc_clear_addr,
@@ -53,8 +54,9 @@ module xtc_broadcast (
   // Update bundle
   // ---------------------------------------------------------------------------
   // Signs are stored in port order and put in line order by the map that the
-  // pass was sent with. A pass under a new map or a clear, or one whose bundle
-  // meets a running clear, updates nothing.
+  // pass was sent with. A pass under a clear, or one whose bundle meets a
+  // running clear, updates nothing; nor does a tone's first pass under a
+  // changed map, whose sign flag the error store withholds.
   logic       upd_applies;
   logic [3:0] upd_fresh;
   logic [7:0] upd_line_sign;
@@ -112,7 +114,8 @@ module xtc_broadcast (
     bc_tone <= vec_tone;
     bc_data <= vec_data;
     bc_map  <= vec_map;
-    bc_hold <= vec_new_map || clear_level_next;
+    bc_hold      <= clear_level_next;
+    bc_map_start <= vec_map_start;
   end
 
   // ---------------------------------------------------------------------------

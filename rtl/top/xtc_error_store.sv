@@ -16,6 +16,7 @@ module xtc_error_store (
   input  logic [9:0]  read_word,
   input  logic        use_valid,
   input  logic [10:0] use_tone,
+  input  logic        use_map_start,
   input  logic        use_upper,
   output logic        err_drop,
   output logic        upd_flag,
@@ -129,20 +130,23 @@ module xtc_error_store (
   end
 
   // ---------------------------------------------------------------------------
-  // Sign-received flags
+  // Sign-received and map flags
   // ---------------------------------------------------------------------------
   logic stored_flag;
+  logic same_map;
 
   xtc_sign_flags u_flags (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .clear_all (clear_flush),
-    .set_valid (accept),
-    .set_tone  (sign_tone),
-    .use_valid (use_valid),
-    .use_tone  (use_tone),
-    .use_flag  (stored_flag)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .clear_all     (clear_flush),
+    .set_valid     (accept),
+    .set_tone      (sign_tone),
+    .use_valid     (use_valid),
+    .use_tone      (use_tone),
+    .use_map_start (use_map_start),
+    .use_flag      (stored_flag),
+    .use_same_map  (same_map)
   );
 
   // ---------------------------------------------------------------------------
@@ -198,7 +202,7 @@ module xtc_error_store (
   );
 
   always_ff @(posedge use_clk) begin
-    flag_q         <= stored_flag || hit_pin;
+    flag_q         <= (stored_flag || hit_pin) && same_map;
     read_q         <= read_done;
     forward_hit_q  <= forward_hit;
     forward_sign_q <= forward_sign;

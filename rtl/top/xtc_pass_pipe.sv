@@ -8,12 +8,14 @@ module xtc_pass_pipe (
   input  logic [10:0] bc_tone,
   input  logic [7:0]  bc_map,
   input  logic        bc_hold,
+  input  logic        bc_start,
   output logic        valid_e3,
   output logic        valid_e10,
   output logic [10:0] tone_e10,
   output logic [7:0]  map_e10,
   output logic        valid_e11,
   output logic [10:0] tone_e11,
+  output logic        start_e11,
   output logic        valid_e12,
   output logic        upper_e12,
   output logic [7:0]  map_e12,
@@ -27,6 +29,7 @@ module xtc_pass_pipe (
   logic [10:0] stage_tone  [FIRST:LAST];
   logic [7:0]  stage_map   [FIRST:LAST];
   logic        stage_hold  [FIRST:LAST];
+  logic        stage_start [FIRST:11];
 
   // ---------------------------------------------------------------------------
   // Qualifiers
@@ -58,6 +61,15 @@ module xtc_pass_pipe (
     end
   end
 
+  // The first pass under a changed map is marked as far as the sign flags'
+  // use at E11.
+  always_ff @(posedge clk) begin
+    stage_start[FIRST] <= bc_start;
+    for (int e = FIRST + 1; e <= 11; e++) begin
+      stage_start[e] <= stage_start[e-1];
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Taps
   // ---------------------------------------------------------------------------
@@ -67,6 +79,7 @@ module xtc_pass_pipe (
   assign map_e10   = stage_map[10];
   assign valid_e11 = stage_valid[11];
   assign tone_e11  = stage_tone[11];
+  assign start_e11 = stage_start[11];
   assign valid_e12 = stage_valid[12];
   assign upper_e12 = stage_tone[12][0];
   assign map_e12   = stage_map[12];

@@ -109,17 +109,13 @@ module xtc_ring_bridge (
   // ===========================================================================
   // Response
   // ===========================================================================
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      resp_error <= 1'b0;
-    end else if (finish) begin
-      resp_error <= host_error;
-    end
-  end
-
+  // The response has no reset. The ring side takes it while it still sees
+  // the acknowledge, which lags a core reset by its synchroniser, so a reset
+  // after the answer leaves the answer that it takes unchanged.
   always_ff @(posedge core_clk) begin
     if (finish) begin
-      resp_data <= host_rdata;
+      resp_error <= host_error;
+      resp_data  <= host_rdata;
     end
   end
 

@@ -1,5 +1,5 @@
 // -----------------------------------------------------------------------------
-// xtc_sign_flags.sv : sign-received flag of every tone
+// xtc_sign_flags.sv : sign-received and map flags of every tone
 // -----------------------------------------------------------------------------
 module xtc_sign_flags (
   input  logic        clk,
@@ -10,96 +10,87 @@ module xtc_sign_flags (
   input  logic [10:0] set_tone,
   input  logic        use_valid,
   input  logic [10:0] use_tone,
-  output logic        use_flag
+  input  logic        use_map_start,
+  output logic        use_flag,
+  output logic        use_same_map
 );
 
   localparam int GROUPS = 64;
   localparam int WIDTH  = 32;
 
   // ---------------------------------------------------------------------------
-  // One write an edge
+  // Writes
   // ---------------------------------------------------------------------------
-  // Each flag has a single write port, so a set that meets a use is held for
-  // one edge. Uses and sets are at least two cycles apart, so the next edge is
-  // always free. A set for the tone being used is dropped, because the use has
-  // already taken it through the forwarding path.
-  logic        held_valid;
-  logic [10:0] held_tone;
-  logic        write_valid;
-  logic [10:0] write_tone;
-  logic        write_value;
+  // Each tone has two flags:
+  // - sign: set by every return that the write buffer accepts, cleared by the
+  //   tone's pass (its use) and by a clear;
+  // - map: set by the tone's pass, and cleared for every tone by the first
+  //   pass under a changed map, which sets its own again. A pass that finds
+  //   it clear is the tone's first under the map in force, so its previous
+  //   vector and its signs were formed under another map.
+  // A set and a use are written at the same edge, so no set waits, whatever
+  // the spacing of returns and passes. A set for the tone being used is not
+  // written, because the use has already taken it through the forwarding
+  // path.
+  logic             set_write;
+  logic             map_reset;
+  logic [WIDTH-1:0] set_column;
+  logic [WIDTH-1:0] use_column;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      held_valid <= 1'b0;
-      held_tone  <= 11'd0;
-    end else begin
-      held_valid <= set_valid && use_valid && (set_tone != use_tone) && !clear_all;
-      held_tone  <= set_tone;
-    end
-  end
-
-  always_comb begin
-    if (use_valid) begin
-      write_valid = 1'b1;
-      write_tone  = use_tone;
-      write_value = 1'b0;
-    end else if (held_valid) begin
-      write_valid = 1'b1;
-      write_tone  = held_tone;
-      write_value = 1'b1;
-    end else begin
-      write_valid = set_valid;
-      write_tone  = set_tone;
-      write_value = 1'b1;
-    end
-  end
-
-  logic [WIDTH-1:0] column;
-  logic             value;
+  assign set_write = set_valid && !(use_valid && (set_tone == use_tone)) && !clear_all;
+  assign map_reset = use_valid && use_map_start;
 
   always_comb begin
-    column = '0;
-    column[write_tone[4:0]] = 1'b1;
-    if (clear_all) begin
-      column = '1;
-    end
+    set_column = '0;
+    use_column = '0;
+    set_column[set_tone[4:0]] = 1'b1;
+    use_column[use_tone[4:0]] = 1'b1;
   end
-
-  assign value = write_value && !clear_all;
 
   // ---------------------------------------------------------------------------
   // Flag groups
   // ---------------------------------------------------------------------------
-  logic [WIDTH-1:0] flag [GROUPS];
+  logic [WIDTH-1:0] sign [GROUPS];
+  logic [WIDTH-1:0] map  [GROUPS];
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     logic             group_clk;
-    logic [WIDTH-1:0] flag_q;
+    logic             set_here;
+    logic             use_here;
+    logic [WIDTH-1:0] sign_q;
+    logic [WIDTH-1:0] map_q;
+
+    assign set_here = set_write && (set_tone[10:5] == 6'(g));
+    assign use_here = use_valid && (use_tone[10:5] == 6'(g));
 
     xtc_clock_gate u_gate (
       .clk         (clk),
-      .enable      (clear_all || (write_valid && (write_tone[10:5] == 6'(g)))),
+      .enable      (clear_all || map_reset || set_here || use_here),
       .test_enable (scan_en),
       .gated_clk   (group_clk)
     );
 
     always_ff @(posedge group_clk or negedge rst_n) begin
       if (!rst_n) begin
-        flag_q <= '0;
+        sign_q <= '0;
+        map_q  <= '0;
       end else begin
         for (int i = 0; i < WIDTH; i++) begin
-          flag_q[i] <= column[i] ? value : flag_q[i];
+          sign_q[i] <= !clear_all && !(use_here && use_column[i])
+                       && (sign_q[i] || (set_here && set_column[i]));
+          map_q[i]  <= (use_here && use_column[i]) || (map_q[i] && !map_reset);
         end
       end
     end
 
-    assign flag[g] = flag_q;
+    assign sign[g] = sign_q;
+    assign map[g]  = map_q;
   end
 
   // ---------------------------------------------------------------------------
   // Lookup
   // ---------------------------------------------------------------------------
-  assign use_flag = flag[use_tone[10:5]][use_tone[4:0]];
+  assign use_flag     = sign[use_tone[10:5]][use_tone[4:0]];
+  assign use_same_map = map[use_tone[10:5]][use_tone[4:0]] && !use_map_start;
 
 endmodule

@@ -200,7 +200,7 @@ module xtc_top (
   logic [10:0]  vec_tone;
   logic [127:0] vec_data;
   logic [7:0]   vec_map;
-  logic         vec_new_map;
+  logic         vec_map_start;
 
   xtc_align u_align (
     .clk          (core_clk),
@@ -218,7 +218,7 @@ module xtc_top (
     .vec_tone     (vec_tone),
     .vec_data     (vec_data),
     .vec_map      (vec_map),
-    .vec_new_map  (vec_new_map)
+    .vec_map_start (vec_map_start)
   );
 
   // ---------------------------------------------------------------------------
@@ -254,6 +254,7 @@ module xtc_top (
   logic [127:0] bc_data;
   logic [7:0]   bc_map;
   logic         bc_hold;
+  logic         bc_map_start;
   logic         bc_upd_valid;
   logic [3:0]   bc_upd_fresh;
   logic [7:0]   bc_upd_sign;
@@ -284,7 +285,7 @@ module xtc_top (
     .vec_tone         (vec_tone),
     .vec_data         (vec_data),
     .vec_map          (vec_map),
-    .vec_new_map      (vec_new_map),
+    .vec_map_start    (vec_map_start),
     .clear_level_next (clear_level_next),
     .clear_we_next    (clear_we_next),
     .clear_addr       (clear_addr),
@@ -308,6 +309,7 @@ module xtc_top (
     .bc_data          (bc_data),
     .bc_map           (bc_map),
     .bc_hold          (bc_hold),
+    .bc_map_start     (bc_map_start),
     .bc_clear         (bc_clear),
     .bc_clear_we      (bc_clear_we),
     .bc_clear_addr    (bc_clear_addr),
@@ -333,6 +335,7 @@ module xtc_top (
   logic [7:0]  map_e10;
   logic        valid_e11;
   logic [10:0] tone_e11;
+  logic        start_e11;
 
   xtc_pass_pipe u_pass_pipe (
     .clk       (core_clk),
@@ -341,12 +344,14 @@ module xtc_top (
     .bc_tone   (bc_tone),
     .bc_map    (bc_map),
     .bc_hold   (bc_hold),
+    .bc_start  (bc_map_start),
     .valid_e3  (valid_e3),
     .valid_e10 (valid_e10),
     .tone_e10  (tone_e10),
     .map_e10   (map_e10),
     .valid_e11 (valid_e11),
     .tone_e11  (tone_e11),
+    .start_e11 (start_e11),
     .valid_e12 (valid_e12),
     .upper_e12 (upper_e12),
     .map_e12   (map_e12),
@@ -391,6 +396,7 @@ module xtc_top (
     .read_word     (tone_e10[10:1]),
     .use_valid     (valid_e11),
     .use_tone      (tone_e11),
+    .use_map_start (start_e11),
     .use_upper     (upper_e12),
     .err_drop      (err_drop),
     .upd_flag      (upd_flag),

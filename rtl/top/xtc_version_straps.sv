@@ -5,7 +5,7 @@ module xtc_version_straps (
   output logic [7:0] version
 );
 
-  localparam logic [7:0] VERSION = 8'h04;
+  localparam logic [7:0] VERSION = 8'h05;
 
   // One tie cell a bit, under the same instance name whatever its value, so
   // that a metal-only release moves the bit's net to the tie cell of the
