@@ -729,6 +729,106 @@ def case_drop_seen(case):
     case.summary.update(status=status, dropped=dropped)
 
 
+
+def case_sign_flags(case):
+    # Three returns in consecutive cycles, captured at the edge that launches a
+    # pass's output and the two edges after it, so that the first meets the
+    # pass's flag clear and the second meets the edge after it. Their tones
+    # passed earlier in the symbol, have no return waiting and pass next well
+    # after the third, and each of those next passes must update. The tone
+    # order is fixed, so each tone passes every 64 cycles. The tones come four
+    # from each of eight flag groups of 32, and in every second burst the
+    # first return's tone shares the group of the pass that it meets. That
+    # pass has a return of its own, so a clear lost to the set would leave its
+    # flag up for its next pass.
+    groups = case.rng.sample(range(TONES // 32), 8)
+    tones = [32 * group + offset for group in groups for offset in case.rng.sample(range(32), 4)]
+    case.rng.shuffle(tones)
+    case.config = [band(0, 2047, 0), (REG_CONTROL, 0xF)]
+    for _ in range(12):
+        case.add_symbol(tones)
+    case.bursts = True
+    passes = case.passes()
+
+    returns = []
+    waiting = {}
+    targets = []
+    for index in range(1, 10):
+        symbol = [current for current in passes if current.symbol.index == index]
+        anchor = symbol[(7 * index + 3) % len(symbol)]
+        launch = anchor.launch
+        candidates = [current for current in passes
+                      if current.launch < launch - 1 and current.next_launch is not None
+                      and current.next_launch > launch + 20 and current.tone != anchor.tone
+                      and waiting.get(current.tone, 0) < launch
+                      and not any(other.tone == current.tone and launch - 1 <= other.launch <= current.launch
+                                  for other in passes if other is not current)]
+        if index % 2:
+            same = [current for current in candidates if current.tone >> 5 == anchor.tone >> 5]
+            first = case.rng.choice(same)
+            chosen = [first] + case.rng.sample([current for current in candidates if current is not first], 2)
+        else:
+            chosen = case.rng.sample(candidates, 3)
+        returns.append((launch - 21, anchor.tone, case.random_sign()))
+        targets.append((anchor.tone, launch))
+        for offset, current in enumerate(chosen):
+            returns.append((launch + offset, current.tone, case.random_sign()))
+            waiting[current.tone] = current.next_launch
+            targets.append((current.tone, current.next_launch))
+    case.returns = sorted(returns)
+    last = targets[-4:]
+    case.after_reads = [coef_address(lane, (lane + 2) % 4, tone) for lane, (tone, _) in enumerate(last)]
+    case.after_reads += [REG_ERR_DROPPED, REG_STATUS]
+
+    model = case.simulate(VARIANTS[1])
+    if model.err_dropped:
+        raise ModelError("sign_flags: %d returns dropped" % model.err_dropped)
+    for tone, launch in targets:
+        current = next(other for other in model.passes if other.tone == tone and other.launch == launch)
+        if current.sign is None or not all(current.fresh):
+            raise ModelError("sign_flags: tone %d makes no update at launch %d" % (tone, launch))
+    case.summary.update(bursts=len(targets) // 4)
+
+
+def case_map_tones(case):
+    # Sets A and B of 32 tones each pass in every symbol, in a new order each
+    # time, with a return for every pass. While the input is held at a symbol
+    # boundary PORT_MAP changes, and the first symbol under the new map holds
+    # only set A, so the first pass of each tone of B under the new map comes
+    # one symbol later. Each tone's first pass under the new map makes no
+    # update, and its next pass does.
+    tones = case.rng.sample(range(TONES), 64)
+    set_a = tones[:32]
+    case.config = [(REG_PORT_MAP, 0xE4), band(0, 2047, 3), (REG_CONTROL, 0xF)]
+    for _ in range(3):
+        case.add_symbol(case.rng.sample(tones, len(tones)))
+    map_at = case.next_cycle + 40
+    case.gap(600)
+    case.add_symbol(case.rng.sample(set_a, len(set_a)))
+    for _ in range(4):
+        case.add_symbol(case.rng.sample(tones, len(tones)))
+    case.accesses = [(map_at, 1, REG_PORT_MAP, 0x6C)]
+    passes = case.passes()
+
+    case.returns = [(current.launch + 15, current.tone, case.random_sign())
+                    for current in passes if current.next_launch is not None]
+    set_b = tones[32:]
+    case.after_reads = [coef_address(0, 1, set_b[0]), coef_address(3, 2, set_b[1]), coef_address(1, 3, set_a[0]),
+                        REG_PORT_MAP]
+
+    model = case.simulate(VARIANTS[1])
+    first = {}
+    for current in model.passes:
+        if current.symbol.epoch == 1 and current.tone not in first:
+            first[current.tone] = current
+    for tone in tones:
+        later = next(other for other in model.passes if other.tone == tone and other.cycle > first[tone].cycle)
+        if any(first[tone].fresh) or not all(later.fresh):
+            raise ModelError("map_tones: tone %d updates at its first pass under the new map, or not after it" % tone)
+    late = sum(1 for tone in set_b if first[tone].symbol.index == 4 and first[tone].sign is not None)
+    case.summary.update(late_tones_with_signs=late)
+
+
 CASE_LIST = [
     ("workload", case_workload, 101),
     ("skew", case_skew, 102),
@@ -742,6 +842,8 @@ CASE_LIST = [
     ("random", case_random, 110),
     ("counters", case_counters, 111),
     ("drop_seen", case_drop_seen, 112),
+    ("sign_flags", case_sign_flags, 113),
+    ("map_tones", case_map_tones, 114),
 ]
 
 

@@ -30,7 +30,7 @@ REG_SKIPPED = 0x0040
 REG_ERR_DROPPED = 0x0044
 REG_COEF = 0x8000
 
-ID_VALUE = 0x58544304
+ID_VALUE = 0x58544305
 IDENTITY_MAP = 0xE4
 BAND_RESET = (8 << 16) | 2047
 
@@ -114,12 +114,14 @@ def coef_address(lane, column, tone):
 # -----------------------------------------------------------------------------
 
 class Symbol:
-    def __init__(self, index, skew, lines, suppress, epoch):
+    def __init__(self, index, skew, lines, new_map, epoch, first_beat):
         self.index = index
         self.skew = skew
         self.lines = lines
-        self.suppress = suppress
+        self.new_map = new_map
         self.epoch = epoch
+        self.first_beat = first_beat
+        self.started = False
         self.tones = set()
 
 
@@ -143,6 +145,7 @@ class Pass:
         self.rows = None
         self.sign = None
         self.sign_epoch = None
+        self.same_map = False
         self.fresh = [False] * LANES
         self.new_rows = [None] * LANES
         self.written = False
@@ -227,6 +230,10 @@ class Canceller:
         self.sign_store = [0] * TONES
         self.sign_epoch = [0] * TONES
         self.flag = [False] * TONES
+
+        # Map flag of each tone: set by its pass, and cleared for every tone
+        # by the first pass under a changed map. A clear leaves it.
+        self.map_flag = [False] * TONES
 
         # error-sign write buffer: entries held, the last cycle applied, the
         # cycles in which a pass reads the sign store, and drops by the edge
@@ -538,14 +545,15 @@ class Canceller:
 
         if first:
             skew = [(self.skew >> (5 * port)) & 0x1F for port in range(PORTS)]
-            suppress = self.map_pending
+            new_map = self.map_pending
             if self.map_pending:
                 self.lines = map_ports(self.port_map)
                 self.epoch += 1
             self.skew_in_force = self.skew
             self.map_pending = False
             self.skew_pending = False
-            self.current_symbol = Symbol(len(self.symbols), skew, list(self.lines), suppress, self.epoch)
+            self.current_symbol = Symbol(len(self.symbols), skew, list(self.lines), new_map, self.epoch,
+                                         beat)
             self.symbols.append(self.current_symbol)
         symbol = self.current_symbol
         if symbol is None:
@@ -587,6 +595,16 @@ class Canceller:
         vector = [entry.samples[symbol.lines[line]] for line in range(LANES)]
         current = Pass(entry.tone, cycle, vector, symbol)
         self.last_pass_epoch = symbol.epoch
+
+        # The design marks the symbol's first vector as the start of a new
+        # map, so a case in which another vector of it passes first is refused.
+        if symbol.new_map and not symbol.started:
+            if entry.beat != symbol.first_beat:
+                raise ModelError("symbol %d: first vector under a new map does not pass first" % symbol.index)
+            self.map_flag = [False] * TONES
+        symbol.started = True
+        current.same_map = self.map_flag[entry.tone]
+        self.map_flag[entry.tone] = True
 
         current.previous = self.history[entry.tone]
         current.previous_certain = self.history_certain[entry.tone]
@@ -634,7 +652,7 @@ class Canceller:
         self.flag[current.tone] = False
 
     def on_form(self, cycle, current):
-        if current.sign is None or current.symbol.suppress or self.clear_running(cycle):
+        if current.sign is None or not current.same_map or self.clear_running(cycle):
             return
         shift = self.band_shift(current.tone)
         for lane in range(LANES):

@@ -57,7 +57,7 @@ module xtc_tb;
   localparam logic [15:0] SKIPPED_ADDRESS  = 16'h0040;
   localparam logic [15:0] DROPPED_ADDRESS  = 16'h0044;
 
-  localparam logic [31:0] ID_VALUE       = 32'h5854_4304;
+  localparam logic [31:0] ID_VALUE       = 32'h5854_4305;
   localparam logic [31:0] PORT_MAP_RESET = 32'h0000_00E4;
   localparam logic [31:0] BAND_RESET     = 32'h0008_07FF;
   localparam logic [31:0] UNITY          = 32'h4000_0000;
@@ -681,6 +681,10 @@ module xtc_tb;
 
   task automatic assert_resets(input bit core, input bit ring);
     clear_of_edges();
+    drive_resets_low(core, ring);
+  endtask
+
+  task automatic drive_resets_low(input bit core, input bit ring);
     reset_seen = 1'b1;
     if (core) begin
       core_rst_n = 1'b0;
@@ -1075,6 +1079,7 @@ module xtc_tb;
     end
     wait_clear_end();
     error_burst();
+    answer_across_reset();
   endtask
 
   // Returns in consecutive cycles at full input rate fill the write buffer,
@@ -1105,6 +1110,116 @@ module xtc_tb;
     if (int'(dropped_after - dropped_before) < ERROR_BURST / 2 - 3 || int'(dropped_after - dropped_before) > ERROR_BURST / 2)
       fail($sformatf("%0d of %0d returns in consecutive cycles dropped, expected %0d to %0d", dropped_after - dropped_before, ERROR_BURST,
                      ERROR_BURST / 2 - 3, ERROR_BURST / 2));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Core reset across a ring answer
+  // ---------------------------------------------------------------------------
+  localparam realtime ANSWER_FIRST = 1.5;
+  localparam realtime ANSWER_STEP  = 3.0;
+  localparam int      ANSWER_STEPS = 64;
+  localparam realtime ANSWER_RESET = 170.0;
+  localparam realtime ANSWER_AFTER = 100.0;
+
+  // The ring clock is stretched so that B0 of the request is sampled
+  // LOCK_FRACTION of a period after a core edge, which puts the core's answer
+  // at the same time in every access. The core reset falls offset ns after
+  // the ring edge that samples B7, moved off both clocks' edges by at most
+  // 0.5 ns, and stays low 170 to 200 ns.
+  task automatic access_across_reset(input logic [1:0] op, input logic [15:0] address, input logic [31:0] data,
+                                     input realtime offset, output logic [7:0] status, output logic [31:0] value);
+    logic [63:0] response;
+    bit          returned;
+    realtime     earliest;
+    realtime     last_byte;
+    int          lock_edge;
+    int          polls;
+    logic [7:0]  after;
+
+    repeat (4) @(posedge ring_clk);
+    earliest     = $realtime + 2.0 * RING_HALF;
+    lock_edge    = int'($ceil(earliest / period_ns + 0.5 - LOCK_FRACTION));
+    ring_stretch = (lock_edge - 0.5 + LOCK_FRACTION) * period_ns - earliest;
+    last_byte    = (lock_edge - 0.5 + LOCK_FRACTION) * period_ns + 14.0 * RING_HALF;
+    fork
+      ring_frame(frame(op, NODE, address, data), response, returned);
+      begin
+        realtime length;
+        #(last_byte + offset - $realtime);
+        while (near_edge($realtime, last_byte, RING_HALF) || near_edge($realtime, 0.0, period_ns / 2.0))
+          #(0.25);
+        length = ANSWER_RESET;
+        while (near_edge($realtime + length, last_byte, RING_HALF)
+               || near_edge($realtime + length, 0.0, period_ns / 2.0))
+          length += 0.25;
+        drive_resets_low(1'b1, 1'b0);
+        #(length);
+        release_resets(1'b1, 1'b0);
+      end
+    join
+    if (!returned || response[7:0] != ACCEPTED)
+      fail($sformatf("request to %h before a core reset %0.1f ns after B7 gave %h", address, offset, response[7:0]));
+
+    settle_after_release();
+    polls = 0;
+    do begin
+      ring_frame(frame(OP_POLL, NODE, 16'h0, 32'h0), response, returned);
+      status = returned ? response[7:0] : NO_FRAME;
+      polls++;
+    end while (status == BUSY && polls < POLL_LIMIT);
+    value = response[39:8];
+    ring_poll(after);
+    if (after != IDLE)
+      fail($sformatf("poll after the end of an access cut by a core reset gave %h", after));
+  endtask
+
+  function automatic realtime offset_at(input int step);
+    return ANSWER_FIRST + step * ANSWER_STEP;
+  endfunction
+
+  // A core reset after the core's answer to a refused access must still end it
+  // with ERROR, wherever the reset falls against the answer's crossing into the
+  // ring domain. A read of ID at each offset shows where the ring side starts
+  // to take the answer, and the sweep must run ANSWER_AFTER ns past that.
+  task automatic answer_across_reset();
+    logic [7:0]  status;
+    logic [31:0] value;
+    int          taken;
+    taken = -1;
+    for (int step = 0; step < ANSWER_STEPS; step++) begin
+      realtime offset;
+      offset = offset_at(step);
+
+      access_across_reset(OP_READ, ID_ADDRESS, 32'h0, offset, status, value);
+      if (status == DONE && value !== ID_VALUE)
+        fail($sformatf("read of ID with a core reset %0.1f ns after B7 gave DONE with %h", offset, value));
+      if (status == ERROR && taken >= 0)
+        fail($sformatf("read of ID with a core reset %0.1f ns after B7 gave ERROR after a DONE at %0.1f ns", offset,
+                       offset_at(taken)));
+      else if (status != ERROR && status != DONE)
+        fail($sformatf("read of ID with a core reset %0.1f ns after B7 ended with status %h", offset, status));
+      if (status == DONE && taken < 0)
+        taken = step;
+
+      access_across_reset(OP_WRITE, ID_ADDRESS, 32'hD3D2_D1D0, offset, status, value);
+      if (status != ERROR)
+        fail($sformatf("write of ID with a core reset %0.1f ns after B7 ended with status %h, expected ERROR", offset,
+                       status));
+      access_across_reset(OP_WRITE, STATUS_ADDRESS, 32'hD3D2_D1D0, offset, status, value);
+      if (status != ERROR)
+        fail($sformatf("write of STATUS with a core reset %0.1f ns after B7 ended with status %h, expected ERROR",
+                       offset, status));
+    end
+
+    if (taken <= 0)
+      fail("the sweep of core resets does not start before the ring side takes the answer");
+    else if ((ANSWER_STEPS - 1 - taken) * ANSWER_STEP < ANSWER_AFTER)
+      fail($sformatf("the sweep of core resets ends %0.1f ns after the ring side starts to take the answer",
+                     (ANSWER_STEPS - 1 - taken) * ANSWER_STEP));
+    else
+      $display("core reset after B7: a read ends with ERROR to %0.1f ns and DONE from %0.1f ns", offset_at(taken - 1),
+               offset_at(taken));
+    wait_clear_end();
   endtask
 
   // ring protocol rules
@@ -1497,6 +1612,15 @@ module xtc_tb;
   // ---------------------------------------------------------------------------
   // Main
   // ---------------------------------------------------------------------------
+  // Case replayed after a reset in the same run
+  function automatic string second_case(input string name);
+    case (name)
+      "signs":      return "sign_flags";
+      "map_change": return "map_tones";
+      default:      return "";
+    endcase
+  endfunction
+
   initial begin
     realtime limit_ns;
     if (!$value$plusargs("test=%s", test_name))
@@ -1528,6 +1652,13 @@ module xtc_tb;
         replay_case(test_name);
         if (test_name == "ring_traffic")
           ring_rules();
+        if (second_case(test_name) != "") begin
+          pulse_resets(1'b1, 1'b1);
+          skew_pending = '0;
+          settle_after_release();
+          wait_clear_end();
+          replay_case(second_case(test_name));
+        end
       end
     endcase
     if ($test$plusargs("counters"))

@@ -12,7 +12,7 @@ module xtc_counters_tb;
   localparam logic [15:0] STATUS_ADDRESS   = 16'h0008;
   localparam logic [15:0] SKIPPED_ADDRESS  = 16'h0040;
   localparam logic [15:0] DROPPED_ADDRESS  = 16'h0044;
-  localparam logic [31:0] ID_VALUE         = 32'h5854_4304;
+  localparam logic [31:0] ID_VALUE         = 32'h5854_4305;
   localparam int          FULL             = 16'hFFFF;
 
   // ===========================================================================
