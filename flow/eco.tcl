@@ -83,6 +83,50 @@ if {[llength $lane_pins]} {
   foreach pin $lane_pins {
     puts [format "eco: %s at %.3f ns before" $pin [arrival $pin]]
   }
+
+  # The lane's own tree, from its timing view
+  set lane_latency 0.0
+  foreach view $block_libs {
+    set handle [open $view]
+    set text [read $handle]
+    close $handle
+    set start [string first max_clock_tree_path $text]
+    if {$start >= 0 && [regexp -start $start {values\("([0-9.]+)} $text match value]} {
+      set lane_latency [expr {max($lane_latency, $value)}]
+    }
+  }
+
+  # Routing can slow the common branch to the lanes, so that the latest lane
+  # pin, which the others are padded to, ends later than the flip-flops' mean
+  # less the lane's own tree. The branch's delay chain is then shortened by
+  # whole buffers, the last one ahead of the lanes' driver first.
+  lassign [clock_arrivals] flops low flop_mean
+  set lane_goal [expr {$flop_mean - $lane_latency}]
+  set shortened 0
+  while {[tcl::mathfunc::max {*}[lmap pin $lane_pins {arrival $pin}]] - $lane_goal > $clock_chain_step / 2.0
+         && $shortened < 3} {
+    set lanes_driver [lindex [lsort [get_full_name [get_cells -quiet clock_lanes*]]] 0]
+    if {$lanes_driver eq ""} {
+      break
+    }
+    set feed [get_nets -of_objects [get_pins $lanes_driver/A]]
+    set chain_end ""
+    foreach pin [get_pins -quiet -of_objects $feed] {
+      if {[get_property $pin direction] eq "output"} {
+        set chain_end [get_full_name [get_cells -of_objects $pin]]
+      }
+    }
+    if {![string match clock_delay* $chain_end]} {
+      break
+    }
+    unset_dont_touch [get_cells [list $chain_end $lanes_driver]]
+    unpad [$block findInst $chain_end]
+    set_dont_touch [get_cells $lanes_driver]
+    incr shortened
+  }
+  puts [format "eco: lane goal %.3f ns (flip-flop mean %.3f, lane tree %.3f), branch shortened by %d buffers" \
+    $lane_goal $flop_mean $lane_latency $shortened]
+
   set lane_target [tcl::mathfunc::max {*}[lmap pin $lane_pins {arrival $pin}]]
 
   foreach pin $lane_pins {
