@@ -13,7 +13,6 @@ export PDK_ROOT
 
 include tools/tools.mk
 include tools/unit.mk
-include tools/eco.mk
 
 # =============================================================================
 # Sources and constraints
@@ -173,28 +172,28 @@ ci-flow: $(BUILD)/xtc_lane/2_2_chains.def $(BUILD)/xtc_lane/2_place.def
 	$(PYTHON) scripts/check_floorplan.py xtc_lane $(BUILD)/xtc_lane/1_floorplan.def $(BUILD)/xtc_lane/2_place.def
 	$(MAKE) spare-report-placed
 
-# Every landing: the top's bench, coverage and mutants, both levels' design
-# descriptions, the lane's flow through placement with its equivalence and
-# floorplan check, the spares of both placed levels, the early constraint run
-# of each level, and the quick checks of releases 1.0 to 1.2.
+# Every landing: the top's bench, coverage, mutants and planted faults, both
+# levels' design descriptions, the lane's flow through placement with its
+# equivalence and floorplan check, the spares of both placed levels, the early
+# constraint run of each level, and the quick checks of releases 1.0 to 1.2.
 CI_SIGNOFF := $(BUILD)/signoff
 
 # OPEN and PARTIAL verdicts exit 0, FAIL and ERROR stop make.
 SIGNOFF_CORES ?= 8
 signoff_run = signoff run $(1) $(2) -j $(SIGNOFF_CORES) --out $(3)
-CI_TOP_CHECKS  := --only lock,design,bench,coverage,mutants
+CI_TOP_CHECKS  := --only lock,design,bench,coverage,mutants,faults
 CI_LANE_CHECKS := --only lock,design
 
-ci: ci-function ci-flow ci-early ci-release1 ci-eco3
-	@echo "ci: 5 passed, 0 failed"
+ci: ci-function ci-flow ci-early ci-release1
+	@echo "ci: 4 passed, 0 failed"
 
 ci-function:
-	$(call signoff_run,signoff/xtc_top_r2.toml,$(CI_TOP_CHECKS),$(CI_SIGNOFF)/ci_top)
+	$(call signoff_run,signoff/xtc_top_r3.toml,$(CI_TOP_CHECKS),$(CI_SIGNOFF)/ci_top)
 	$(call signoff_run,signoff/xtc_lane_r2.toml,$(CI_LANE_CHECKS),$(CI_SIGNOFF)/ci_lane)
 
 ci-early: $(BUILD)/xtc_lane/2_place.def $(BUILD)/xtc_top/synth.v views-lane
 	$(call signoff_run,signoff/xtc_lane_r2.toml,--early $(BUILD)/xtc_lane/2_place.def,$(CI_SIGNOFF)/xtc_lane.early)
-	$(call signoff_run,signoff/xtc_top_r2.toml,--early $(BUILD)/xtc_top/synth.v,$(CI_SIGNOFF)/xtc_top.early)
+	$(call signoff_run,signoff/xtc_top_r3.toml,--early $(BUILD)/xtc_top/synth.v,$(CI_SIGNOFF)/xtc_top.early)
 
 # =============================================================================
 # Own simulation checks
@@ -233,20 +232,19 @@ counter-saturation:
 # Later stages
 # =============================================================================
 
-# Release 2.0: every level from its sources to GDS and its sign-off, then the
-# project's own checks across both levels; then release 2.1, ECO 3 on that
-# top (eco/eco3.mk), with its own checks. Releases 1.0 to 1.2 have targets of
+# Release 3.0: every level from its sources to GDS and its sign-off, then the
+# project's own checks across both levels. Releases 1.0 to 1.2 have targets of
 # their own (release1/release1.mk). Run it as 'make -k signoff' so that every
 # check reports even when an earlier one fails.
 TIMER ?= sta
 
-signoff: signoff-lane signoff-top own-checks signoff-eco3 own-checks-eco3
+signoff: signoff-lane signoff-top own-checks
 
 own-checks: flat-timing clock-report budgets views-check hold-area floorplan-checks xsim scan-sim scan-capture \
-  counter-saturation strap-check strap-trial spare-report pin-compare exceptions-report release2-compare
+  counter-saturation strap-check strap-trial spare-report pin-compare exceptions-report lane-compare
 
 release-check:
-	$(MAKE) signoff-lane signoff-top signoff-eco3 SIGNOFF_FLAGS=--release
+	$(MAKE) signoff-lane signoff-top SIGNOFF_FLAGS=--release
 
 # The flat checks time the hand-off set: both routed netlists, sign-off's
 # parasitics and the top's stand-alone constraints (scripts/flat_inputs.tcl).
@@ -297,8 +295,7 @@ exceptions-report: signoff-top
 	$(PYTHON) scripts/excepted_endpoints.py $(BUILD)/signoff/xtc_top
 
 # Each own check must refuse a bad input.
-own-check-faults: xsim-bad scan-sim-cut scan-capture-bad strap-check-bad spare-report-bad pin-compare-bad release2-compare-bad \
-  eco3-check-faults
+own-check-faults: xsim-bad scan-sim-cut scan-capture-bad strap-check-bad spare-report-bad pin-compare-bad lane-compare-bad
 	$(MAKE) -C tests/cases/bad_timing_inputs TIMER=$(TIMER)
 	$(MAKE) -C tests/cases/bad_floorplan
 	$(MAKE) -C tests/cases/bad_budgets TIMER=$(TIMER)
@@ -345,25 +342,24 @@ strap-check: $(BUILD)/xtc_top/final.v
 strap-check-bad: $(BUILD)/xtc_top/final.v
 	$(MAKE) -C tests/cases/bad_straps NETLIST=$(abspath $<) WORK=$(abspath $(BUILD)/bad_straps)
 
-# A metal-only change of the version to 0x04 on a copy of the final top
-# netlist: bits 0 and 1 move to the tie-low cells beside their straps, bit 2
-# to the tie-high cell beside its strap. The copy must give 0x04 and be equal
-# to a copy of the RTL with that version, the lanes as black boxes.
+# A metal-only change of the version to 0x06 on a copy of the final top
+# netlist: bit 0 moves to the tie-low cell beside its strap, bit 1 to the
+# tie-high cell beside its strap. The copy must give 0x06 and be equal to a
+# copy of the RTL with that version, the lanes as black boxes.
 STRAP_TRIAL := $(BUILD)/strap_trial
 
 strap-trial: $(BUILD)/xtc_top/final.v
 	rm -rf $(STRAP_TRIAL) && mkdir -p $(STRAP_TRIAL)/rtl
 	cp $(RTL_xtc_top) $(STRAP_TRIAL)/rtl/
-	sed -i "s/VERSION = 8'h03;/VERSION = 8'h04;/" $(STRAP_TRIAL)/rtl/xtc_version_straps.sv
-	grep -q "VERSION = 8'h04;" $(STRAP_TRIAL)/rtl/xtc_version_straps.sv
+	sed -i "s/VERSION = 8'h05;/VERSION = 8'h06;/" $(STRAP_TRIAL)/rtl/xtc_version_straps.sv
+	grep -q "VERSION = 8'h06;" $(STRAP_TRIAL)/rtl/xtc_version_straps.sv
 	ls $(abspath $(STRAP_TRIAL))/rtl/*.sv > $(STRAP_TRIAL)/rtl.f
-	sed -e '/strap\[[012]\]\.tie\.u_cell /s/(\.L_\(HI\|LO\)(.*));/();/' \
+	sed -e '/strap\[[01]\]\.tie\.u_cell /s/(\.L_\(HI\|LO\)(.*));/();/' \
 	    -e '/strap\[0\]\.tie\.u_other /s/();/(.L_LO(\\u_regs.version[0] ));/' \
-	    -e '/strap\[1\]\.tie\.u_other /s/();/(.L_LO(\\u_regs.version[1] ));/' \
-	    -e '/strap\[2\]\.tie\.u_other /s/();/(.L_HI(\\u_regs.version[2] ));/' \
-	    $< > $(STRAP_TRIAL)/final_0x04.v
-	$(STRAP_CHECK) $(STRAP_TRIAL)/final_0x04.v --version 0x04
-	tools/equivalence_top.sh $(STRAP_TRIAL)/final_0x04.v $(STRAP_TRIAL)/rtl.f $(STRAP_TRIAL)/equiv
+	    -e '/strap\[1\]\.tie\.u_other /s/();/(.L_HI(\\u_regs.version[1] ));/' \
+	    $< > $(STRAP_TRIAL)/final_0x06.v
+	$(STRAP_CHECK) $(STRAP_TRIAL)/final_0x06.v --version 0x06
+	tools/equivalence_top.sh $(STRAP_TRIAL)/final_0x06.v $(STRAP_TRIAL)/rtl.f $(STRAP_TRIAL)/equiv
 
 # =============================================================================
 # Clock tree, routing and finish
@@ -480,20 +476,20 @@ $(TOP)/final.gds: $(TOP)/final.def $(LANE)/final.gds scripts/merge_gds.py
 	  -rd macros="$(TOP_MACRO_GDS)" -rd lefs="$(abspath $(LANE_VIEWS)/xtc_lane.lef)" \
 	  > $(TOP)/logs/gds.log 2>&1 || { tail -20 $(TOP)/logs/gds.log; rm -f $@; exit 1; }
 
-runs/xtc_top_r2.png: $(TOP)/final.def scripts/layout_image.tcl
+runs/xtc_top_r3.png: $(TOP)/final.def scripts/layout_image.tcl
 	DEF=$< IMAGE=$@ LEFS="$(TOP_MACRO_LEFS)" QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_image.tcl \
 	  > $(TOP)/logs/image.log 2>&1 || { tail -20 $(TOP)/logs/image.log; exit 1; }
 
-runs/xtc_top_r2_spares.png: $(TOP)/final.def scripts/layout_image.tcl
+runs/xtc_top_r3_spares.png: $(TOP)/final.def scripts/layout_image.tcl
 	DEF=$< IMAGE=$@ SPARES_ONLY=1 IMAGE_AREA="0 0 5400 720" IMAGE_WIDTH=2400 LEFS="$(TOP_MACRO_LEFS)" \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_image.tcl \
 	  > $(TOP)/logs/image_spares.log 2>&1 || { tail -20 $(TOP)/logs/image_spares.log; exit 1; }
 
-gds-top: $(TOP)/final.gds runs/xtc_top_r2.png runs/xtc_top_r2_spares.png
+gds-top: $(TOP)/final.gds runs/xtc_top_r3.png runs/xtc_top_r3_spares.png
 
 # The top's levels check reads the lane's own sign-off report.
 signoff-top: gds-top $(TOP)/final.v
-	$(call signoff_run,signoff/xtc_top_r2.toml,$(SIGNOFF_FLAGS),$(BUILD)/signoff/xtc_top)
+	$(call signoff_run,signoff/xtc_top_r3.toml,$(SIGNOFF_FLAGS),$(BUILD)/signoff/xtc_top)
 
 # =============================================================================
 # Hand-off
@@ -502,7 +498,7 @@ signoff-top: gds-top $(TOP)/final.v
 # Every view of both levels from the routed databases, and a manifest of
 # their hashes, the commit and the run that the databases come from.
 HANDOFF        := $(BUILD)/handoff
-HANDOFF_RUN    ?= 019
+HANDOFF_RUN    ?= 023
 HANDOFF_LEVELS := xtc_lane xtc_top
 HANDOFF_MODES  := func shift capture
 
@@ -604,29 +600,29 @@ scan-capture-bad: $(SCAN_CAPTURE_INPUTS)
 	grep -q "mismatch: chain 9 " $(BUILD)/scan_capture/xtc_top_bad.txt
 
 # =============================================================================
-# Release 2.0 as released
+# Lane as released
 # =============================================================================
 
-.PHONY: release2-compare release2-compare-bad
+.PHONY: lane-compare lane-compare-bad
 
-# Both levels' final DEFs must equal run 019's byte for byte, and their GDS
-# files its layouts. The GDS writer stamps the time, so the GDS sums are
-# taken with the time stamps cleared. A missing file fails.
-RELEASE2_DEF_SUMS := eco/run019_final_def.sha256
-RELEASE2_GDS_SUMS := eco/run019_final_gds.sha256
-RELEASE2_LAYOUTS  := $(LANE)/final.def $(TOP)/final.def $(LANE)/final.gds $(TOP)/final.gds
+# The lane is release 2.0's: its final DEF must equal run 019's byte for
+# byte, and its GDS that run's layout. The GDS writer stamps the time, so the
+# GDS sum is taken with the time stamps cleared. A missing file fails.
+LANE_DEF_SUMS := tests/cases/release_2_0_lane/final_def.sha256
+LANE_GDS_SUMS := tests/cases/release_2_0_lane/final_gds.sha256
+LANE_LAYOUTS  := $(LANE)/final.def $(LANE)/final.gds
 
-release2-compare: $(RELEASE2_LAYOUTS)
-	grep -v '^#' $(RELEASE2_DEF_SUMS) | sha256sum --check --strict -
-	$(PYTHON) scripts/gds_sum.py --check $(RELEASE2_GDS_SUMS)
+lane-compare: $(LANE_LAYOUTS)
+	grep -v '^#' $(LANE_DEF_SUMS) | sha256sum --check --strict -
+	$(PYTHON) scripts/gds_sum.py --check $(LANE_GDS_SUMS)
 
-# The comparison must refuse a top GDS whose sum differs in one digit.
-release2-compare-bad: $(RELEASE2_LAYOUTS)
-	mkdir -p $(BUILD)/release2_compare_bad
-	awk '/xtc_top\/final.gds/ { $$0 = (substr($$0, 1, 1) == "0" ? "1" : "0") substr($$0, 2) } { print }' \
-	  $(RELEASE2_GDS_SUMS) > $(BUILD)/release2_compare_bad/gds.sha256
-	! cmp -s $(RELEASE2_GDS_SUMS) $(BUILD)/release2_compare_bad/gds.sha256
-	! $(PYTHON) scripts/gds_sum.py --check $(BUILD)/release2_compare_bad/gds.sha256
+# The comparison must refuse a GDS whose sum differs in one digit.
+lane-compare-bad: $(LANE_LAYOUTS)
+	mkdir -p $(BUILD)/lane_compare_bad
+	awk '/xtc_lane\/final.gds/ { $$0 = (substr($$0, 1, 1) == "0" ? "1" : "0") substr($$0, 2) } { print }' \
+	  $(LANE_GDS_SUMS) > $(BUILD)/lane_compare_bad/gds.sha256
+	! cmp -s $(LANE_GDS_SUMS) $(BUILD)/lane_compare_bad/gds.sha256
+	! $(PYTHON) scripts/gds_sum.py --check $(BUILD)/lane_compare_bad/gds.sha256
 
 clean-lane:
 	rm -rf $(BUILD)/xtc_lane
@@ -635,5 +631,4 @@ clean-top:
 
 FORCE:
 
-include eco/eco3.mk
 include release1/release1.mk

@@ -1,8 +1,8 @@
 # -----------------------------------------------------------------------------
-# xtc_top_r2.toml : top level sign-off, release 2.0
+# xtc_top_r3.toml : top level sign-off, release 3.0
 # -----------------------------------------------------------------------------
 include = "signoff/xtc_top.limits.toml"
-name    = "xtc_top-r2"
+name    = "xtc_top-r3"
 design  = "design.json"
 
 # A 14.6 mm2 die with 11 macros outlasts the checks' default time-outs.
@@ -119,7 +119,7 @@ reason = "acknowledge, busy level and core_ready into the ring domain"
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring_bridge.resp_error", "u_ring_bridge.resp_data"]
-reason = "held by the bridge while ack is high, taken when the synchronised ack rises"
+reason = "written only as ack rises and never reset, so held while the synchronised ack can be high, also after a core reset; taken when the synchronised ack rises"
 
 # =============================================================================
 # Inserted logic
@@ -180,8 +180,8 @@ sources.VSS = [
 # =============================================================================
 # Faults of the counter writes
 # =============================================================================
-# ECO 1's caught mutants of the writable counters and the ID read, planted
-# in the register file. Each names the bench run that catches it.
+# Caught mutants of the writable counters and the ID read, planted in the
+# register file. Each names the bench run that catches it.
 [[fault]]
 name  = "skipped_write_stuck_0"
 patch = "tests/faults/r2/skipped_write_stuck_0.patch"
@@ -311,3 +311,117 @@ says    = "four skips from 0xFFFC: SKIPPED reads 00000000"
 # left out of its difference. Each differs only where a skip meets a SKIPPED
 # write, which cannot happen (interface notes, section 7.3) and which the
 # register file's assertion skip_apart_from_write rejects.
+
+# =============================================================================
+# Faults of the drop flag
+# =============================================================================
+[[fault]]
+name  = "drop_seen_set_stuck_0"
+patch = "tests/faults/eco3/drop_seen_set_stuck_0.patch"
+fails = "bench:run/test=ring_traffic,counters"
+
+[[fault]]
+name  = "drop_seen_clear_stuck_0"
+patch = "tests/faults/eco3/drop_seen_clear_stuck_0.patch"
+fails = "bench:run/test=ring_traffic,counters"
+
+[[fault]]
+name  = "drop_seen_clear_ignores_bit_31"
+patch = "tests/faults/eco3/drop_seen_clear_ignores_bit_31.patch"
+fails = "bench:run/test=ring_traffic,counters"
+
+[[fault]]
+name  = "drop_seen_clear_bit_30"
+patch = "tests/faults/eco3/drop_seen_clear_bit_30.patch"
+fails = "bench:run/test=ring_traffic,counters"
+
+[[fault]]
+name  = "drop_seen_clear_on_any_write"
+patch = "tests/faults/eco3/drop_seen_clear_on_any_write.patch"
+fails = "bench:run/test=ring_traffic,counters"
+
+[[fault]]
+name  = "drop_seen_cleared_by_control_clear"
+patch = "tests/faults/eco3/drop_seen_cleared_by_control_clear.patch"
+fails = "bench:run/test=ring_traffic,counters"
+
+[[fault]]
+name  = "drop_seen_clear_wins"
+patch = "tests/faults/eco3/drop_seen_clear_wins.patch"
+fails = "bench:run/test=ring_traffic,counters"
+
+[[fault]]
+name  = "drop_seen_loaded_by_status_write"
+patch = "tests/faults/eco3/drop_seen_loaded_by_status_write.patch"
+fails = "bench:run/test=ring_traffic,counters"
+
+[[fault]]
+name  = "drop_seen_not_reset"
+patch = "tests/faults/eco3/drop_seen_not_reset.patch"
+fails = "bench:run/test=ring_traffic,counters"
+
+[[fault]]
+name  = "drop_seen_read_stuck_0"
+patch = "tests/faults/eco3/drop_seen_read_stuck_0.patch"
+fails = "bench:run/test=ring_traffic,counters"
+
+[[fault]]
+name  = "drop_seen_read_into_skew_pending"
+patch = "tests/faults/eco3/drop_seen_read_into_skew_pending.patch"
+fails = "bench:run/test=ring_traffic,counters"
+
+[[fault]]
+name  = "dropped_clearing_write_not_subtracted"
+patch = "tests/faults/eco3/dropped_clearing_write_not_subtracted.patch"
+fails = "bench:run/test=ring_traffic,counters"
+
+# A write's poll carries no data, so only the register file's own bench sees
+# this one.
+[[fault]]
+name    = "drop_seen_in_status_write_data"
+patch   = "tests/faults/eco3/drop_seen_in_status_write_data.patch"
+command = "make counter-saturation"
+says    = "STATUS write of 00000000"
+
+# =============================================================================
+# Faults of the sign flags, the map flags and the ring answer
+# =============================================================================
+[[fault]]
+name  = "sign_set_lost_at_use"
+patch = "tests/faults/r3/sign_set_lost_at_use.patch"
+fails = "bench:run/test=signs"
+
+[[fault]]
+name  = "sign_set_lost_at_group_use"
+patch = "tests/faults/r3/sign_set_lost_at_group_use.patch"
+fails = "bench:run/test=signs"
+
+[[fault]]
+name  = "sign_use_clear_lost_at_set"
+patch = "tests/faults/r3/sign_use_clear_lost_at_set.patch"
+fails = "bench:run/test=signs"
+
+[[fault]]
+name  = "map_same_map_ignored"
+patch = "tests/faults/r3/map_same_map_ignored.patch"
+fails = "bench:run/test=map_change"
+
+[[fault]]
+name  = "map_reset_never"
+patch = "tests/faults/r3/map_reset_never.patch"
+fails = "bench:run/test=map_change"
+
+[[fault]]
+name  = "map_flag_not_set_by_pass"
+patch = "tests/faults/r3/map_flag_not_set_by_pass.patch"
+fails = "bench:run/test=map_change"
+
+[[fault]]
+name  = "resp_error_reset_restored"
+patch = "tests/faults/r3/resp_error_reset_restored.patch"
+fails = "bench:run/test=resets,verilator+rand+reset+2"
+
+[[fault]]
+name  = "resp_data_reset_restored"
+patch = "tests/faults/r3/resp_data_reset_restored.patch"
+fails = "bench:run/test=resets,verilator+rand+reset+2"
