@@ -21,10 +21,8 @@ All rules below count core clock rising edges, unless a ring clock is named. An
 edge "captures" an input when the input pin register takes it, and "launches"
 an output when the output pin register changes.
 
-This document describes release 2.1, whose ID register reads 0x5854_4304.
-Earlier releases differ in the ID value, releases 1.0 to 2.0 also in
-STATUS.drop_seen and the clear by bit 31 of ERR_DROPPED, and release 1.0 also
-in the event counters (section 7.4).
+This document describes release 3.0, whose ID register reads 0x5854_4305.
+Section 7.4 gives the releases and where the earlier ones differ.
 
 2 Ports of xtc_top
 ==================
@@ -132,11 +130,10 @@ rt_skip         out  1      one cycle: an update was skipped for a timed-out
 
 Every pass (``bc_valid``) is followed by one update bundle
 (``bc_upd_valid``), in pass order, with ``bc_upd_fresh`` = 0 where no update
-applies. ``bc_upd_fresh`` is 1 only when the tone's sign-received flag was set,
-the lane's adaptation enable is set, no clear runs and the pass is not in the
-first symbol under a new port map. ``rt_valid`` is launched 6 cycles after the
-edge that captures ``bc_valid`` (E3 to E9 in Crewel-XTC specification,
-section 4).
+applies. ``bc_upd_fresh`` is 1 only when the tone's sign-received flag and
+map flag (section 11) were set, the lane's adaptation enable is set and no
+clear runs. ``rt_valid`` is launched 6 cycles after the edge that captures
+``bc_valid`` (E3 to E9 in Crewel-XTC specification, section 4).
 
 A coefficient access is taken at the edge r that captures ``bc_coef_req``, and
 the first pass captured at r or later serves it. If no pass is captured from r
@@ -195,7 +192,9 @@ symbol                   starts with a vector that has fft_first = 1
 tone order               each tone index at most once a symbol, in any order
 symbol length            at least 32 vectors, at most 2,048
 repeat distance          two passes of one tone at least 64 cycles apart,
-                         capture to capture
+                         counted between the edges that capture the last
+                         sample of each (a lowered skew brings them closer
+                         than the beats)
 gaps                     symbols follow back to back or with gaps
 skew                     port p's field carries the sample of the tone presented
                          SKEW[p] valid beats earlier, 0 to 16
@@ -240,15 +239,17 @@ is the same as the input rate, so ``err_valid`` is not 1 in two consecutive
 cycles.
 
 Accepted returns enter a two-entry write buffer in front of the error-sign
-store, which writes the oldest entry in every cycle without a read. A return
-that finds the buffer full after that cycle's write is dropped, the tone's flag
-and signs are left as they were, ERR_DROPPED counts it and STATUS.drop_seen is
-set (section 7.3). Reads come at most
-every second cycle, so at the stated rate the buffer does not fill, and a
-count in ERR_DROPPED shows returns faster than the stated rate. N returns in
-consecutive cycles at the full input rate lose between N/2 - 3 and N/2 of
-them. Returns still
-in the buffer when a clear starts are discarded.
+store, which writes the oldest entry in every cycle without a read. Every
+return that the buffer accepts sets its tone's sign-received flag, whatever
+the spacing of returns and passes, because a set and a pass's clear of a flag
+are written at the same edge. A return that finds the buffer full after that
+cycle's write is dropped, the tone's sign-received flag and signs are left as
+they were, ERR_DROPPED counts it and STATUS.drop_seen is set (section 7.3).
+Reads come at most every second cycle, so at the stated rate the buffer does
+not fill, and a count in ERR_DROPPED shows returns faster than the stated
+rate. N returns in consecutive cycles at the full input rate lose between
+N/2 - 3 and N/2 of them. Returns still in the buffer when a clear starts are
+discarded.
 
 Error returns are ignored while a clear runs, while the core is in reset and
 at the first two core_clk rising edges after ``core_rst_n`` rises. An ignored
@@ -282,9 +283,9 @@ does not pass                used with the last vector stored for it
 return during a clear        ignored
 ===========================  ===================================================
 
-Each pass clears the tone's flag when it forms its update, whether or not a
-lane adapts. A history vector of zero, as left by a clear, gives an update of
-zero, so the row is unchanged.
+Each pass clears the tone's sign-received flag when it forms its update,
+whether or not a lane adapts. A history vector of zero, as left by a clear,
+gives an update of zero, so the row is unchanged.
 
 7 Registers
 ===========
@@ -299,7 +300,7 @@ following table.
 ==============  ===========  ======  ============  ==============================
 address         name         access  reset         content
 ==============  ===========  ======  ============  ==============================
-0x0000          ID           RO      0x5854_4304   design and version
+0x0000          ID           RO      0x5854_4305   design and version
 0x0004          CONTROL      RW      0x0000_0000   adaptation enables, clear
 0x0008          STATUS       RO      0x0000_0001   clear, change and drop status
 0x000C          PORT_MAP     RW      0x0000_00E4   line to port map
@@ -327,7 +328,7 @@ The fields of the registers are given in the following table.
 register        bits       reset     field
 ==============  =========  ========  =====================================================
 ID              [31:8]     0x585443  design code, "XTC" in ASCII
-ID              [7:0]      4         version
+ID              [7:0]      5         version
 CONTROL         [3:0]      0         adapt: adaptation enable of lines 0 to 3
 CONTROL         [8]        0         clear: writing 1 starts a clear, reads 0, ignored
                                      while a clear runs
@@ -471,6 +472,7 @@ release  ID            version  event counters
 2.0      0x5854_4303   3        writable, function as release 1.2
 2.1      0x5854_4304   4        writable, function as release 2.0 plus
                                 STATUS.drop_seen (section 7.3)
+3.0      0x5854_4305   5        writable, function as this document
 =======  ============  =======  =============================================
 
 From release 2.0 on, the version byte comes from strap cells that a
@@ -480,7 +482,10 @@ metal-only revision can change, while the design code stays fixed. Release
 In release 1.0, SKIPPED and ERR_DROPPED are read-only. A write to either ends
 with ERROR and changes neither counter, and only the core reset clears them.
 In releases 1.0 to 2.0, STATUS bit 3 reads 0 and a write to ERR_DROPPED
-ignores bit 31. Everything else in this document applies to every release.
+ignores bit 31. Releases 1.0 to 2.1 also differ in the sign-received flags
+(section 6.1), the ring's answer after a core reset (section 8.2) and the
+updates after a map change (section 11). Everything else in this document
+applies to every release.
 
 8 Register ring protocol
 ========================
@@ -536,6 +541,12 @@ code   name      meaning
 0x05   IDLE      poll: no request is outstanding
 =====  ========  ============================================================
 
+A refused access ends with ERROR and never with DONE. A core reset leaves an
+answer that the ring side has already taken as it is, and otherwise ends the
+access with ERROR. The one exception is an answer that the core gave just
+before the reset. The ring side can still take it, unchanged, in the two
+ring_clk cycles by which its synchronisers lag the reset.
+
 A request frame is checked in order. An outstanding request gives BUSY, a core
 in reset gives ERROR, a core still busy with an earlier access gives BUSY, and
 otherwise the request is ACCEPTED. The last BUSY case is seen for a
@@ -576,7 +587,7 @@ poll       C1 00 00 00 00 00 00 00             05 (IDLE)
 =========  ==================================  ======================
 
 A read of ID is the frame 81 00 00 00 00 00 00 00, and its DONE poll returns
-58 54 43 04 in B3 to B6. A COEF access waits for its tone to pass, which can
+58 54 43 05 in B3 to B6. A COEF access waits for its tone to pass, which can
 take up to the timeout of section 9 (about 47 us), and is held while a clear
 runs.
 
@@ -592,7 +603,9 @@ changes the held request data or raises the request only while the request is
 low and the synchronised busy is low, also after a ring reset, so an access
 is executed at most once. The core's synchroniser and edge record of the
 request reset to 1, so a request still high through a core reset is not taken
-as new.
+as new. The core's answer (error bit and read data) is loaded when the access
+finishes and has no reset, and the ring side takes it only while it sees both
+the acknowledge and the core out of reset.
 
 9 Coefficient access against traffic
 ====================================
@@ -620,8 +633,9 @@ tone t does not pass       4,096 core cycles after the access reaches the lane,
 timeout with tone t held   if tone t is held for its update at that moment, the
 for its update             access waits for that write-back and is served there
                            as a normal write or read, so nothing is skipped
-access during a clear      held until the clear ends, then performed and
-                           acknowledged
+access during a clear      held until the clear ends, then sent to lane v and
+                           served as the rows above give, with the timeout
+                           counted from its arrival at the lane
 =========================  =====================================================
 
 An access that reaches the lane after tone t's read and before that pass's
@@ -635,8 +649,8 @@ the start of its request frame, given that the host polls without gaps.
 Because only one ring request is outstanding, two coefficient accesses cannot
 meet. A clear is started by a ring write to CONTROL, so a clear command cannot
 meet a pending coefficient access either. A dropped update leaves that tone's
-row as it was for one pass. SKIPPED counts only dropped updates that would
-have changed the row.
+row as it was for one pass. SKIPPED counts each dropped update, also one that
+would have left the row as it was.
 
 10 Clear
 ========
@@ -663,7 +677,9 @@ core cycles after ``core_rst_n`` rises.
 After a clear every coefficient row is the identity row, every history vector
 and error sign is zero, and every sign-received flag is clear. The first pass
 of each tone after a clear makes no update, unless a sign for the tone is
-captured after the clear ends and by that pass's deadline.
+captured after the clear ends and by that pass's deadline. A clear leaves the
+map flags (section 11) as they are. The core reset clears them, so after a
+core reset the first pass of each tone makes no update, whatever the signs.
 
 A tone that passes while the clear runs also writes its vector into the history
 store, and the clear may zero that address before or after it. The previous
@@ -677,14 +693,22 @@ A write to PORT_MAP or SKEW is stored at once, and its pending bit in STATUS
 is set while the written value differs from the one in force. The new value
 takes effect with the next vector presented with ``fft_first`` = 1, and the
 pending bit then clears. A second write before that vector replaces the
-first, and a write of the value already in force changes nothing.
+first, so writing the value in force cancels a pending change.
 
 The map is carried with each vector to the inverse crossbar, so every output is
 mapped with the same map as its input, and vectors already in the design keep
-the map that they entered with. The passes of the first symbol under a changed
-map make no update, because the previous vectors and the returned signs of the
-symbol before were mapped with the old map. Those passes still clear their
-tones' flags, and updates resume with the second symbol under the new map.
+the map that they entered with. A tone takes the map of the symbol whose beat
+presents it, also where its last sample comes after the next ``fft_first``.
+The map changes where a symbol takes a map other than that of the symbol
+before it.
+
+Each tone has a map flag, which every pass of the tone sets. The pass of the
+first vector under a changed map clears the map flag of every tone and sets
+its own. The first pass of each tone under a changed map makes no update,
+because its previous vector and its returned signs were formed under the old
+map. That pass still clears the tone's sign-received flag and writes its
+vector into the history store, and the tone's next pass updates. This holds
+also where the tone's first pass under the new map comes in a later symbol.
 
 A new skew applies to the tones of the symbol that starts with the
 ``fft_first`` beat. The tones of the previous symbol keep the old skew and
@@ -709,14 +733,13 @@ What each reset does alone is given in the following table.
 reset               outcome
 ==================  ==========================================================
 core_rst_n alone    every core-domain control register of both levels takes
-                    its reset value. Vectors and updates in flight are lost,
-                    and the SRAM contents stay until the clear. out_valid is
-                    0, and FFT and error inputs are ignored. The ring
-                    slave keeps forwarding bytes, and a new request gets ERROR.
-                    An outstanding request ends with ERROR, unless its result
-                    had already reached the ring side, in which case its poll
-                    still returns DONE with the data. The clear starts when
-                    the reset ends
+                    its reset value, except the held ring answer (section
+                    8.2). Vectors and updates in flight are lost, and the SRAM
+                    contents stay until the clear. out_valid is 0, and FFT
+                    and error inputs are ignored. The ring slave keeps
+                    forwarding bytes, and a new request gets ERROR. An
+                    outstanding request ends as section 8.2 gives. The clear
+                    starts when the reset ends
 ring_rst_n alone    ring_out is 0x00 while the reset is low, and bytes that
                     arrive then are lost. A frame in progress and an
                     outstanding request are dropped, and the next poll returns
@@ -733,12 +756,13 @@ transfers taken after each reset are given in the following table.
 ==============  ==============================================================
 reset           first accepted transfer
 ==============  ==============================================================
-core_rst_n      FFT and error inputs captured at the third core_clk rising
-                edge after core_rst_n rises. A ring request whose B7 is
-                sampled once the core's released reset has crossed into the
-                ring domain, about 3 ring_clk cycles after core_rst_n rises.
-                A COEF request is accepted then, and its polls return BUSY
-                until the clear has ended and the access is done
+core_rst_n      FFT inputs captured at the third core_clk rising edge after
+                core_rst_n rises, and error returns once the clear that the
+                reset starts has ended (section 6.1). A ring request whose
+                B7 is sampled once the core's released reset has crossed into
+                the ring domain, about 3 ring_clk cycles after core_rst_n
+                rises. A COEF request is accepted then, and its polls return
+                BUSY until the clear has ended and the access is done
 ring_rst_n      a frame whose B0 is sampled at the third ring_clk rising edge
                 after ring_rst_n rises. Bytes at the first two edges are lost
 ==============  ==============================================================

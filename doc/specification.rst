@@ -38,7 +38,7 @@ input rate                              one vector every second cycle
 latency                                 11 cycles (bound 14)
 complex multipliers a lane (M)          2
 SRAM macros                             11 (ten 2048x64, one 1024x16)
-planned cells                           92,076 (four lanes of 18,809, top 16,840)
+planned cells                           103,641 (four lanes of 18,809, top 28,405)
 die                                     about 5,400 x 2,700 um
 ======================================  =========================================
 
@@ -110,36 +110,54 @@ The step shift comes from eight bands. Band b has an inclusive upper tone edge
 E_b and a shift K_b, and tone t takes K_b of the lowest b with t <= E_b. A tone
 above every edge takes K_7.
 
-The top keeps a sign-received flag for each of the 2,048 tones. An accepted
-sign write sets it. A pass of the tone clears it when the pass forms its
-update, whether or not any lane adapts, and the clear resets every flag. An
-update is applied in lane v only when all of the following hold:
+The top keeps two flags for each of the 2,048 tones, a sign-received flag and
+a map flag. Every return that the error-sign store's write buffer accepts sets
+the tone's sign-received flag. A pass of the tone clears it when the pass forms
+its update, whether or not any lane adapts, and the clear resets every
+sign-received flag. A set and a pass's clear are written at the same edge, so
+no set waits, whatever the spacing of returns and passes. A set for the tone
+whose pass forms its update in that cycle is not written, because the pass
+takes the sign by forwarding.
+
+Every pass sets its tone's map flag. The pass of the first vector under a
+changed port map clears the map flag of every tone and sets its own. The core
+reset clears every map flag, and a clear leaves them as they are. A pass is the
+tone's first under the map in force when it finds the tone's map flag clear or
+is itself the pass of the first vector under a changed map. Such a pass makes
+no update, because its previous vector and its returned signs were formed under
+the old map. It still clears the tone's sign-received flag and writes its
+vector into the history store, and the tone's next pass updates.
+
+An update is applied in lane v only when all of the following hold:
 
 - CONTROL.adapt[v] is set,
-- the tone's flag was set when the pass formed its update,
-- no clear is running,
-- the pass is not in the first symbol under a new port map.
+- the tone's sign-received flag was set when the pass formed its update,
+- the tone's map flag was set then, and the pass is not the first under a
+  changed map,
+- no clear runs when the pass is sent or when its update is formed.
 
 A pass that does not meet these conditions leaves the row unchanged. Without
-the flag, a missing or late sign would be paired with the wrong symbol's vector.
+the sign-received flag, a missing or late sign would be paired with the wrong
+symbol's vector.
 
 2.4 Clear
 ---------
 
 A clear writes the identity row into every coefficient bank, zero into the
-history store and the error-sign store, and resets every sign-received flag. It
-runs when the core reset ends and when CONTROL.clear is written with 1. While it
-runs, the lanes substitute the identity row for every row they read and drop
-every update, so each output is its port's own sample.
+history store and the error-sign store, and resets every sign-received flag,
+leaving the map flags as they are. It runs when the core reset ends and when
+CONTROL.clear is written with 1. While it runs, the lanes substitute the
+identity row for every row they read and drop every update, so each output is
+its port's own sample.
 
-The clear resets every flag at once when it starts, and empties the error
-write buffer. It then has one 11-bit address counter, which advances in every
-broadcast cycle that carries no tone. The lanes write the identity row in that
-cycle, and the history and error-sign stores apply the zero write one edge
-later, when no read can be made. No history or error-sign read is made for a
-pass while the clear runs. The clear ends after address 2047, and the lanes see
-it for one more slot so that the first read after it finds the stores free. At
-the full input rate every other cycle is free, so a clear takes 2,048 tone
+The clear resets every sign-received flag at once when it starts, and empties
+the error write buffer. It then has one 11-bit address counter, which advances
+in every broadcast cycle that carries no tone. The lanes write the identity row
+in that cycle, and the history and error-sign stores apply the zero write one
+edge later, when no read can be made. No history or error-sign read is made for
+a pass while the clear runs. The clear ends after address 2047, and the lanes
+see it for one more slot so that the first read after it finds the stores free.
+At the full input rate every other cycle is free, so a clear takes 2,048 tone
 slots and ends 4,097 cycles after it starts.
 
 3 Units
@@ -158,7 +176,8 @@ crossbar           top    port-to-line map of samples and of the error signs
                           at the update, inverse map of the outputs
 history store      top    two 2048x64 SRAMs holding the previous vector x(t, n)
 error-sign store   top    one 1024x16 SRAM (two tones a word), a two-entry
-                          write buffer and 2,048 sign-received flags
+                          write buffer, 2,048 sign-received flags and 2,048
+                          map flags
 band lookup        top    tone to step shift
 broadcast          top    stations driving the current vector, the update
                           bundle, the clear and coefficient accesses to the lanes
@@ -219,6 +238,8 @@ release  ID            function
 2.0      0x5854_4303   as release 1.2, version byte from strap cells
 2.1      0x5854_4304   as release 2.0 plus STATUS.drop_seen, a metal-only revision
                        of release 2.0 (ECO 3)
+3.0      0x5854_4305   as release 2.1 except the flags (section 2.3) and the ring
+                       answer (section 6)
 =======  ============  ===========================================================
 
 4 Pipeline and latency
@@ -267,9 +288,11 @@ rounded into the output register at E9.
 
 The error sign for a pass must be captured no later than the edge that launches
 that pass's corrected vector (E11 of the pass), so the update can only be
-formed after E11. The top keeps every pass's tone and port map in a tag
-pipeline from E3 to E12 and forms the update from them. Its edges are given in
-the following table.
+formed after E11. The top keeps every pass's tone, port map and clear bit in a
+tag pipeline from E3 to E12 and forms the update from them. The alignment marks
+the first vector under a changed map, and the mark travels with the pass to
+E11, where the error-sign store reads the tone's map flag. The edges are given
+in the following table.
 
 =====  ========================================================================
 edge   step
@@ -280,19 +303,21 @@ E4     x(t, n) enters the history hold FIFO
 E5     lane pushes the row it read into its row FIFO
 E11    error-sign store read of the tone's word
 E12    error-sign read register, merged with the buffered write to the same
-       word and with a return captured at E11, flag read
+       word and with a return captured at E11, sign-received and map flags
+       read, the tone's sign-received flag cleared and its map flag set
 E13    broadcast station drives the update bundle (bc_upd\_)
 E14    lane input register takes the bundle and pops its row FIFO
 =====  ========================================================================
 
 The stored signs are in port order, and the map of the pass puts them in line
-order at E12. Every pass gets one bundle, in pass order. A bundle
-carries the fresh bit, the lane's sign, the step shift and the previous vector
-in line order. The fresh bit is driven to each lane on a separate wire, and it
-is 0 when the flag was clear, the lane's adaptation is off, the pass is under a
-new map, or a clear is running when the bundle is formed. The sign and the
-previous vector are undefined where the fresh bit is 0. The step shift is
-looked up at E11 with the band registers of that time.
+order at E12. Every pass gets one bundle, in pass order. A bundle carries the
+fresh bit, the lane's sign, the step shift and the previous vector in line
+order. The fresh bit is driven to each lane on a separate wire, and it
+is 0 when either flag was clear, the pass is the first under a changed map, the
+lane's adaptation is off, or a clear ran when the pass was sent or runs when
+the bundle is formed. The sign and the previous vector are undefined where the
+fresh bit is 0. The step shift is looked up at E11 with the band registers of
+that time.
 
 A row waits in the lane from E5 to E14, and a previous vector waits in the top
 from E4 to E13, nine cycles each. At one tone every second cycle at most five
@@ -455,7 +480,11 @@ The only crossings between the clocks are those of the register ring. Requests
 cross into the core domain by a four-phase request and acknowledge handshake
 with held data, and every crossing is either a two-stage synchroniser or data
 that one qualifies. The core domain's reset state crosses into the ring domain
-as a synchronised level.
+as a synchronised level. The core's answer to a request (error bit and read
+data) is loaded when the access finishes and has no reset. The ring side takes
+it only while it sees both the acknowledge and the core out of reset, so a core
+reset just after the answer leaves the answer that it takes unchanged, and a
+refused access never ends DONE.
 
 The timing exceptions are listed in the following table, each with its reason.
 
@@ -807,14 +836,14 @@ equal length. The 13 chains are listed in the following table.
 ===================  ============  ===========  ========================
 scan_in / scan_out   level         domain       flip-flops a chain
 ===================  ============  ===========  ========================
-[3:0]                top           core clock   1,697
+[3:0]                top           core clock   2,223
 [4]                  top           ring clock   158
 [5+2v+1:5+2v]        lane v        core clock   1,478 (two chains)
 ===================  ============  ===========  ========================
 
 Each level ties the ``scan_out`` bits of its chains low in the RTL, and the top wires the
 lane chains through. Shift runs at 25 MHz, so a load of the longest chain takes
-1,697 x 40 ns = 68 us. The first stage of a synchroniser is
+2,223 x 40 ns = 89 us. The first stage of a synchroniser is
 stitched directly before the flip-flop that it feeds, so it does not end a chain
 and its output reaches no new logic.
 
@@ -834,9 +863,10 @@ more):
 The first plan was 16,000 cells a lane and 12,000 for the top's own logic,
 76,000 in all. The sign-received flags (2,048 flip-flops and their access)
 were expected to add about 3,500 cells to the top, and the held rows about 900
-flip-flops to each lane. The locked cell figures are ceilings at twice the
-first estimates (32,000 a lane, 24,000 for the top), because synthesis
-settings alone move a count by half.
+flip-flops to each lane. The locked cell figures are twice the first
+estimates (32,000 a lane, 24,000 for the top), because synthesis settings
+alone move a count by half, and the sign-off size check allows 1.5 times
+them.
 
 If the first synthesis is far from the lane estimate, M is set within 1 to 2 to
 come nearest it, and the planned size is corrected rather than padded or cut.
@@ -844,9 +874,12 @@ The first synthesis gave 18,809 cells a lane, 7% over the corrected estimate of
 about 17,500. The multipliers take 10,702 of them at M = 2, so M = 1 would
 bring the lane to about 14,300, 18% under the estimate, and would halve the
 input rate to one vector every fourth cycle. M = 2 is therefore kept, and the
-planned sizes are corrected to the first synthesis. The top's own logic is
-16,840 cells, of which the flags take about 6,950 and the alignment FIFOs about
-5,900.
+planned sizes are corrected to the first synthesis. The top's own logic was
+16,840 cells at its first synthesis, of which the flags took about 6,950 and
+the alignment FIFOs about 5,900. The map flags (2,048 flip-flops) and the
+second write port of both flag arrays (section 2.3) bring it to 28,405 cells,
+which sign-off counts as 32,121 synthesised cells, 1.34 times the locked
+figure.
 
 The planned and measured figures are listed in the following table. Counts
 leave out buffers and tie cells.
@@ -855,7 +888,7 @@ leave out buffers and tie cells.
 figure                          plan                    measured
 ==============================  ======================  ==========================
 lane cells                      18,809 (first 16,000)   18,809, first synthesis
-top cells, own logic            16,840 (first 12,000)   16,840, first synthesis
+top cells, own logic            28,405 (first 12,000)   28,405, synthesis of 3.0
 lane outline (die)              1,320 x 1,910 um        1,320.00 x 1,927.80 um
 lane utilisation at floorplan   52%                     52.00%
 top outline                     5,400 x 2,700 um        5,400 x 2,700 um
@@ -937,7 +970,7 @@ The ring_traffic run goes on with the counter cases of the interface notes,
 section 7.3. Each counter is written alone, with data larger
 than its count, at 0xFFFF with 0xFFFF and with 0, and written back with the
 value read while ERR_DROPPED counts. ID and STATUS writes end with ERROR, and
-ID reads 0x5854_4304. An ERR_DROPPED drop is placed in the write's own edge and
+ID reads 0x5854_4305. An ERR_DROPPED drop is placed in the write's own edge and
 one edge either side from the ports alone. The bench locks the ring clock's
 phase so that the write takes effect a fixed number of core edges after a
 chosen edge, and sweeps a burst that loses exactly one return from two edges
