@@ -829,6 +829,49 @@ def case_map_tones(case):
     case.summary.update(late_tones_with_signs=late)
 
 
+def case_map_skew(case):
+    # With a largest skew of 16 and symbols back to back, the last 16 tones of
+    # each symbol leave the FIFOs after the next symbol's fft_first beat. The
+    # map changes at symbols 2 and 3, so the old tones that leave late in
+    # symbol 1 still update under the old map and make no update at their
+    # next pass, and symbol 2's tones make none in symbol 3 either. Each
+    # write lands inside the symbol before its change at every ring latency,
+    # which takes symbols of 188 tones or more.
+    tones = case.rng.sample(range(TONES), 208)
+    case.config = [(REG_SKEW, skew_word((9, 3, 16, 0))), band(0, 2047, 3), (REG_CONTROL, 0xF)]
+    for _ in range(6):
+        case.add_symbol(case.rng.sample(tones, len(tones)))
+    first_at = case.symbol_starts[2] - 200
+    second_at = first_at + 160 + 4 + RING_GAP
+    case.accesses = [(first_at, 1, REG_PORT_MAP, map_word((0, 3, 2, 1))),
+                     (second_at, 1, REG_PORT_MAP, map_word((1, 0, 3, 2)))]
+    passes = case.passes()
+    case.returns = [(current.launch + 15, current.tone, case.random_sign())
+                    for current in passes if current.next_launch is not None]
+
+    # Old tones from the new fft_first beat on update
+    model = case.simulate(VARIANTS[1])
+    late = [current for current in model.passes
+            if current.symbol.index == 1 and current.cycle >= case.symbol_starts[2]]
+    if len(late) < 16 or not all(all(current.fresh) for current in late):
+        raise ModelError("map_skew: old tones after the new fft_first beat do not all update")
+
+    # First passes under either new map
+    for epoch in (1, 2):
+        first = {}
+        for current in model.passes:
+            if current.symbol.epoch == epoch and current.tone not in first:
+                first[current.tone] = current
+        if len(first) != len(tones) or any(any(current.fresh) for current in first.values()):
+            raise ModelError("map_skew: a tone updates at its first pass under map %d" % epoch)
+    if not all(all(current.fresh) for current in model.passes if current.symbol.index == 4):
+        raise ModelError("map_skew: a tone makes no update in symbol 4")
+
+    case.after_reads = [coef_address(2, 0, late[0].tone), coef_address(0, 3, late[-1].tone),
+                        coef_address(1, 2, tones[0]), REG_PORT_MAP]
+    case.summary.update(late_old_tones=len(late))
+
+
 CASE_LIST = [
     ("workload", case_workload, 101),
     ("skew", case_skew, 102),
@@ -844,6 +887,7 @@ CASE_LIST = [
     ("drop_seen", case_drop_seen, 112),
     ("sign_flags", case_sign_flags, 113),
     ("map_tones", case_map_tones, 114),
+    ("map_skew", case_map_skew, 115),
 ]
 
 

@@ -425,3 +425,13 @@ fails = "bench:run/test=resets,verilator+rand+reset+2"
 name  = "resp_data_reset_restored"
 patch = "tests/faults/r3/resp_data_reset_restored.patch"
 fails = "bench:run/test=resets,verilator+rand+reset+2"
+
+[[fault]]
+name  = "map_start_at_input_beat"
+patch = "tests/faults/r3/map_start_at_input_beat.patch"
+fails = "bench:run/test=map_change"
+
+[[fault]]
+name  = "map_start_unstaged"
+patch = "tests/faults/r3/map_start_unstaged.patch"
+fails = "bench:run/test=map_change"

@@ -1612,17 +1612,19 @@ module xtc_tb;
   // ---------------------------------------------------------------------------
   // Main
   // ---------------------------------------------------------------------------
-  // Case replayed after a reset in the same run
-  function automatic string second_case(input string name);
+  // Case replayed next, after a reset, in the same run
+  function automatic string next_case(input string name);
     case (name)
       "signs":      return "sign_flags";
       "map_change": return "map_tones";
+      "map_tones":  return "map_skew";
       default:      return "";
     endcase
   endfunction
 
   initial begin
     realtime limit_ns;
+    string   later;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     void'($value$plusargs("cases=%s", case_folder));
@@ -1652,12 +1654,14 @@ module xtc_tb;
         replay_case(test_name);
         if (test_name == "ring_traffic")
           ring_rules();
-        if (second_case(test_name) != "") begin
+        later = next_case(test_name);
+        while (later != "") begin
           pulse_resets(1'b1, 1'b1);
           skew_pending = '0;
           settle_after_release();
           wait_clear_end();
-          replay_case(second_case(test_name));
+          replay_case(later);
+          later = next_case(later);
         end
       end
     endcase
