@@ -183,17 +183,20 @@ The findings are listed in the following table.
        and signs are lost without notice.
      - medium
      - The return rate is stated as at most one every second cycle, and drops
-       are counted in ERR_DROPPED.
-     - map_change, resets
-     - passes on the RTL and the netlists
+       are counted in ERR_DROPPED. Every return that the buffer accepts sets
+       its tone's sign-received flag at once, because the flag store takes a
+       set and a pass's clear at the same edge.
+     - map_change, resets; signs with the sign_flags case
+     - passes on the RTL (run 023)
    * - S5
      - A port-map change in traffic applies the new map to vectors already in
        flight, so their corrected samples leave on the wrong ports.
      - high
-     - The map is applied at fft_first and carried with each vector, and the
-       first symbol under a new map makes no update.
-     - map_change
-     - passes on the RTL and the netlists
+     - The map is applied at fft_first and carried with each vector. The
+       first pass of each tone under a changed map makes no update, as the
+       tone's map flag records.
+     - map_change with the map_tones and map_skew cases
+     - passes on the RTL (run 023)
    * - E1
      - Sweeping the old ID, error and counter cones removes start cells of the
        released top, so the frozen placement check fails unless they are
@@ -475,3 +478,59 @@ following table gives.
      - ``make release2-compare`` and its fault case
        (``make release2-compare-bad``), and the check ahead of the ECO stage
      - run 021: both DEFs and both GDS files equal to run 019's
+
+4 Release 3.0
+=============
+
+The change of release 3.0 (the sign-received flags written with a pass's
+clear at the same edge, a map flag for each tone, and the ring answer
+without reset) was reviewed against its RTL, the interface, the reference
+model and the bench, by working cases through the RTL and by simulating
+copies of the RTL with slips planted. Map changes with skew and with two
+changes in consecutive symbols, returns in consecutive cycles against
+passes, clears and resets against both flag arrays, and the ring answer
+after a core or ring reset found no fault in the RTL. The review found
+three weaknesses of the bench and the model, numbered W1 to W3 within this
+section, as the following table gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 31 12 10
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - state
+   * - W1
+     - Both map cases run with no skew, so no old-symbol tone leaves after
+       the new map's first vector. Marking the vector at the input
+       ``fft_first`` beat, or dropping the staged new-map bit, passes every
+       bench run.
+     - medium
+     - A map case with uneven skew (9, 3, 16, 0), symbols back to back and
+       two map changes in consecutive symbols (map_skew). Each slip above
+       fails it (97 and 611 mismatches).
+     - map_change; the ``map_start_at_input_beat`` and
+       ``map_start_unstaged`` faults
+     - passes on the RTL (run 023)
+   * - W2
+     - The reset sweep accepts ERROR or DONE for a read whose answer the
+       core gave before the reset, so a ring answer that a core reset sets
+       to ERROR passes.
+     - low
+     - None. Which of the two the ring side takes depends on the phase of
+       its synchronisers against the reset, which the ports do not show.
+       The sweep requires ERROR for every refused write at every offset.
+     - resets
+     - listed weakness
+   * - W3
+     - The model refuses a case in which an old-map pass's return arrives
+       after the first pass under the new map, so the rule that such a sign
+       counts at the tone's second pass under the new map is not tested.
+     - low
+     - None in this release. The outcome is that of a late return, as the
+       interface gives in sections 6.2 and 11.
+     - none
+     - listed weakness

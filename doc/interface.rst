@@ -709,6 +709,9 @@ because its previous vector and its returned signs were formed under the old
 map. That pass still clears the tone's sign-received flag and writes its
 vector into the history store, and the tone's next pass updates. This holds
 also where the tone's first pass under the new map comes in a later symbol.
+A return for a pass under the old map that misses its deadline is a late
+return (section 6.2): it counts for the tone's second pass under the new
+map, with the vector of the first.
 
 A new skew applies to the tones of the symbol that starts with the
 ``fft_first`` beat. The tones of the previous symbol keep the old skew and
