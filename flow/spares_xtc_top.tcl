@@ -13,7 +13,7 @@
 # rows of 242 um and columns of at most 2 x (225 - 121) = 208 um, so the
 # west and east ends (1,386 um each) take 7 columns. The 69 um bands under
 # the history SRAMs take one row of 3 tiles of 272 um. That gives 61 tiles
-# over the strip, of which the empty east end leaves about 51 with a cluster.
+# over the strip, of which about 55 get a cluster.
 set spare_reach       225.0
 set spare_min_region  40.0
 
@@ -22,22 +22,23 @@ set spare_min_region  40.0
 # =============================================================================
 
 # The top's logic is mostly buffers, AOI and NAND gates on the broadcast and
-# return paths, and its repair adds about 2,200 delay cells and 1,500
-# antenna diodes, so hold and antenna fixes are the likeliest. The top's
-# cells are spread thinner than the lane's, and its placed share counts
-# before repair adds a fifth more cells, so each cluster holds one of each
-# spare: 11 spares and 3 tie cells, 14 cells and 187 um2. About 51 clusters
-# make 715 cells, about 2.5% of the placed cells and 1.9% of the routed ones.
+# return paths and in the flag arrays' write logic, and its repair adds
+# delay cells and antenna diodes, so hold and antenna fixes and the flags'
+# gates are the likeliest. The top's cells are spread thinner than the
+# lane's, and its placed share counts before repair adds a fifth more cells.
+# Each cluster holds two inverters, buffers, NAND2, AOI21 and delay cells and
+# one of each other spare: 16 spares and their tie cells, about 2% of the
+# routed cells.
 set spare_mix {
-  inv    sg13g2_inv_1          1
-  buf    sg13g2_buf_2          1
-  nand2  sg13g2_nand2_1        1
+  inv    sg13g2_inv_1          2
+  buf    sg13g2_buf_2          2
+  nand2  sg13g2_nand2_1        2
   nor2   sg13g2_nor2_1         1
-  aoi21  sg13g2_a21oi_1        1
+  aoi21  sg13g2_a21oi_1        2
   oai21  sg13g2_o21ai_1        1
   mux2   sg13g2_mux2_1         1
   xor2   sg13g2_xor2_1         1
-  delay  sg13g2_dlygate4sd3_1  1
+  delay  sg13g2_dlygate4sd3_1  2
   diode  sg13g2_antennanp      1
   flop   sg13g2_sdfrbpq_1      1
 }
