@@ -80,6 +80,29 @@ proc unpad {pad} {
 }
 
 if {[llength $lane_pins]} {
+
+  # Sign-off times the slow corner with every capacitance of this extraction
+  # scaled up (the kit's maximum), which slows the long branch to the western
+  # lanes more than the one to the eastern lanes. The slow scene therefore
+  # reads a copy of the extraction with that scale.
+  set nominal [open $build/4_route.spef]
+  set scaled [open $build/4_route_slow.spef w]
+  set unit_found 0
+  while {!$unit_found && [gets $nominal line] >= 0} {
+    if {[regexp {^\*C_UNIT\s+1\s+PF\s*$} $line]} {
+      set line "*C_UNIT $clock_lane_cap_scale PF"
+      set unit_found 1
+    }
+    puts $scaled $line
+  }
+  fcopy $nominal $scaled
+  close $nominal
+  close $scaled
+  if {!$unit_found} {
+    error "eco: no *C_UNIT 1 PF line in $build/4_route.spef"
+  }
+  read_spef -corner slow $build/4_route_slow.spef
+
   foreach pin $lane_pins {
     puts [format "eco: %s at %.3f ns before" $pin [arrival $pin]]
   }

@@ -96,10 +96,12 @@ set sram_clock_lead     0.30
 
 # Routed balance: the lanes' delay chain shortened a buffer at a time while
 # the latest lane pin is late, then the lane pins brought to within the
-# window of the latest lane.
+# window of the latest lane, read with the capacitance of sign-off's slow
+# corner.
 set clock_pad_cells     {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
 set clock_lane_window   0.02
 set clock_chain_step    0.10
+set clock_lane_cap_scale 1.12
 
 # =============================================================================
 # Timing repair
