@@ -90,7 +90,7 @@ if {[llength $lane_pins]} {
   set unit_found 0
   while {!$unit_found && [gets $nominal line] >= 0} {
     if {[regexp {^\*C_UNIT\s+1\s+PF\s*$} $line]} {
-      set line "*C_UNIT $clock_lane_cap_scale PF"
+      set line "*C_UNIT $clock_cap_scale PF"
       set unit_found 1
     }
     puts $scaled $line

@@ -101,7 +101,7 @@ set sram_clock_lead     0.30
 set clock_pad_cells     {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
 set clock_lane_window   0.02
 set clock_chain_step    0.10
-set clock_lane_cap_scale 1.12
+set clock_cap_scale     1.12
 
 # =============================================================================
 # Timing repair
