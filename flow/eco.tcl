@@ -213,6 +213,18 @@ if {[llength $lane_pins]} {
 clock_figures balanced
 
 # =============================================================================
+# Setup (top)
+# =============================================================================
+
+# The top's worst func paths end at the clock-gate enables of the flag
+# arrays, which the nominal extraction reads faster than sign-off's slow
+# corner does. The slow scene reads the scaled copy here, so setup is
+# repaired on it, with cells kept in place and the clock tree left alone.
+if {[info exists eco_setup_margin]} {
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves -skip_last_gasp
+}
+
+# =============================================================================
 # Slew, load and fanout
 # =============================================================================
 

@@ -121,8 +121,9 @@ set hold_margin      0.15
 set lane_input_budget 6.0
 set lane_tree_floor   1.35
 
-# Hold repaired again on the routed and extracted wires
+# Setup and hold repaired again on the routed and extracted wires
 set eco_hold_margin  0.06
+set eco_setup_margin 0.40
 
 # Percent of the slew and load limits kept in hand on the extracted wires
 set eco_rule_margin 20
