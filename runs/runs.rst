@@ -63,4 +63,10 @@ run  level     stage reached     WNS     TNS    hold    overflow  DRC  area (um2
 021  xtc_top   2.0 again         +0.336  0.00   +0.099  none      0    753,910     021_release_2_1.rst
 021  ECO top   2.1, record       +0.336  0.00   +0.099  none      0    753,910     021_release_2_1.rst
 021  both      flat, own checks  +0.161  0.00   +0.098  none      0    -           021_release_2_1.rst
+022  xtc_top   3.0 development   +0.419  0.00   +0.137  none      0    994,179     022_release_3_0_development.rst
+022  both      flat, 2 misses    +0.287  0.00   +0.087  none      -    -           022_release_3_0_development.rst
+022  xtc_top   3.0, setup ECO    +0.738  0.00   +0.132  none      -    996,153     022_release_3_0_development.rst
+023  xtc_lane  3.0, record       +0.663  0.00   +0.121  none      0    408,093     023_release_3_0.rst
+023  xtc_top   3.0, record       +0.738  0.00   +0.132  none      0    996,153     023_release_3_0.rst
+023  both      flat, own checks  +0.602  0.00   +0.087  none      0    -           023_release_3_0.rst
 ===  ========  ================  ======  =====  ======  ========  ===  ==========  =========================

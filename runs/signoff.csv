@@ -116,3 +116,20 @@ xtc_top-r2,symbol_cycles_times_multipliers,8210
 xtc_top-r2,synth_cells,18652
 xtc_top-r2,timed_endpoints,61864
 xtc_top-r2,wire_length_um,4.76067e+06
+xtc_top-r3,bench_lane_multipliers,2
+xtc_top-r3,bench_latency_cycles,11
+xtc_top-r3,bench_symbol_cycles,4105
+xtc_top-r3,cell_area_um2,996153
+xtc_top-r3,core_area_um2,3.89681e+06
+xtc_top-r3,die_area_um2,1.458e+07
+xtc_top-r3,excepted_endpoints,46111
+xtc_top-r3,exceptions,12
+xtc_top-r3,hold_slack_ns,0.132414
+xtc_top-r3,max_delays_ns,61.088
+xtc_top-r3,period_ns,11.428
+xtc_top-r3,power_mw,115.523
+xtc_top-r3,setup_slack_ns,0.73759
+xtc_top-r3,symbol_cycles_times_multipliers,8210
+xtc_top-r3,synth_cells,32121
+xtc_top-r3,timed_endpoints,82310
+xtc_top-r3,wire_length_um,5.90703e+06
