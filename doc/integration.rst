@@ -16,24 +16,71 @@ partition ``xtc_lane`` and 11 SRAM macros. The chip places and wires
 layout and timing are built on them and a chip-level flat timing run reads
 them.
 
-These notes describe release 2.1 (run 021), the block to hand off. It is
-release 2.0 (run 019) with a fix made in the metal and via layers alone,
-ECO 3, on release 2.0's base layers: STATUS gains the drop flag
-``drop_seen`` and the ID register reads 0x5854_4304. The lane, the top's
-outline, pins, pin order, cells and cell places, clock trees and scan chains
-are release 2.0's. Release 2.1's sign-offs pass at both levels in the
-functional, shift and scan capture modes, and so does every own check of the
-project (section 9.2). Release 2.0 stays buildable as a target of its own,
-and its final DEFs and GDS files are checked against run 019's before ECO 3
-is made on them. Releases 1.2 (run 015, commit c63a10f), 1.1 (run 014,
-commit e4900d9) and 1.0 (run 013, commit 8cf9a25) are kept buildable from a
-copy of their sources in ``release1/``, and their views stay valid for a
-chip that keeps those revisions. The items still open are listed in section
-9. The function, pipeline and floorplan are given in Crewel-XTC
-specification, and the behaviour at the ports and registers in Crewel-XTC
-interface, whose release 2.1 text is part of ECO 3's patch.
+These notes describe release 3.0 (run 023, commit 78b5c8f), the block to
+hand off. Its RTL mends three faults of release 2.1, and its top is laid out
+again from that RTL. The lane is release 2.0's, and its final DEF and GDS
+equal run 019's (``make lane-compare``). Release 3.0's sign-offs pass at both
+levels in the functional, shift and scan capture modes, and so does every
+own check of the project (section 9.2). Releases 2.0 (run 019) and 2.1
+(run 021) build at commit dba962b. Releases 1.2 (run 015, commit c63a10f),
+1.1 (run 014, commit e4900d9) and 1.0 (run 013, commit 8cf9a25) are kept
+buildable from a copy of their sources in ``release1/``. The views of every
+earlier release stay valid for a chip that keeps that revision. The items
+still open are listed in section 9. The function, pipeline and floorplan
+are given in Crewel-XTC specification, and the behaviour at the ports and
+registers in Crewel-XTC interface.
 
-1.1 Changes in release 2.1
+1.1 Changes in release 3.0
+--------------------------
+
+Release 3.0 mends three faults of release 2.1 in the RTL, and behaves as
+follows:
+
+- Every return that the error-sign store's write buffer accepts sets its
+  tone's sign-received flag, because the flag store takes a return's set
+  and a pass's clear at the same edge (Crewel-XTC interface, section 6.1).
+- Each tone has a map flag. The first pass of each tone under a changed
+  port map makes no update, also where the tone was absent from the first
+  symbol under the new map (interface, section 11).
+- The core's answer to a ring access has no reset, so a refused access
+  never ends with DONE (interface, section 8.2).
+
+STATUS.drop_seen, which release 2.1 added by a metal-only fix, is part of
+the RTL. The latency of 11 cycles, the input rate and the drop counts are
+unchanged. The changes that chip integration sees are given in the
+following table.
+
+=========================  ============================  ================================
+item                       release 2.1                   release 3.0
+=========================  ============================  ================================
+function                   STATUS.drop_seen by a         the three mends above,
+                           metal-only fix (ECO 3)        ``drop_seen`` in the RTL
+ID register                0x5854_4304                   0x5854_4305
+top and lane ports, pins,  as release 1.2's              unchanged (1,470 lines)
+pin order, outline
+top GDS, netlist,          release 2.0's base layers     new, from the release 3.0 RTL
+placement, clock tree      with ECO 3
+top size                   38,829 placed cells,          54,863 placed cells,
+                           753,910 um2                   996,153 um2
+top spare cells            51 clusters, 6 spares used    55 clusters, 1,101 cells
+                                                         (section 10.1)
+scan chains                13, top core chains of        13, top core chains of 2,220
+                           1,709 to 1,710                to 2,223 (section 7.1)
+lane views                 release 2.0's                 the same files,
+                                                         ``build/handoff/xtc_lane``
+top views                  ``build/handoff_eco3/``       ``build/handoff/xtc_top``
+                           ``xtc_top``
+constrained modes          functional, shift, capture    unchanged
+=========================  ============================  ================================
+
+A chip that takes release 3.0 replaces every top view (GDS, LEF, netlist,
+Liberty, SPEF, constraints and pin order). The LEF pins, the pin order and
+the outline equal release 1.2's (``make pin-compare``), so the chip
+floorplan and its wiring to the block stay as they are. The lane views are
+release 2.0's files. A pattern set is generated again for the top, because
+its chains are new. Firmware tells the revisions apart by the ID register.
+
+1.2 Changes in release 2.1
 --------------------------
 
 Release 2.1 adds a sticky flag that tells firmware from one STATUS poll
@@ -75,7 +122,7 @@ to Via4. A pattern set for release 2.1 is generated again from its netlist:
 the chains keep their lengths and order, but the flag flip-flop now captures
 the new logic. Firmware tells the revisions apart by the ID register.
 
-1.2 Changes in release 2.0
+1.3 Changes in release 2.0
 --------------------------
 
 Release 2.0 folds ECO 1 into the RTL and fixes the cause of ECO 2 in the
@@ -108,7 +155,7 @@ pins, the pin order and the outline equal release 1.2's (run 019 compares
 them), so the chip floorplan and its wiring to the block stay as they are.
 Firmware tells the revisions apart by the ID register.
 
-1.3 Changes in release 1.2
+1.4 Changes in release 1.2
 --------------------------
 
 The scan_en port of the top reached the scan enable of one flip-flop of the
@@ -143,7 +190,7 @@ and the timing views read the same as release 1.1's apart from the added
 buffer, and the capture constraints of both levels are new. Firmware sees no
 difference.
 
-1.4 Changes in release 1.1
+1.5 Changes in release 1.1
 --------------------------
 
 The changes that chip integration sees are given in the following table. The
@@ -178,11 +225,14 @@ register file only. Firmware tells the revisions apart by the ID register.
 2.1 Files
 ---------
 
-The hand-off set of release 2.0 is written by ``make handoff`` from the
+The hand-off set of release 3.0 is written by ``make handoff`` from the
 routed, signed-off databases of both levels into ``build/handoff/xtc_top/``
-and ``build/handoff/xtc_lane/``. Those of releases 1.0 to 1.2 are written by
-``make -C release1 handoff``, ``handoff-eco1`` and ``handoff-eco2`` into
-``build/r1/``, each with release 1.0's lane. None is committed. Its files are given in
+and ``build/handoff/xtc_lane/``. The lane's layout is release 2.0's
+(``make lane-compare``), so its views are those of release 2.0. The sets of
+releases 2.0 and 2.1 are written at commit dba962b by ``make handoff
+handoff-eco3``, and those of releases 1.0 to 1.2 by ``make -C release1
+handoff``, ``handoff-eco1`` and ``handoff-eco2`` into ``build/r1/``, each
+with release 1.0's lane. None is committed. The files of a set are given in
 the following table, with ``L`` standing for the level's name.
 
 =====================  ==============================  =========================================
@@ -314,18 +364,16 @@ edge (x = 5 and 5,395 um). A strap fed at one end only has four times the
 drop at its far end.
 
 The static drop limit of 3% a rail is shared between the levels, because their
-drops add. The shares and the figures of the run of record are given in the
-following table.
+drops add. The shares and the figures of release 3.0's record run are given
+in the following table.
 
 ======  =====  ============================================  =================
 level   share  static drop, workload power                   source
 ======  =====  ============================================  =================
-top     1.5%   0.38% (4.55 mV) on VDD, 0.33% (3.94 mV) on    sign-off, run 013
-               VSS, at 113.96 mW for the block, fed at the
+top     1.5%   0.38% at 115.5 mW for the block, fed at the   sign-off, run 023
                52 VDD and 54 VSS strap ends
-lane    1.5%   0.026% (0.31 mV) on VSS, 0.021% on VDD, at    sign-off, run 013
-               20.95 mW a lane, fed at its 39 TopMetal1
-               pins of each net
+lane    1.5%   0.02% at 21.06 mW a lane, fed at its 39       sign-off, run 023
+               TopMetal1 pins of each net
 ======  =====  ============================================  =================
 
 Both shares count from the strap ends, so the chip's own drop up to those
@@ -366,28 +414,28 @@ pins at the early edge of its flip-flops; the top's history SRAMs need about
 SRAM data inputs' hold is met by hold repair, not by the lead.
 
 The flat arrivals of the release run are given in the following table
-(run 013: ``make clock-report``, the project's clock report on the hand-off
+(run 023: ``make clock-report``, the project's clock report on the hand-off
 netlists and sign-off's extracted parasitics of both levels, without
-derates; ns from ``core_clk``).
+derates, in ns from ``core_clk``).
 
 ====================  =====  ====================  ====================
 group                 sinks  slow min, mean, max   fast min, mean, max
 ====================  =====  ====================  ====================
-top flip-flops        6,788  3.240, 3.364, 3.491   1.381, 1.443, 1.542
-u_lane0 flip-flops    2,956  3.441, 3.540, 3.600   1.503, 1.550, 1.573
-u_lane1 flip-flops    2,956  3.423, 3.521, 3.581   1.524, 1.571, 1.594
-u_lane2 flip-flops    2,956  3.428, 3.527, 3.587   1.499, 1.546, 1.569
-u_lane3 flip-flops    2,956  3.416, 3.514, 3.574   1.486, 1.532, 1.555
-lane clock pins       4      2.082 to 2.098        0.920 to 0.959
-lane SRAM clock pins  8      3.385 to 3.420        1.484 to 1.538
-top SRAM clock pins   3      3.022 to 3.095        1.270 to 1.276
-all 18,623 sinks      -      insertion 3.600,      insertion 1.594,
-                             skew 0.578            skew 0.324
+top flip-flops        8,889  3.299, 3.471, 3.734   1.409, 1.486, 1.569
+u_lane0 flip-flops    2,984  3.404, 3.503, 3.575   1.535, 1.576, 1.615
+u_lane1 flip-flops    2,984  3.395, 3.494, 3.565   1.555, 1.597, 1.635
+u_lane2 flip-flops    2,984  3.371, 3.470, 3.542   1.537, 1.578, 1.617
+u_lane3 flip-flops    2,984  3.388, 3.487, 3.558   1.520, 1.561, 1.600
+lane clock pins       4      2.053 to 2.076        0.918 to 0.958
+lane SRAM clock pins  8      3.422 to 3.456        1.532 to 1.584
+top SRAM clock pins   3      3.085 to 3.160        1.293 to 1.311
+all 20,836 sinks      -      insertion 3.734,      insertion 1.635,
+                             skew 0.648            skew 0.342
 ====================  =====  ====================  ====================
 
 The whole table, with every sink, is written to
-``build/clock_report/arrivals.csv``; ``runs/013_release_1_0.rst`` holds
-the summary.
+``build/clock_report/arrivals.csv``, and ``runs/023_release_3_0.rst``
+holds the summary.
 
 4.2 Partition clock budget
 --------------------------
@@ -405,22 +453,24 @@ lane SRAM clock pins    about 1.4 ns, at the early  specification, section 5.3
                         edge of the flip-flops
 ======================  ==========================  ===========================
 
-In run 009 the routed lane's flip-flops arrive 1.420 to 1.581 ns after its
-clock pin (mean 1.519 ns), and its two SRAM clock pins 1.376 to 1.392 ns, at
-the slow corner with the flow's extraction, derates included; the lane's
-layout is the same in runs 009 to 013. Flat, in the release run (run 013,
+The lane's layout is release 2.0's (run 019), whose sign-off gives its tree
+a latency of 1.437 ns at the slow corner. Flat, in the release run (run 023,
 ``make budgets``, sign-off's parasitics without derates), each instance's
-flip-flop mean is 1.423 to 1.445 ns behind its clock pin, within the budget
-of 1.35 to 1.65 ns, and its SRAM clock pins 1.294 to 1.315 ns, within 0.15 ns
-ahead of that mean, at all four instances.
+flip-flop mean is 1.417 to 1.433 ns behind its clock pin, within the budget
+of 1.35 to 1.65 ns, and its SRAM clock pins are within their budget at all
+four instances.
 
 The top reads the lane's tree latency from the lane's slow timing view and
 sets the four lane clock pins to the flip-flops' mean less that latency. A new
 lane view therefore moves the lane pins with it, and the top's tree must be
-rebuilt with the view. The view's latency (1.433 ns in run 009) is shorter
-than the lane's flip-flop mean, so the lanes' flip-flops sit after the
-top's: their flat means are 0.15 to 0.18 ns after the top flip-flops' mean
-in run 013 (3.514 to 3.540 ns against 3.364 ns).
+rebuilt with the view. The top's routed ECO stage times the slow corner on
+its extraction with sign-off's capacitance scale of 1.12 (the slow SPEF's
+``C_UNIT``). While the latest lane pin is later than the flip-flops' mean
+less the lane's own tree, the stage shortens the delay chain ahead of the
+lanes by one buffer at a time, and it then balances the four lane pins on
+that scaled extraction. In run 023 the lane pins arrive at 2.053 to
+2.076 ns (spread 0.023 ns, limit 0.05 ns), and the lanes' flat flip-flop
+means are 3.470 to 3.503 ns, against 3.471 ns for the top's flip-flops.
 
 4.3 Ring clock and shift
 ------------------------
@@ -489,20 +539,20 @@ every port, capture     both   20.0      0.0       as in shift, with ``scan_en``
 The project's budget check (``make budgets``) times the flat design of the
 release run, at the slow corner for the maxima and the fast corner for the
 minima, from the lanes' mean register clock, and checks every lane input and
-return path at each instance. Its worst figures in the release run (run 013,
-``BUDGET PASS``, 33 of 33 budgets) are given in the following table.
+return path at each instance. Its worst figures in release 3.0's record run
+(run 023, ``BUDGET PASS``) are given in the following table.
 
-========  =====================  =======================  =================  =================
-instance  input max (6.0)        input min (0.0)          return max (6.0)   return min (0.0)
-========  =====================  =======================  =================  =================
-u_lane0   4.899 bc_upd_data[96]  0.078 bc_coef_wdata[27]  1.751 rt_coef_ack  0.182 rt_data[16]
-u_lane1   3.957 bc_upd_data[75]  0.112 bc_upd_sign[0]     1.654 rt_coef_ack  0.209 rt_data[11]
-u_lane2   3.973 bc_coef_tone[5]  0.145 bc_upd_sign[0]     2.333 rt_skip      0.194 rt_data[15]
-u_lane3   4.756 bc_coef_tone[5]  0.221 bc_upd_data[106]   3.534 rt_skip      0.211 rt_data[15]
-========  =====================  =======================  =================  =================
+========  ========================  ======================  =================  =================
+instance  input max (6.0)           input min (0.0)         return max (6.0)   return min (0.0)
+========  ========================  ======================  =================  =================
+u_lane0   5.159 bc_valid            0.080 bc_coef_req       1.595 rt_data[29]  0.131 rt_data[7]
+u_lane1   4.355 bc_upd_data[107]    0.150 bc_upd_sign[0]    1.770 rt_skip      0.198 rt_data[8]
+u_lane2   4.082 bc_coef_wdata[17]   0.079 bc_upd_sign[0]    1.897 rt_skip      0.209 rt_data[7]
+u_lane3   4.751 bc_coef_wdata[26]   0.074 bc_data[65]       2.287 rt_skip      0.189 rt_data[31]
+========  ========================  ======================  =================  =================
 
-Figures are in ns, with the worst pin of each. The lane clock pins arrive
-within 0.016 ns of each other (limit 0.05 ns).
+Figures are in ns, with the worst pin of each. In that run the lane clock
+pins arrive within 0.023 ns of each other (limit 0.05 ns).
 
 6 Resets
 ========
@@ -539,22 +589,23 @@ interface, section 12.
 
 The block has full scan with 13 chains, which do not cross clocks or levels.
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The chains are listed in
-the following table, with their lengths in release 2.0's stitched netlists,
-spare flip-flops included (release 1.2's in parentheses).
+the following table, with their lengths in release 3.0's stitched netlists,
+spare flip-flops included (release 2.0's in parentheses).
 
-=========  =============  ==========  ==========  =====================
+=========  =============  ==========  ==========  ================================
 bits       level          clock       chains      flip-flops a chain
-=========  =============  ==========  ==========  =====================
-[3:0]      top            core_clk    4           1,709 to 1,710 (1,697)
-[4]        top            ring_clk    1           159 (158)
-[6:5]      u_lane0        core_clk    2           1,492 (1,478)
-[8:7]      u_lane1        core_clk    2           1,492 (1,478)
-[10:9]     u_lane2        core_clk    2           1,492 (1,478)
-[12:11]    u_lane3        core_clk    2           1,492 (1,478)
-=========  =============  ==========  ==========  =====================
+=========  =============  ==========  ==========  ================================
+[3:0]      top            core_clk    4           2,220 to 2,223 (1,709 to 1,710)
+[4]        top            ring_clk    1           159 (159)
+[6:5]      u_lane0        core_clk    2           1,492 (1,492)
+[8:7]      u_lane1        core_clk    2           1,492 (1,492)
+[10:9]     u_lane2        core_clk    2           1,492 (1,492)
+[12:11]    u_lane3        core_clk    2           1,492 (1,492)
+=========  =============  ==========  ==========  ================================
 
-The chains hold 18,934 flip-flops, 164 of them spares. A load of the longest
-chain takes 1,710 x 40 ns = 68.4 us.
+The chains hold 20,984 flip-flops, 168 of them spares. A load of the longest
+chain takes 2,223 x 40 ns = 88.92 us. The top's chains are new in release
+3.0, and the lanes' are those of release 2.0.
 
 The block has three modes, set by ``test_mode`` and ``scan_en`` as given in
 the following table. Shift and capture run at the tester's period of 40 ns
@@ -584,7 +635,7 @@ scan enable and every clock gate's test enable is timed against the lead of
 section 7.2. They keep the crossing and reset bounds of functional mode. The
 capture mode is signed off at every corner on the lane and on the top of the
 current release, and the flat timing check times it at both corners on the
-hand-off set (run 015).
+hand-off set (run 023).
 
 The lane's timing views (slow, typical and fast) are written from its
 functional constraints, with ``test_mode`` and ``scan_en`` held at 0, and all
@@ -602,7 +653,7 @@ rt\_\*, scan_out[1:0]      clock to output from core_clk       nothing
 core_rst_n                 recovery and removal of the two     with ``test_mode`` = 1 the pin
                            synchroniser flip-flops             reaches all 65 reset flip-flops
                                                                of the lane directly
-scan_en                    none, pin capacitance only          in capture it reaches the 2,956
+scan_en                    none, pin capacitance only          in capture it reaches the 2,984
                                                                scan enables and 18 clock gate
                                                                test enables of the lane
 test_mode                  none, pin capacitance only          selects the reset bypass
@@ -613,7 +664,7 @@ every mode. The top's sign-off, which reads the views, times ``scan_en`` and
 ``core_rst_n`` only up to the lane pins in shift and capture. The lane's own
 capture sign-off times their paths inside the lane, and the flat timing check
 (``make flat-timing``) times them through the lane netlists of the
-hand-off set: in capture it finds ``scan_en`` timed to all 2,974 enables of
+hand-off set: in capture it finds ``scan_en`` timed to all 3,002 enables of
 each lane and ``core_rst_n`` to all 65 reset flip-flops, against none and 2
 in functional mode.
 
@@ -729,8 +780,11 @@ levels, the order of each chain as the stitched hand-off netlists give it, the
 protocol of section 7.2 with the constraints above and the capture
 constraints of both levels, and a black-box model of each SRAM macro.
 
+A pattern set must be generated again for release 3.0's top, because its
+chains are new (section 7.1).
+
 The project checks the protocol on the top's final netlist with its own
-capture simulation instead (``make scan-capture``, run 019), with one
+capture simulation instead (``make scan-capture``, run 023), with one
 capture of each domain.
 
 7.5 Transition patterns
@@ -784,15 +838,17 @@ route-lane               lane clock tree, routing, final database, netlist, DEF,
                          and SDC
 views-lane               lane abstract and Liberty at the slow, typical and fast corner
 gds-lane                 lane GDS and picture
-signoff-lane             sign-off of the lane
+signoff-lane             sign-off of the lane (``xtc_lane-r2``)
 route-top                the top from synthesis to its final database, netlist, DEF,
                          SPEF and SDC
 gds-top                  top GDS, with the lane and SRAM layouts merged, and picture
-signoff-top              sign-off of the top
-ci                       testbench, coverage and mutants, the lane through placement
-                         with equivalence and floorplan check, the spare report of
-                         both placed levels, early sign-off runs, and the lock,
-                         design and bench checks of releases 1.0 to 1.2
+signoff-top              sign-off of the top (``xtc_top-r3``)
+ci                       lock, design, bench, coverage, mutants and the 47 planted
+                         faults of the top (``xtc_top-r3``), the lane through
+                         placement with equivalence and floorplan check, the spare
+                         report of both placed levels, early sign-off runs of both
+                         levels, and the lock, design and bench checks of releases
+                         1.0 to 1.2
 pin-orders               the signal pin order of each level
 handoff                  every hand-off view of both levels into ``build/handoff/``,
                          with the manifest
@@ -807,50 +863,97 @@ views-check              the hand-off views of each level agree on their pins, e
 hold-area                hold-buffer share of the flat cell area
 xsim                     four-state runs of the top's testbench with the SRAMs unknown
 scan-sim                 shift through all 13 chains of both levels' stitched netlists
-signoff                  every level of release 2.0 from a clean checkout to GDS,
-                         sign-off and the project's own checks, then ECO 3 on that
-                         top with its sign-off and own checks
+signoff                  both levels of release 3.0 from a clean checkout to GDS,
+                         their sign-off and the project's own checks
 scan-capture             a capture of each clock domain on the top's final netlist,
                          against a preset reference
 counter-saturation       the register file's bench of its own, with SKIPPED and
                          ERR_DROPPED through saturation
 strap-check              each version bit of the final top netlist read from its
                          own strap, with the tie cell of the other value beside it
-strap-trial              the straps moved to 0x04 in a copy of the final netlist,
-                         proven equal to the RTL at 0x04
+strap-trial              the straps moved to 0x06 in a copy of the final netlist,
+                         proven equal to the RTL at 0x06
 spare-report             spares by type, share and clusters, and the farthest logic
                          cell from a full cluster, on both final DEFs
 pin-compare              outline, pins and pin order of both levels' hand-off views
                          against release 1.2's
+lane-compare             the lane's final DEF and GDS against run 019's sums
+                         (release 2.0's lane)
 own-check-faults         every own check on a bad input, each of which must fail
 release1-layouts         releases 1.0 to 1.2 rebuilt into ``build/r1``, with
                          ``release1-compare`` (final DEFs against run 015's) and
                          ``release1-frozen`` (both ECOs' frozen checks)
 signoff-release1         releases 1.0 to 1.2 signed off with their own checks
-release-check            the three sign-offs again under the release bars, against
+release-check            the two sign-offs again under the release bars, against
                          the record that ``make -k signoff SIGNOFF_FLAGS=--record``
                          wrote
-release2-compare         release 2.0's final DEFs and GDS files against run 019's
-                         sums
-eco3                     ECO 3: the patched copy and its synthesis, the netlist
-                         change, its proof, the routing of the changed nets, the
-                         final views, GDS and picture
-signoff-eco3             sign-off of ECO 3's top (``xtc_top-eco3``)
-handoff-eco3             release 2.1's hand-off set into ``build/handoff_eco3/``,
-                         the lane's views copied from release 2.0's
-own-checks-eco3          the own checks on ECO 3's top with release 2.0's lanes,
-                         the proof before routing and its failing trial included
-eco3-check-faults        ECO 3's own checks on bad inputs: the proof's trial, a
-                         clock net in the routing list, the splice and the spare
-                         report
 =======================  ===============================================================
 
-``signoff`` runs release 2.0's lane, then its top, then the own checks of
-both, then ECO 3's top and its own checks. Releases 1.0 to 1.2 keep the targets they were released with, run as
+``signoff`` runs the lane, then the top, then the own checks of both.
+``make ci`` takes 13.6 minutes on a clean clone (run 022). Releases 2.0 and
+2.1 build at commit dba962b, where ``make -k signoff`` rebuilds release 2.0,
+checks it against run 019's sums and makes ECO 3 on it, and ``make handoff
+handoff-eco3`` writes both hand-off sets. ECO 3's patch, scripts, sign-off
+configuration and faults stay in the tree, outside the build and CI.
+Releases 1.0 to 1.2 keep the targets they were released with, run as
 ``make -C release1 TARGET`` (``release1/README.rst``).
 
 9.2 Sign-off and open items
 ---------------------------
+
+Release 3.0, the block to hand off, is run 023, from a clean checkout of
+commit 78b5c8f with an empty build folder, in two steps:
+
+1. ``make -k signoff SIGNOFF_FLAGS=--record`` built both levels from their
+   sources to GDS (82 minutes, exit 0) and gave SIGNOFF PASS for
+   ``xtc_lane-r2`` (29 checks) and ``xtc_top-r3`` (31 checks, faults 47 of
+   47), in the three modes. The top's sign-off gives setup
+   +0.738 ns and hold +0.132 ns, and the lane's gives release 2.0's figures
+   (setup +0.663 ns, hold +0.121 ns, 21.06 mW). Every own check passed on
+   the record build, and ``make handoff`` wrote the hand-off set.
+2. Both sign-offs ran again on the same build under the release bars, as
+   ``make release-check`` runs them but each with an output folder of its
+   own, and gave SIGNOFF PASS for ``xtc_lane-r2`` (30 checks, record 18 of
+   18) and ``xtc_top-r3`` (32 checks, record 19 of
+   19, faults 47 of 47).
+
+The own checks of the record build are given in the following table, with
+their limits.
+
+=======================  ==========================================  ===================
+check                    release 3.0 (run 023)                       limit
+=======================  ==========================================  ===================
+flat timing, func        setup +0.602 ns, hold +0.087 ns             met at both corners
+flat timing, shift and   setup +1.318 ns, hold +0.087 ns             met at both corners
+capture
+clock insertion          3.734 ns slow, 1.635 ns fast                5.1 ns
+clock skew               0.648 ns slow, 0.342 ns fast                0.7 ns
+lane clock pins          2.053 to 2.076 ns, spread 0.023 ns          1.85 to 2.15 ns,
+                                                                     spread 0.05 ns
+lane tree latency        1.417 to 1.433 ns                           1.35 to 1.65 ns
+hold buffers             4.03% of the flat cell area                 10%
+spares                   top 1,101 of 54,863 cells (2.01%),          1.5% to 3%, 250 um
+                         220.8 um, lane 504 of 26,240 cells
+                         (1.92%), 216.5 um
+floorplan                die 5,400 x 2,700 um (aspect 2.000),        2:1, 30 um, 52%
+                         channels 29.76 um, lane utilisation
+                         52.10%
+straps                   8 bits from their straps (0x05), the 0x06   none
+                         copy equal to the RTL at 0x06
+pins and lane layout     pins equal to release 1.2's (1,470          none
+                         lines), lane DEF and GDS equal to run
+                         019's
+=======================  ==========================================  ===================
+
+The top's synthesis gives 28,405 counted cells and 8,992 flip-flops
+(release 2.0: 16,990 and 6,946), and sign-off's size check counts 32,121
+cells against its limit of 1.5 x 24,000. The top's routed ECO stage repairs
+setup to 0.40 ns on the slow corner's scaled extraction (section 4.2), with
+the cells held in place and the clock tree left alone. Run 022 is the
+release's development build and no run of record. Its record gives the
+reason for each change of the flow.
+
+The record runs of the earlier releases follow.
 
 Release 1.0 is run 013, from a clean checkout of commit 8cf9a25 with an
 empty build folder, in two steps, each level run one at a time:
@@ -968,77 +1071,64 @@ and so did ``xtc_lane-r2`` (30 checks, record 18 of 18) and ``xtc_top-r2``
 (32 checks, record 19 of 19).
 
 Sign-off's electrical check asks for a buffer or pad at each switching port
-of the final layout, and it passed on release 2.0's top in run 019 and on
-release 2.1's in run 021. A diode or cell added after the flow's repair
-stage is therefore judged at sign-off, and the port-buffer item that release
-2.0 listed is closed.
+of the final layout, and it passed on release 2.0's top in run 019, on
+release 2.1's in run 021 and on release 3.0's in run 023. A diode or cell
+added after the flow's repair stage is therefore judged at sign-off, and the
+port-buffer item that release 2.0 listed is closed.
 
 The items that stay open for the hand-off are listed below.
 
+- The flat skew, 0.648 ns at the slow corner against 0.7 ns (run 023), is
+  the thinnest margin of release 3.0. It spans the earliest history SRAM
+  clock pin (3.085 ns), which the top's SRAM lead puts ahead of the
+  flip-flops, and the latest top flip-flop (3.734 ns).
 - No chip-level design has read the top's abstract into a floorplan. The
   views are checked by ``make views-check`` only: the pins of LEF, Liberty,
   netlist and pin order agree, each Liberty is of its own corner with
   clock-to-output fast < typical < slow, and each is read back and timed
   under a one-cell wrapper (run 013: lane 382 pins, top 349 pins).
-- The top's timing views time ``scan_out`` against the functional clock:
-  the slowest, ``scan_out[9]``, has a clock-to-output of 10.228 ns at the
-  slow corner. In shift the clock is 25 MHz and the budget 10.0 ns of
-  40 ns; in functional mode the chains carry no data.
 - The top's SRAM clock lead (0.30 ns at the tree stage) is wider than its
-  read path needs in run 009's placement (+1.190 ns of slack); the
+  read path needs in run 009's placement (+1.190 ns of slack). The
   specification, section 5.3, gives why it is kept.
-- The lanes' flip-flops sit 0.15 to 0.18 ns after the top's (flat means
-  3.514 to 3.540 ns against 3.364 ns in run 013), because the lane view's
-  tree latency (1.433 ns) is shorter than the lane's flip-flop mean. The
-  flat skew (0.578 ns) is within its aim of 0.65 ns.
+- The core reset clears every map flag, so the first pass of every tone
+  after a core reset makes no update (specification, section 2.3). This is
+  not seen at the ports, because the clear that the reset starts zeroes the
+  history, and an update from a zero vector is zero.
 - Sign-off's comparison of the lane's RTL with its netlist is not a full
   proof: 288 of its 9,509 compare points (the multiplier's pair sums,
   ``u_mac.pair_sum_i``) rest on 20,000 random cycles (run 013). Both levels'
   netlist comparisons hold ``scan_en`` at 0, so the scan outputs are not
-  compared; the scan shift simulation (``make scan-sim``) shifts data
+  compared. The scan shift simulation (``make scan-sim``) shifts data
   through all 13 chains of the stitched netlists instead.
-- Nine mutants survive the bench (top 14, 19, 26, 102, 107; lane 7, 11, 24,
-  27), the same as in run 007, whose record gives for each why no test at
-  the ports shows it; both levels still meet the mutant bars.
+- Mutants 14, 19 and 102 of the top and 7, 11, 24 and 27 of the lane
+  survive the bench, as in run 007, whose record gives for each why no test
+  at the ports shows it. The top's mutant 105 (``u_lane1.bundle_valid_e3``
+  without reset) survives too. It loads 0 from a register still in reset at
+  the first edge, as run 007's survivor 107 does. Both levels meet the
+  mutant bars.
 - The top's bench reaches a SKIPPED count of 1 at most, because each skip
   costs a timed-out access of 4,096 cycles, so sign-off's coverage leaves
   SKIPPED's saturation branches uncovered. The register file's own bench
   (``make counter-saturation``) drives them, and catches the mutant of the
-  SKIPPED increment's saturation, which is a fault of ``xtc_top-r2`` with
+  SKIPPED increment's saturation, which is a fault of ``xtc_top-r3`` with
   the 23 other caught mutants of the counter logic, planted in ``rtl/``. Two
   mutants still survive: they change only the outcome of a skip meeting a
   SKIPPED write, which cannot happen (interface, section 7.3), and an
   assertion in the register file watches for it.
+- The reset sweep accepts ERROR or DONE for a read whose answer the core
+  gave just before a core reset, because the ports do not show which of the
+  two the ring side takes (Crewel-XTC design review, section 4, W2).
+- The model refuses a return of an old-map pass that arrives after the
+  first pass under the new map, so the rule that such a sign counts at the
+  tone's second pass under the new map (interface, sections 6.2 and 11) is
+  not tested (design review, section 4, W3).
 - Release 1.1's sign-off under the release bars is run 014's, on the same
   databases that run 015 rebuilt and signed off of record.
-- No ATPG has been run. The capture simulation checks one seeded pattern of
-  each domain against a preset reference at zero delay (section 7.4).
-- The lane's worst capture hold at its own sign-off is ``scan_en`` to a scan
-  enable, +0.056 ns against a zero outside delay at the lane pin. The top's
-  wire adds to it in the chip, and the flat check gives the path +0.600 ns.
-- The top of releases 2.0 and 2.1 has a thinner func setup margin than
-  release 1.2's: +0.336 ns at sign-off and +0.161 ns flat (runs 019 and
-  021). The path runs from ``u_pass_pipe.stage_tone[11][7]`` to
-  ``u_error_store.flag_q``, where two size-1 cells drive long nets with
-  slews of 1.0 to 1.8 ns. Spare buffers on those nets gave +0.450 and
-  +0.316 ns, but moved the flat skew by 0.001 ns, so release 2.1 leaves
-  them out (run 020, section 10.6).
-- The flow's own extraction reads that path about 0.3 ns better than
-  sign-off's does. This stays for the next base-layer revision, whose flow
-  can close on sign-off's extraction.
-- The four lane clock pins of releases 2.0 and 2.1 are 0.050 ns apart at
-  sign-off, at the limit of their spread.
+- No ATPG has been run, and no pattern set exists for release 3.0's top.
+  The capture simulation checks one seeded pattern of each domain against a
+  preset reference at zero delay (section 7.4).
 - The version strap pairs stand at a fixed offset from the top core's
-  corner, clear of the spare grid by its present pitch only. This stays for
-  the next base-layer revision too.
-- ECO 3 used six spares of clusters ``0_1_1`` and ``0_1_2``, near the
-  register file, so the farthest logic cell of release 2.1's top is 315.6 um
-  from a full cluster, against the 250 um that the base layers were built
-  to.
-- The proof before routing ties the candidate's scan data pins low, because
-  it holds ``scan_en`` at 0 and the unused spare flip-flops have no partner
-  in the golden. The scan paths of release 2.1 are checked by the scan
-  shift and capture simulations instead, as at release 2.0.
+  corner, clear of the spare grid by its present pitch only.
 
 The figures of the recorded runs are given in the following table.
 
@@ -1098,17 +1188,27 @@ run      level     stage             figure
                                      no cell moved or resized
 021      both      own checks        all pass; release 2.0's flat figures;
                                      straps read 0x04
+022      xtc_top   development       no run of record; setup +0.738 ns,
+                                     hold +0.132 ns, lane pin spread
+                                     0.023 ns; CI 13.6 minutes
+023      xtc_lane  release 3.0       SIGNOFF PASS; setup +0.663 ns, hold
+                                     +0.121 ns, 21.06 mW, IR 0.02%
+023      xtc_top   release 3.0       SIGNOFF PASS; setup +0.738 ns, hold
+                                     +0.132 ns, 115.5 mW, IR 0.38%
+023      both      own checks        all pass; flat func +0.602 / +0.087 ns;
+                                     insertion 3.734 ns, skew 0.648 ns;
+                                     hold buffers 4.03%
 =======  ========  ================  ==========================================
 
 10 Metal-only fixes
 ===================
 
-Release 2.0 is built so that a later fix can be made in the metal and via
+Release 3.0 is built so that a later fix can be made in the metal and via
 layers alone, on the same base layers. Spare cells stand in clusters on a
 regular grid over the standard-cell area of both levels, and the version
 byte of the ID register comes from strap cells whose connection a metal
 change can move. A release made this way keeps the outline, pins, pin order,
-cells and cell places of release 2.0, so the chip's floorplan and the
+cells and cell places of release 3.0, so the chip's floorplan and the
 block's abstract stay valid.
 
 10.1 Spare cells
@@ -1135,32 +1235,32 @@ top      under the error-sign SRAM        1 x 2          266.8 x 179.7    2
 top      between the error-sign SRAM and  1 x 3          203.1 x 242.0    3
          history SRAM 1
 top      under history SRAM 1             3 x 1          271.5 x 69.2     3
-top      east end                         7 x 3          197.9 x 242.0    12
+top      east end                         7 x 3          197.9 x 242.0    15
 =======  ===============================  =============  ===============  ========
 
-The north end of the lane's east column and the east end of the top's strip
-hold no logic, so their tiles have no cluster. The contents of one cluster
-are given in the following table. Every cluster of the top holds one of
-each spare, and every cluster of the lane holds two inverters, two NAND2
-gates and two delay cells.
+The north end of the lane's east column and six tiles at the east end of
+the top's strip hold no logic, so those tiles have no cluster. The contents
+of one cluster are given in the following table. Every cluster of the lane
+holds two inverters, NAND2 gates and delay cells. Every cluster of the top
+holds two inverters, buffers, NAND2 gates, AOI21 gates and delay cells.
 
 ======================  ====================  ==========  =========
 function                cell                  lane        top
 ======================  ====================  ==========  =========
-inverter                sg13g2_inv_1          2           1
-buffer                  sg13g2_buf_2          1           1
-NAND2                   sg13g2_nand2_1        2           1
+inverter                sg13g2_inv_1          2           2
+buffer                  sg13g2_buf_2          1           2
+NAND2                   sg13g2_nand2_1        2           2
 NOR2                    sg13g2_nor2_1         1           1
-AOI21                   sg13g2_a21oi_1        1           1
+AOI21                   sg13g2_a21oi_1        1           2
 OAI21                   sg13g2_o21ai_1        1           1
 MUX2                    sg13g2_mux2_1         1           1
 XOR2                    sg13g2_xor2_1         1           1
-hold delay              sg13g2_dlygate4sd3_1  2           1
+hold delay              sg13g2_dlygate4sd3_1  2           2
 antenna diode           sg13g2_antennanp      1           1
 scan flip-flop, reset   sg13g2_sdfrbpq_1      1           1
 tie high                sg13g2_tiehi          1           1
-tie low                 sg13g2_tielo          3           2
-cells                                         18          14
+tie low                 sg13g2_tielo          3           3
+cells                                         18          20
 ======================  ====================  ==========  =========
 
 The cluster nearest the ring slave (``spare_0_0_1`` at the west end of the
@@ -1171,14 +1271,15 @@ because a metal-only fix can add neither.
 
 Each cell is named ``spare_<region>_<column>_<row>_<function>_<n>``. The
 gates, diodes and tie cells are dont_touch. The spare count of each level on
-the final layout of run 019 is given in the following table (fill and decap cells are
-not counted).
+the final layout of release 3.0 (run 023, the lane's layout being run
+019's) is given in the following table. Fill and decap cells are not
+counted.
 
 =======  ========  ===========  ========================  ======  ===========================
 level    clusters  spare cells  placed standard cells     share   farthest logic cell
 =======  ========  ===========  ========================  ======  ===========================
 lane     28        504          26,240                    1.92%   216.5 um from its cluster
-top      51        715          38,829                    1.84%   221.1 um from its cluster
+top      55        1,101        54,863                    2.01%   220.8 um from its cluster
 =======  ========  ===========  ========================  ======  ===========================
 
 Every gate input and diode pin is tied to a tie cell of its own cluster,
@@ -1219,7 +1320,7 @@ domain's clock tree, like any other flip-flop. Its pins are connected as
 the following table gives.
 
 =======  ==================================  ===================================
-pin      in release 2.0                      in a fix
+pin      as built                            in a fix
 =======  ==================================  ===================================
 CLK      leaf net of the domain's tree       unchanged
 SCE      a net of the scan_en tree           unchanged
@@ -1233,12 +1334,9 @@ RESET_B  tie high of its cluster             moved to the domain's reset net
 =======  ==================================  ===================================
 
 A fix must keep the Q to SCD link and the SCE connection, so the chains
-keep their lengths and order. Chain lengths in release 2.0 include the
-spares. The top's core chains hold 1,709 or 1,710 flip-flops each, its ring
-chain 159, and each lane chain 1,492, so the chains hold 18,934 flip-flops
-in all, of which 164 are spares (run 019). A pattern set for the fixed release is
-generated again from its netlist, with the changed flip-flop in the same
-chain position. The reset net of a domain is taken from a neighbouring
+keep their lengths and order. The chain lengths of section 7.1 include the
+spares. A pattern set for the fixed release is generated again from its
+netlist, with the changed flip-flop in the same chain position. The reset net of a domain is taken from a neighbouring
 flip-flop of the same domain, so that the reset synchroniser and its
 bypass in test mode cover the new register too.
 
@@ -1249,19 +1347,19 @@ Each bit b of the ID register's version byte comes from its own strap cell
 in the kept module ``u_regs.u_version_straps``, the tie cell
 ``strap[b].tie.u_cell``, whose output drives only that bit's read path. A
 tie cell of the other value, ``strap[b].tie.u_other``, is placed beside it
-with its output open. Release 2.0 reads 0x5854_4303, version byte 0x03, so
-bits 0 and 1 come from tie-high cells and bits 2 to 7 from tie-low cells. A
-metal-only release moves the connection of each bit that changes from one
-tie cell of its pair to the other, so 0x03 to 0x04 moves bits 0, 1 and 2.
-The strap cells and their nets are dont_touch from synthesis on, so no
-repair replaces them.
+with its output open. Release 3.0 reads 0x5854_4305, version byte 0x05, so
+bits 0 and 2 come from tie-high cells and bits 1 and 3 to 7 from tie-low
+cells. A metal-only release moves the connection of each bit that changes
+from one tie cell of its pair to the other, so 0x05 to 0x06 moves bits 0
+and 1 (``make strap-trial``). The strap cells and their nets are dont_touch
+from synthesis on, so no repair replaces them.
 
 10.5 Sign-off of a metal-only release
 -------------------------------------
 
-A metal-only release is signed off as an ECO of release 2.0 at the level
+A metal-only release is signed off as an ECO of release 3.0 at the level
 that it changes. Its configuration includes the same locked limits and adds
-a ``[frozen]`` table whose start is release 2.0's final DEF of that level.
+a ``[frozen]`` table whose start is release 3.0's final DEF of that level.
 The table keeps ``base_layers`` (the same cells in the same places, fill
 included), ``clock_tree``, ``pins``, ``pin_order`` and ``outline``. A spare
 flip-flop is a sink of the tree already, so a fix that uses it leaves the
@@ -1281,8 +1379,9 @@ and the scan shift and capture simulations.
 
 Release 2.1 (ECO 3) is the first fix made this way. It adds the STATUS drop
 flag and moves the version to 0x04 on release 2.0's routed top, and leaves
-the lane as released. The make steps are given in the following table, with
-the time each took in run 021, read from the times of their outputs. The
+the lane as released. Its steps run at commit dba962b. The make steps are
+given in the following table, with the time each took in run 021, read from
+the times of their outputs. The
 ECO's layout steps took 80 s in all, and its sign-off most of the rest.
 
 ==========================  =================================================  ========
@@ -1336,11 +1435,11 @@ stage changed 20 nets, the inputs and outputs of the used cells, the tie
 nets they left, the reset net, the flag's Q net and the three version nets.
 None is a clock net, and the stage stops if one is. The flag's Q net keeps
 its link to the next flip-flop's SCD but is routed again, because it gains
-two loads. 709 spares of the top (1.83% of its cells) stay unused. Cluster
-``0_1_1`` has lost its flip-flop, AOI21 and inverter and cluster ``0_1_2``
-its MUX2, AOI21 and inverter, so a next fix near the register file takes
-those from clusters farther out: with the two clusters no longer full, the
-farthest logic cell is 315.6 um from a full cluster.
+two loads. In release 2.1's top, 709 spares (1.83% of its cells) stay
+unused. Cluster ``0_1_1`` has lost its flip-flop, AOI21 and inverter and
+cluster ``0_1_2`` its MUX2, AOI21 and inverter, so the farthest logic cell
+is 315.6 um from a full cluster there. Release 3.0's top has every cluster
+full (section 10.1).
 
 Two steps needed more than the plan of section 10.5:
 

@@ -877,9 +877,9 @@ input rate to one vector every fourth cycle. M = 2 is therefore kept, and the
 planned sizes are corrected to the first synthesis. The top's own logic was
 16,840 cells at its first synthesis, of which the flags took about 6,950 and
 the alignment FIFOs about 5,900. The map flags (2,048 flip-flops) and the
-second write port of both flag arrays (section 2.3) bring it to 28,405 cells,
-which sign-off counts as 32,121 synthesised cells, 1.34 times the locked
-figure.
+second write port of both flag arrays (section 2.3) bring it to 28,405 cells
+at the synthesis of run 022, which sign-off counts as 32,121 synthesised
+cells, 1.34 times the locked figure.
 
 The planned and measured figures are listed in the following table. Counts
 leave out buffers and tie cells.
@@ -888,7 +888,7 @@ leave out buffers and tie cells.
 figure                          plan                    measured
 ==============================  ======================  ==========================
 lane cells                      18,809 (first 16,000)   18,809, first synthesis
-top cells, own logic            28,405 (first 12,000)   28,405, synthesis of 3.0
+top cells, own logic            28,405 (first 12,000)   28,405, run 022
 lane outline (die)              1,320 x 1,910 um        1,320.00 x 1,927.80 um
 lane utilisation at floorplan   52%                     52.00%
 top outline                     5,400 x 2,700 um        5,400 x 2,700 um
