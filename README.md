@@ -34,7 +34,7 @@ Each mend has a bench case that fails on release 2.1 and passes on 3.0
 (`sign_flags`, `map_tones` and `map_skew`, and a reset sweep in the resets
 run), and planted faults that the sign-off catches. Latency (11 cycles),
 input rate, drop counts and the other figures of the documents are
-unchanged. The top holds 32,121 synthesised cells against 18,652, mostly
+unchanged. The top holds 32,121 synthesised cells (release 2.0: 18,652), mostly
 the 2,048 map flags and the flag arrays' second write port.
 
 Sign-off results of run 023, from a clean checkout with an empty build
