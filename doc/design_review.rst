@@ -133,7 +133,8 @@ The findings are listed in the following table.
        held by reporting counts against the estimates, the choice of M and the
        outline fixed at 52%.
      - first synthesis, counts against 16,000 and 12,000
-     - run: 18,809 and 16,840 cells, M = 2 kept
+     - run: 18,809 and 16,840 cells, M = 2 kept; release 3.0's top 28,405
+       (run 023), over its ceiling of 24,000 (missed)
    * - R11
      - Only the workload run measured latency, so tones three cycles apart
        waiting for a read phase could reach 15 cycles unseen.

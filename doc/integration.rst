@@ -19,16 +19,17 @@ them.
 These notes describe release 3.0 (run 023, commit 78b5c8f), the block to
 hand off. Its RTL mends three faults of release 2.1, and its top is laid out
 again from that RTL. The lane is release 2.0's, and its final DEF and GDS
-equal run 019's (``make lane-compare``). Release 3.0's sign-offs pass at both
-levels in the functional, shift and scan capture modes, and so does every
-own check of the project (section 9.2). Releases 2.0 (run 019) and 2.1
-(run 021) build at commit dba962b. Releases 1.2 (run 015, commit c63a10f),
-1.1 (run 014, commit e4900d9) and 1.0 (run 013, commit 8cf9a25) are kept
-buildable from a copy of their sources in ``release1/``. The views of every
-earlier release stay valid for a chip that keeps that revision. The items
-still open are listed in section 9. The function, pipeline and floorplan
-are given in Crewel-XTC specification, and the behaviour at the ports and
-registers in Crewel-XTC interface.
+equal run 019's (``make lane-compare``). Release 3.0's sign-offs pass at
+both levels in the functional, shift and scan capture modes, and so does
+every own check of the project (section 9.2). The top's own logic is over
+its locked cell ceiling, which is the first open item. Releases 2.0 (run
+019) and 2.1 (run 021) build at commit dba962b. Releases 1.2 (run 015,
+commit c63a10f), 1.1 (run 014, commit e4900d9) and 1.0 (run 013, commit
+8cf9a25) are kept buildable from a copy of their sources in ``release1/``.
+The views of every earlier release stay valid for a chip that keeps that
+revision. The items still open are listed in section 9. The function,
+pipeline and floorplan are given in Crewel-XTC specification, and the
+behaviour at the ports and registers in Crewel-XTC interface.
 
 1.1 Changes in release 3.0
 --------------------------
@@ -945,13 +946,10 @@ pins and lane layout     pins equal to release 1.2's (1,470          none
                          019's
 =======================  ==========================================  ===================
 
-The top's synthesis gives 28,405 counted cells and 8,992 flip-flops
-(release 2.0: 16,990 and 6,946), and sign-off's size check counts 32,121
-cells against its limit of 1.5 x 24,000. The top's routed ECO stage repairs
-setup to 0.40 ns on the slow corner's scaled extraction (section 4.2), with
-the cells held in place and the clock tree left alone. Run 022 is the
-release's development build and no run of record. Its record gives the
-reason for each change of the flow.
+The top's routed ECO stage repairs setup to 0.40 ns on the slow corner's
+scaled extraction (section 4.2), with the cells held in place and the clock
+tree left alone. Run 022 is the release's development build and no run of
+record. Its record gives the reason for each change of the flow.
 
 The record runs of the earlier releases follow.
 
@@ -1078,6 +1076,14 @@ port-buffer item that release 2.0 listed is closed.
 
 The items that stay open for the hand-off are listed below.
 
+- The top's own logic misses its locked ceiling of 24,000 cells
+  (specification, section 11). Release 3.0's synthesis gives 28,405 cells
+  without buffers and tie cells, 1.18 times the ceiling, and 8,992
+  flip-flops. Sign-off's count, which includes buffers and tie cells, is
+  32,121 synthesised cells, 1.34 times the ceiling (run 023; release 2.1:
+  18,795). The 2,048 map flags and the second write port of both flag
+  arrays make most of the growth. Sign-off's size check allows 1.5 times
+  the locked figure, so it passes.
 - The flat skew, 0.648 ns at the slow corner against 0.7 ns (run 023), is
   the thinnest margin of release 3.0. It spans the earliest history SRAM
   clock pin (3.085 ns), which the top's SRAM lead puts ahead of the

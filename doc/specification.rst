@@ -38,7 +38,7 @@ input rate                              one vector every second cycle
 latency                                 11 cycles (bound 14)
 complex multipliers a lane (M)          2
 SRAM macros                             11 (ten 2048x64, one 1024x16)
-planned cells                           103,641 (four lanes of 18,809, top 28,405)
+planned cells                           92,076 (four lanes of 18,809, top 16,840)
 die                                     about 5,400 x 2,700 um
 ======================================  =========================================
 
@@ -863,10 +863,9 @@ more):
 The first plan was 16,000 cells a lane and 12,000 for the top's own logic,
 76,000 in all. The sign-received flags (2,048 flip-flops and their access)
 were expected to add about 3,500 cells to the top, and the held rows about 900
-flip-flops to each lane. The locked cell figures are twice the first
-estimates (32,000 a lane, 24,000 for the top), because synthesis settings
-alone move a count by half, and the sign-off size check allows 1.5 times
-them.
+flip-flops to each lane. The locked cell figures are ceilings at twice the
+first estimates (32,000 a lane, 24,000 for the top), because synthesis
+settings alone move a count by half.
 
 If the first synthesis is far from the lane estimate, M is set within 1 to 2 to
 come nearest it, and the planned size is corrected rather than padded or cut.
@@ -874,21 +873,31 @@ The first synthesis gave 18,809 cells a lane, 7% over the corrected estimate of
 about 17,500. The multipliers take 10,702 of them at M = 2, so M = 1 would
 bring the lane to about 14,300, 18% under the estimate, and would halve the
 input rate to one vector every fourth cycle. M = 2 is therefore kept, and the
-planned sizes are corrected to the first synthesis. The top's own logic was
-16,840 cells at its first synthesis, of which the flags took about 6,950 and
-the alignment FIFOs about 5,900. The map flags (2,048 flip-flops) and the
-second write port of both flag arrays (section 2.3) bring it to 28,405 cells
-at the synthesis of run 022, which sign-off counts as 32,121 synthesised
-cells, 1.34 times the locked figure.
+planned sizes are corrected to the first synthesis. The top's own logic is
+16,840 cells in the plan, of which the flags take about 6,950 and the
+alignment FIFOs about 5,900.
+
+The top misses its ceiling. The map flags (2,048 flip-flops) and the second
+write port of both flag arrays (section 2.3) bring its own logic to 28,405
+cells (run 023), 1.18 times the ceiling of 24,000. Sign-off counts buffers and
+tie cells too, which gives 32,121 synthesised cells, 1.34 times the ceiling.
+The lane is within its ceiling.
 
 The planned and measured figures are listed in the following table. Counts
-leave out buffers and tie cells.
+leave out buffers and tie cells, except where the table gives the synthesised
+count that sign-off reads.
 
 ==============================  ======================  ==========================
 figure                          plan                    measured
 ==============================  ======================  ==========================
 lane cells                      18,809 (first 16,000)   18,809, first synthesis
-top cells, own logic            28,405 (first 12,000)   28,405, run 022
+top cells, own logic            16,840 (first 12,000)   28,405, run 023
+lane cells, ceiling             at most 32,000          18,809 (19,578
+                                                        synthesised), run 023,
+                                                        met
+top cells, own logic, ceiling   at most 24,000          28,405 (32,121
+                                                        synthesised), run 023,
+                                                        missed
 lane outline (die)              1,320 x 1,910 um        1,320.00 x 1,927.80 um
 lane utilisation at floorplan   52%                     52.00%
 top outline                     5,400 x 2,700 um        5,400 x 2,700 um

@@ -63,6 +63,24 @@ wire length (m)             1.343           5.907           4.762
 synthesised cells           -               32,121          18,795
 ==========================  ==============  ==============  ==============
 
+The synthesis of the run gave the top 28,405 cells without buffers and tie
+cells, and 8,992 flip-flops::
+
+  xtc_top: cells without buffers and ties
+    logic           19310       178544.6 um2
+    flops            8992       440507.3 um2
+    clock gates       103         3177.0 um2
+    buffers          3706        33245.3 um2
+    ties               10           72.6 um2
+    macros              3      1062941.0 um2
+    blocks              5            0.0 um2
+    counted         28405       622228.9 um2
+
+Both counts of the top, 28,405 and sign-off's 32,121, are over the locked
+ceiling of 24,000 (specification, section 11), which release 3.0 misses.
+Sign-off's size check allows 1.5 times the locked figure and passed. The
+lane's 18,809 cells (19,578 synthesised) are within its ceiling of 32,000.
+
 3. Own checks
 =============
 

@@ -34,8 +34,9 @@ Each mend has a bench case that fails on release 2.1 and passes on 3.0
 (`sign_flags`, `map_tones` and `map_skew`, and a reset sweep in the resets
 run), and planted faults that the sign-off catches. Latency (11 cycles),
 input rate, drop counts and the other figures of the documents are
-unchanged. The top holds 32,121 synthesised cells (release 2.0: 18,652), mostly
-the 2,048 map flags and the flag arrays' second write port.
+unchanged. The top misses its cell ceiling: its own logic is 28,405 cells
+(32,121 synthesised, sign-off's count) against the locked 24,000, mostly
+because of the 2,048 map flags and the flag arrays' second write port.
 
 Sign-off results of run 023, from a clean checkout with an empty build
 folder (82 minutes, exit 0):
@@ -53,7 +54,8 @@ folder (82 minutes, exit 0):
   record 19 of 19, faults 47 of 47).
 
 - Record: `runs/023_release_3_0.rst`; development: `runs/022_release_3_0_development.rst`.
-- Open items: the integration notes, section 9.2.
+- Open items: the integration notes, section 9.2. The first is the top's
+  size, over its ceiling.
 
 **Release 2.1: run 021, made at commit ddee78d.** Release 2.0's top with
 ECO 3, a fix in the metal and via layers alone: STATUS.drop_seen and
@@ -156,6 +158,8 @@ in their records and in the integration notes, section 9.2.
 | pins | outline, pins and pin order as release 1.2 | equal (1,470 lines) | equal (1,470 lines) |
 | scan | chains with the spares, shift and capture | 13 chains, 20,984 flip-flops; SCAN PASS, CAPTURE PASS | 13 chains, 18,934 flip-flops; SCAN PASS, CAPTURE PASS |
 | power | - | top 115.52 mW, lane 21.06 mW | top 115.49 mW |
+| top cells, own logic | at most 24,000 (locked ceiling) | 28,405 counted, 32,121 synthesised (sign-off's count); **missed** | 18,795 synthesised (sign-off's count); met |
+| lane cells | at most 32,000 (locked ceiling) | 18,809 counted, 19,578 synthesised; met (release 2.0's lane) | the same lane |
 | latency, symbol_cycles x M | at most 14 cycles, at most 8,220 | 11 cycles, 4,105 x 2 = 8,210 | 11 cycles, 8,210 |
 
 The top's DRC runs the kit's main rules only (`[decks] extra_rules = false`
